@@ -1,0 +1,735 @@
+Sorrento-CE interface
+=====================
+
+This is what you see at the ports and registers of ``sorrento_ce``. The
+testbench, the reference model and firmware are written from it. Times are in
+mclk cycles (714 ps) unless stated otherwise. The reasons behind the rules are
+given in *Sorrento-CE specification*.
+
+Addresses
+---------
+
+A device physical address (DPA) is 40 bits. Its frame number is DPA[39:12]
+(28 bits) and its line DPA[11:6], so a 4 KB page has 64 lines of 64 bytes.
+The channel of a line is DPA[9:8], and slice c serves the 16 lines L of every
+page with L[3:2] = c. A line index inside a slice (``sline``, 4 bits) is
+{L[5:4], L[1:0]}. A channel command carries the line address DPA[39:6]
+(34 bits), which is {frame, line}. A line is two 256-bit beats, and beat 0
+holds bytes 0 to 31.
+
+The alias window is 16 MB. It holds a DPA when the window is enabled and
+DPA[39:24] equals its base. A window DPA decodes as job DPA[23:22], kind
+DPA[21] (0 for subpage j, 1 for the occupant displaced from slot s), slot
+DPA[20:12] and line DPA[11:6]. The page id is {job, kind, slot} (12 bits), and
+the location-table index is {kind, slot} (10 bits, 1,024 entries).
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+   :widths: 18 7 7 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``mclk``
+     - in
+     - 1
+     -
+     - DDR controller clock, 1,400 MHz
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - CXL controller clock, 700 MHz, rising edges aligned with mclk
+   * - ``fclk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz, asynchronous to mclk and hclk
+   * - ``tclk``
+     - in
+     - 1
+     -
+     - test clock, 100 MHz
+   * - ``por_n``
+     - in
+     - 1
+     - async
+     - power-on reset, active low, clears every register of every domain
+   * - ``mrst_n``
+     - in
+     - 1
+     - async
+     - mclk-domain reset, active low, stops the engine and freezes trackers
+       and tables
+   * - ``hrst_n``
+     - in
+     - 1
+     - async
+     - hclk-domain reset, active low
+   * - ``frst_n``
+     - in
+     - 1
+     - async
+     - fclk-domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in ``func``, 1 in ``shift`` and ``capture``
+   * - ``scan_en``
+     - in
+     - 1
+     - tclk
+     - scan enable, 1 in ``shift``
+   * - ``test_trig_a``
+     - in
+     - 1
+     - async
+     - capture trigger for mclk (controller A)
+   * - ``test_trig_b``
+     - in
+     - 1
+     - async
+     - capture trigger for hclk (controller B)
+   * - ``scan_in``
+     - in
+     - 16
+     - tclk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - tclk
+     - scan chain outputs, tied low in the RTL and driven by the chains
+       stitched in layout
+
+.. list-table:: Channel ports (c = 0 to 3, all on mclk)
+   :header-rows: 1
+   :widths: 24 7 7 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ch<c>_cmd_valid``
+     - out
+     - 1
+     - command beat valid
+   * - ``ch<c>_cmd_ready``
+     - in
+     - 1
+     - the controller takes the beat
+   * - ``ch<c>_cmd_write``
+     - out
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``ch<c>_cmd_last``
+     - out
+     - 1
+     - last beat of the command
+   * - ``ch<c>_cmd_addr``
+     - out
+     - 34
+     - line address {frame, line}
+   * - ``ch<c>_cmd_tag``
+     - out
+     - 12
+     - tag, echoed by the controller
+   * - ``ch<c>_wdata``
+     - out
+     - 256
+     - write data of the beat, don't care on reads
+   * - ``ch<c>_rdata_valid``
+     - in
+     - 1
+     - read data beat valid, no back-pressure
+   * - ``ch<c>_rdata_last``
+     - in
+     - 1
+     - second (last) beat of the line
+   * - ``ch<c>_rdata_tag``
+     - in
+     - 12
+     - the read's tag
+   * - ``ch<c>_rdata``
+     - in
+     - 256
+     - read data beat
+   * - ``ch<c>_wack_valid``
+     - in
+     - 1
+     - write acknowledge, no back-pressure
+   * - ``ch<c>_wack_tag``
+     - in
+     - 12
+     - the write's tag
+
+.. list-table:: Header ports (all on hclk)
+   :header-rows: 1
+   :widths: 24 7 7 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``hdr_ready``
+     - out
+     - 1
+     - both lanes take a header this cycle
+   * - ``hdr_req_valid``
+     - in
+     - 1
+     - M2S Req header valid, taken only while ``hdr_ready`` is high
+   * - ``hdr_req_addr``
+     - in
+     - 40
+     - DPA of the Req
+   * - ``hdr_req_out_valid``
+     - out
+     - 1
+     - rewritten Req valid, exactly 5 hclk cycles after it was taken
+   * - ``hdr_req_out_addr``
+     - out
+     - 40
+     - rewritten DPA
+   * - ``hdr_req_out_err``
+     - out
+     - 1
+     - error flag
+   * - ``hdr_rwd_valid``
+     - in
+     - 1
+     - M2S RwD header valid, taken only while ``hdr_ready`` is high
+   * - ``hdr_rwd_addr``
+     - in
+     - 40
+     - DPA of the RwD
+   * - ``hdr_rwd_partial``
+     - in
+     - 1
+     - 1 for a partial-line write, 0 for a full 64-byte line
+   * - ``hdr_rwd_out_valid``
+     - out
+     - 1
+     - rewritten RwD valid, exactly 5 hclk cycles after it was taken
+   * - ``hdr_rwd_out_addr``
+     - out
+     - 40
+     - rewritten DPA
+   * - ``hdr_rwd_out_err``
+     - out
+     - 1
+     - error flag
+
+.. list-table:: AHB-Lite ports (all on fclk)
+   :header-rows: 1
+   :widths: 24 7 7 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 10
+     - word address, HADDR[11:2]
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - HTRANS, a transfer when bit 1 is set
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - HWRITE
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - HWDATA
+   * - ``ahb_hready``
+     - in
+     - 1
+     - HREADY from the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - HREADYOUT
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - HRESP, OKAY (0) except for unmapped addresses
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - HRDATA
+   * - ``ahb_irq``
+     - out
+     - 1
+     - level interrupt, high while (IRQ_STATUS & IRQ_ENABLE) is not 0
+
+Channel ports
+-------------
+
+A beat is taken at an mclk edge where ``cmd_valid`` and ``cmd_ready`` are both
+high, and the beat's fields stay stable while it waits. A read is one beat
+with ``cmd_last`` = 1. A write is beat 0 with ``cmd_last`` = 0 followed by
+beat 1 with ``cmd_last`` = 1, with no other beat between them on that channel,
+and it counts as accepted when beat 1 is taken. Read data returns as two
+beats, beat 0 first and ``rdata_last`` on beat 1, and the beats of different
+reads do not interleave. There is one acknowledge for each write. The block
+takes read data and acknowledges in every cycle.
+
+The tag is {epoch, kind (0 read, 1 write), tracker[5:0], sline[3:0]}. The
+controller echoes it and must not depend on its layout, and tags in flight need
+not be unique. The slice drops a response whose epoch differs from its current
+one, which happens only to commands issued before an mclk reset. Every output
+of a channel port comes straight from a register.
+
+A slice issues a read only into reserved staging space. It writes line L of a
+destination only while the rules of the move protocol allow it, so the order of
+commands on a channel is the engine's choice and the bench checks the memory
+image rather than the command order.
+
+Header lanes
+------------
+
+A header is taken at an hclk edge where its ``valid`` and ``hdr_ready`` are
+high. ``hdr_ready`` is one signal for both lanes, and it is low only during and
+just after the resets listed under Resets. Each header taken is answered on
+its lane's ``out`` ports exactly 5 hclk edges later, with ``out_valid`` high
+for one hclk cycle, unless the hclk domain is in reset at that edge. The
+answer is chosen as follows, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Header
+     - Address
+     - err
+   * - the mclk domain is in reset at any point of the header's slot
+     - unchanged
+     - 1
+   * - outside the window, or the window disabled
+     - unchanged
+     - 0
+   * - window, job FREE, LOADING or ABORTED
+     - unchanged
+     - 1
+   * - window, job ACTIVE or DONE, no tracker holds the page
+     - {table entry, DPA[11:0]}
+     - 0
+   * - window, job ACTIVE, a tracker holds the page, line not written
+     - {X, DPA[11:0]}, X being the table entry
+     - 0
+   * - window, job ACTIVE, a tracker holds the page, line written
+     - {Y, DPA[11:0]}
+     - 0
+
+An RwD whose line is held and not written goes to X and marks the line dirty,
+so the engine reads it again. The one exception is a full-line RwD (partial =
+0) to a line that is already dirty, whose line at Y is free and on which the
+engine has no read, staged data or write outstanding. It goes to Y and sets the
+line's written bit. A line at Y is free when the move that empties Y has set
+its written bit for that line at least 64 cycles earlier, or when no move
+empties Y. A header changes tracker state only when it is answered normally,
+so a header lost to an hclk reset or answered during an mclk reset changes
+nothing.
+
+A header taken at hclk edge E0 sees every tracker update committed at an mclk
+edge up to E0 + 8. An RwD's own update is committed at E0 + 9 and is therefore
+seen by the next header on either lane.
+
+Registers
+---------
+
+Every register access is a 32-bit transfer with no wait state, except an
+unmapped address, which gets the two-cycle ERROR response. Writes to read-only
+registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
+0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 8 14 55
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5C0E_0100
+     - constant
+   * - 0x004
+     - CONFIG
+     - RO
+     - 0x0000_4220
+     - [5:0] NTRK, [9:8] log2 of the job count (2), [15:12] channels (4).
+       The reset value is for NTRK = 32.
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [3:0] job done, [7:4] job aborted, [8] re-read limit reached,
+       [9] command error
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as IRQ_STATUS
+   * - 0x020
+     - CMD
+     - WO
+     -
+     - [3:0] op, [5:4] job. A write starts a command. A write while busy is
+       ignored and sets IRQ_STATUS[9].
+   * - 0x024
+     - CMD_STATUS
+     - RO
+     - 0
+     - [0] busy, [1] err of the last command
+   * - 0x028
+     - ARG0
+     - RW
+     - 0
+     - argument 0
+   * - 0x02C
+     - ARG1
+     - RW
+     - 0
+     - argument 1
+   * - 0x030
+     - RESP0
+     - RO
+     - 0
+     - response word 0 of the last command
+   * - 0x034
+     - RESP1
+     - RO
+     - 0
+     - response word 1 of the last command
+
+A command takes some tens of fclk cycles. It reads ARG0 and ARG1 while it
+runs, so a write to them while busy is ignored, and you poll
+CMD_STATUS.busy for the end. CMD_STATUS.err is set when the op is unknown or
+not allowed in the job's state, and the command then changes nothing.
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 5 14 14 30 37
+
+   * - op
+     - Name
+     - Allowed in
+     - Arguments
+     - Effect and response
+   * - 1
+     - WINDOW
+     - any state
+     - ARG0[15:0] = DPA[39:24], ARG0[31] = enable
+     - sets the alias window for all jobs
+   * - 2
+     - OPEN
+     - FREE
+     - ARG0[27:0] = T (T[8:0] = 0), ARG1[27:0] = Z
+     - goes to LOADING, sets entries (1, s) to T + s and clears the inverse
+       map and the job's re-read count
+   * - 3
+     - SOURCE
+     - LOADING
+     - ARG0[8:0] = j, ARG1[27:0] = F[j]
+     - sets entry (0, j) to F[j], and inverse map [F[j] - T] to j when F[j]
+       lies in the target
+   * - 4
+     - START
+     - LOADING
+     -
+     - goes to ACTIVE. You give all 512 SOURCE commands first, since the
+       block does not count them.
+   * - 5
+     - STATUS
+     - any state
+     -
+     - RESP0 = {[31:16] re-reads, [15:8] trackers held, [2:0] state},
+       RESP1 = leftover free frame, valid in DONE reached from ACTIVE
+   * - 6
+     - TABLE_READ
+     - any state
+     - ARG0[9:0] = {kind, slot}
+     - RESP0[27:0] = the entry's frame
+   * - 7
+     - TABLE_WRITE
+     - ABORTED
+     - ARG0[9:0] = {kind, slot}, ARG1[27:0] = frame
+     - writes the entry in both table copies
+   * - 8
+     - TRACKER_READ
+     - any state
+     - ARG0[5:0] = tracker (below NTRK), ARG0[10:8] = field
+     - RESP0 = field 0 {[27:16] page id, [3:2] job, [1] aborted, [0] valid},
+       1 X, 2 Y, 3 written[31:0], 4 written[63:32]
+   * - 9
+     - REPAIRED
+     - ABORTED
+     -
+     - goes to DONE and frees the job's trackers
+   * - 10
+     - RELEASE
+     - DONE, ABORTED
+     -
+     - goes to FREE and frees the job's trackers
+   * - 11
+     - REREAD_LIMIT
+     - any state
+     - ARG0[15:0] = limit
+     - IRQ_STATUS[8] is set when a job's re-read count reaches the limit
+       (0 for never)
+
+A job's states are FREE (0), LOADING (1), ACTIVE (2), DONE (3) and ABORTED (4).
+ACTIVE goes to DONE when the walk has finished and the job holds no tracker.
+LOADING and ACTIVE go to ABORTED on an mclk reset. IRQ_STATUS sets a job's done
+bit when the job goes from ACTIVE to DONE, but not on REPAIRED, and its aborted
+bit when it enters ABORTED. A job needs at most 1,024 moves, and with
+unstalled ports the engine moves one page every 64 cycles in steady state, so
+a full job finishes within 66,000 cycles from the edge at which START executes
+to the done flag.
+
+Where requests meet
+-------------------
+
+Every Req returns the newest data of its line, whichever of the two copies it
+is sent to. The tables below give the route and the state change wherever two
+requests can meet on one line, tracker or table row. Where the route is free,
+both choices return the same data.
+
+.. list-table:: A header against a move on one line
+   :header-rows: 1
+   :widths: 22 20 26 32
+
+   * - Line state
+     - Req
+     - Partial RwD
+     - Full-line RwD
+   * - not held (no tracker holds the page)
+     - table entry
+     - table entry
+     - table entry
+   * - held, not written, not dirty
+     - X
+     - X, sets dirty, staged data dropped, read again at least 64 cycles later
+     - as a partial RwD
+   * - held and written
+     - Y
+     - Y
+     - Y
+   * - held, not written, dirty
+     - X
+     - X, line stays dirty, its re-read waits at least 64 cycles from this
+       header
+     - Y and sets written if the line at Y is free and the engine has nothing
+       outstanding on it, otherwise as a partial RwD
+   * - in the port window (the engine's write has left staging and is not
+       yet accepted)
+     - X
+     - X, sets dirty, the engine's write when accepted does not set written,
+       and the line is read again
+     - X, as a partial RwD, because the engine has a write outstanding
+
+When the engine's write counts, its written bit is set one or two mclk edges
+after the edge at which the port accepts the write's last beat. A header whose
+query edge (E0 + 9) comes at least 3 cycles after the acceptance then goes to
+Y, one whose query edge comes at most 1 cycle after it goes to X, and the route
+of the one hclk slot between is free. If a dirty mark and the written bit fall on the
+same edge, or a dirty mark and the slice's claim of the line, the dirty mark
+wins and the line is read again.
+
+**An RwD against the write still in the port.** The port-window row above
+holds it. The engine's copy has left staging, so nothing is left to drop, and
+the write is stopped from counting instead. Y may receive the stale data, but
+no header is sent there until a later clean copy sets the written bit.
+
+**A stale engine write against a newer host write.** A full-line RwD goes to Y
+only when the slice has no read, staged data or port write outstanding on the
+line. An engine write that waits in a stalled port can therefore never be
+accepted after a host write that was sent to Y, so it cannot overwrite newer
+data there.
+
+**Both lanes on one tracker in one cycle.** Both lanes query every tracker in
+the same mclk cycle and see the state before either lane's update. Only the
+RwD lane updates. A Req and an RwD taken in the same hclk cycle on one line are
+answered as if the Req came first. On different lines of one page they do not
+interact.
+
+**A table read-modify-write against a header read.** Header reads and table
+updates use separate slots, and an update is a read slot and a write slot four
+mclk cycles apart. A header that reads the row between them gets the old
+entry. Its tracker is still valid at its query, because a tracker stays valid
+for 8 cycles after its table write slot, so the header goes to Y all the same.
+At the ports the order of a table switch and a header is free.
+
+**Loader, walker and AHB on one table row.** Every table and inverse-map access
+other than a header read goes through the job's update slots, one
+read-modify-write at a time, and both table copies are written in the same
+slot. Each update is atomic, and a later one sees every earlier one. The
+loader (OPEN, SOURCE) runs only in LOADING, the walker's reads and the table
+switches only in ACTIVE, and TABLE_WRITE only in ABORTED, so only TABLE_READ
+can meet another requester. A TABLE_READ that meets a table switch returns the
+entry from before or after it, and the order is free.
+
+**Four jobs on the tracker pool.** Job j may allocate a tracker only while the
+free trackers outnumber the other ACTIVE jobs that hold none. Every ACTIVE job
+therefore gets a tracker, and a job whose chain has stalled cannot take the
+whole pool. Allocation among jobs is round-robin and otherwise free.
+
+**A page in a cycle inside the target.** A page is held by at most one tracker.
+A page parked in the hole gets its second move only after the first move's
+table switch, so between the two moves its headers go to the table entry,
+which names the frame where it is parked.
+
+**Headers for a job aborted by an mclk reset.** After an mclk reset, every
+window header for a job that the reset aborted passes unchanged with err = 1
+until REPAIRED or RELEASE. The frozen trackers never steer a header. After
+REPAIRED the job is DONE and its headers are served from the table.
+
+Resets
+------
+
+Every reset input is asserted asynchronously, may be released at any time, and
+must be held low for at least 64 mclk cycles (45.7 ns) with the clocks
+running. Each input passes through a two-stage synchronizer in each clock that
+it reaches, so a domain enters reset within 3 cycles of its clock after the
+assertion and leaves it at the second or third rising edge of its clock after
+the release. Resets may overlap in any order, and the block then behaves as
+for their union.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 24 38
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Ports during and after the reset
+   * - ``por_n``
+     - every register of every domain, so no tracker is valid, every job is
+       FREE and every register has its reset value
+     - SRAM contents, which are undefined after power-up
+     - ``hdr_ready`` low, no channel command, AHB as for ``frst_n``. You must
+       assert it at power-up before anything else is used.
+   * - ``mrst_n``
+     - walker, slices (staging, queues), redirect core, command handshake,
+       and the epoch toggles
+     - trackers (valid ones marked aborted), job parameters, tables, inverse
+       maps, window, re-read counts and limit. Jobs in LOADING or ACTIVE go
+       to ABORTED.
+     - ``hdr_ready`` low, headers taken before it answered in their slots
+       unchanged with err = 1, responses to earlier commands dropped, no new
+       channel command. A command in flight or written during it ends with
+       CMD_STATUS.err = 1.
+   * - ``hrst_n``
+     - header lanes
+     - all mclk and fclk state
+     - ``hdr_ready`` low, headers in flight not answered and without effect
+   * - ``frst_n``
+     - AHB-Lite slave and registers (IRQ_ENABLE = 0, IRQ_STATUS = 0,
+       ``ahb_irq`` low)
+     - the engine, which keeps running, and all job state
+     - no transfer performed. A command in flight completes on the mclk side
+       and its response is discarded.
+
+``hdr_ready`` falls within 3 hclk cycles of the assertion of ``por_n``,
+``mrst_n`` or ``hrst_n``. It rises at least 2 and at most 6 hclk cycles after
+the mclk and hclk domains have both left reset, and the first header taken
+then is answered normally. A channel slice sends no beat while its domain is
+in reset, except the second beat of a write whose first beat was taken before
+it.
+
+For the AHB-Lite port, a reset ends at the third rising edge of fclk after
+``frst_n`` (or ``por_n``) rises, and a transfer whose address phase comes at or
+after that edge is taken normally. While the fclk domain is in reset the slave
+samples no address phase and drives ``ahb_hreadyout`` high and ``ahb_hresp``
+OKAY, so the fabric must present no transfer then. After ``frst_n``,
+CMD_STATUS.busy reads 1 until the mclk side has finished a command that was in
+flight at the reset, and IRQ_STATUS records only state changes that happen
+after the reset ends. A job that is already DONE then does not set its done
+bit, so you read each job's STATUS after an fclk reset.
+
+Recovery after an mclk reset
+----------------------------
+
+An mclk reset in mid-job leaves each aborted move partly copied. The written
+lines are at Y and the others at X, and the table still names X. You recover
+as follows.
+
+1. Wait until ``hdr_ready`` is high again, then give STATUS for each job. A
+   job in ABORTED that holds no tracker was aborted in LOADING, so RELEASE it
+   and open it again.
+2. For each tracker below NTRK (CONFIG[5:0]), read field 0 with TRACKER_READ,
+   and keep those that are valid, aborted and of the job. Read their X, Y and
+   written bits (fields 1 to 4).
+3. Order the moves. Where the X of move P is the Y of move Q and neither has
+   all 64 lines written, Q fills the frame that P empties. Complete P before Q,
+   or roll back Q before P. A move with every line written needs no copy.
+4. To complete a move, copy every line whose written bit is clear from X to Y
+   outside the window, then set the page's entry ({kind, slot} from the page
+   id) to Y with TABLE_WRITE. To roll a move back, copy each written line
+   from Y back to X and leave the entry.
+5. Give REPAIRED. The job goes to DONE, its trackers are freed, and its window
+   headers are served from the table again.
+
+Pages that no tracker held are where their table entry says. The job is
+consistent after REPAIRED but not finished, and its leftover free frame in
+STATUS is not valid. You read the table with TABLE_READ and finish the
+assembly with a new job or in firmware. Until REPAIRED, the host's accesses to
+the job through the window fail with err = 1, so no host write can land on a
+copy that the recovery overwrites.
+
+Integration requirements
+------------------------
+
+The block relies on the following from its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Neighbour
+     - Requirement
+   * - DDR channel controller
+     - Serves accesses to one line in the order it accepts them, across its
+       host and engine ports.
+   * - DDR channel controller
+     - Accepts a rewritten host access within G = 32 mclk cycles of the hclk
+       edge at which the block answers it.
+   * - DDR channel controller
+     - Returns read data within about 300 ns for full rate. A longer latency
+       lowers the rate in proportion and does not affect correctness.
+   * - DDR channel controller
+     - Returns the two beats of a read together, beat 0 first, without
+       interleaving reads, and echoes every tag unchanged.
+   * - DDR channel controller
+     - Accepts the second beat of a write within G = 32 mclk cycles of the
+       first.
+   * - DDR channel controller
+     - Is reset with ``por_n``, or has no engine command outstanding when
+       ``por_n`` is asserted.
+   * - CXL controller
+     - Sends headers only while ``hdr_ready`` is high, takes the answer 5 hclk
+       cycles later, and performs no access whose err is 1 but completes it
+       to the host with an error.
+   * - Fabric
+     - Presents no transfer to the block while ``frst_n`` or ``por_n`` is
+       asserted, nor before the third fclk edge after its release.
+   * - Firmware and host
+     - Reach a LOADING, ACTIVE or ABORTED job's frames only through the
+       window, except for the recovery copies.

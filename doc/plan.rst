@@ -1,0 +1,718 @@
+Sorrento-CE specification
+=========================
+
+Sorrento-CE assembles a 2 MB huge page in place inside a CXL memory
+expander. You post a job over AHB-Lite, the engine copies 4 KB pages between
+DDR frames through four channel slices, and a redirect pipeline rewrites the
+address of every CXL.mem M2S Req and RwD header so that host accesses made
+during the job reach the current copy of each 64-byte line. The block is one
+flat level, ``sorrento_ce``, in ASAP7 at 1.4 GHz, with about 85,000 cells and
+20 SRAM macros. It is signed off in the modes ``func``, ``shift`` and
+``capture``.
+
+The ports, registers and commands are given in *Sorrento-CE interface*, which
+is the contract that the testbench and the reference model are written from.
+This document explains the design behind it and derives its sizes and margins.
+
+Jobs
+----
+
+A job is 512 source frames F[j], an aligned 2 MB target T and one free frame
+Z. Subpage j belongs in slot j of the target, which is frame T + j. Device
+physical addresses are 40 bits, so a frame number is DPA[39:12] (28 bits) and
+a line is DPA[11:6]. Up to four jobs run at once, each in its own job slot.
+
+You open a job with its target and free frame, give the 512 sources and start
+it. The walker then orders the page moves, the move-tracker bank holds each
+move in flight, and the job becomes DONE when the walk has finished and the
+job's last tracker has been released. You then read each displaced occupant's
+new frame from the location table, remap your page tables and release the
+job. The frame left free at the end is reported in the job's status.
+
+The host's view
+---------------
+
+While a job is active, the host reaches the job's pages only through a 16 MB
+alias window. You set its base (DPA[39:24]) and enable with the WINDOW
+command. A window address decodes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Field
+     - DPA bits
+     - Meaning
+   * - job
+     - 23:22
+     - job slot 0 to 3
+   * - kind
+     - 21
+     - 0 for subpage j, 1 for the occupant displaced from slot s
+   * - slot
+     - 20:12
+     - j or s
+   * - line
+     - 11:6
+     - line of the page
+
+The page id is {job, kind, slot} (12 bits). The pair {kind, slot} indexes the
+job's 1,024-entry location table directly, so no search by frame number is
+needed. The answer is {frame, DPA[11:0]}, where frame is the table entry,
+unless a tracker holds the page and the line's written bit is set, in which
+case it is the tracker's destination frame. A header outside the window passes
+unchanged. A window header for a job that is FREE, LOADING or ABORTED passes
+unchanged with its error flag set.
+
+Accesses that name a job's frames directly, rather than through the window,
+are not redirected. Firmware must keep the host away from T, Z and every F[j]
+except through the window while the job is LOADING, ACTIVE or ABORTED.
+
+Move protocol
+-------------
+
+Channels interleave at 256 bytes on DPA[9:8]. Slice c therefore copies the 16
+lines L with L[3:2] = c of every page inside its own channel, and a move never
+carries data between slices. A move X to Y holds a tracker from allocation to
+its last write acknowledge. For each of the 64 lines the tracker keeps a
+written bit, which means that a clean copy of the line has been accepted at Y
+by the channel port, and a dirty bit, which means that the host wrote the line
+at X after the engine last claimed it.
+
+The protocol rests on two properties of the system, which *Sorrento-CE
+interface* states as integration requirements. The DDR controller serves
+accesses to one line in the order it accepts them, across its host and engine
+ports. A rewritten host access is accepted within G = 32 mclk cycles of
+leaving the redirect pipeline. D is the number of mclk edges from the earliest
+pipeline stage that reads tracker state to the hclk output register. The
+tracker is read in the cycle that ends at E9 and the output register loads at
+E10 (see Redirect pipeline), so D = 2. A header that reads tracker state just
+before an update can still be accepted by the controller G + D = 34 cycles
+after that update, and every engine wait below must be at least that long.
+
+1. A header for a line whose written bit is clear goes to X, and otherwise
+   to Y.
+2. A move makes its first read at least G + D cycles after its tracker is
+   allocated. Every host write to the page that missed the new tracker has
+   then reached the controller.
+3. An RwD for a line whose written bit is clear goes to X and sets the dirty
+   bit. If the line's data has already left staging when the mark arrives, that
+   write does not count, and the slice sets the written bit at the write's
+   acceptance only when no such mark arrived. Staged data of a dirty line is
+   dropped, and the line is read again at least G + D cycles after the header.
+   A full-line RwD (not a partial one) to a dirty line goes to Y instead and
+   sets the written bit, provided that the move that empties Y has finished
+   that line and the slice has no read, staged data or port write outstanding
+   on it. Otherwise it goes to X and the line stays dirty. A line that the host
+   writes often still completes this way. Re-reads are counted for each job,
+   and a limit that you set raises an interrupt.
+4. A move writes line L of Y only after the move that empties Y has set its
+   written bit for L at least G + D cycles earlier, so that host reads routed
+   to the old content have reached the controller. A move reads line L of X
+   only after the move that fills X has set its written bit for L. Moves along
+   one chain therefore overlap line by line rather than page by page.
+5. When all 64 lines are written, the location entry is switched to Y in both
+   table copies. The tracker stays valid until at least G + D cycles after its
+   last written bit, until 8 cycles after the table write slot, and until all
+   its write acknowledges have arrived.
+6. A page is held by at most one tracker. The second move of a page that
+   passes through the hole (a cycle inside the target) is allocated only after
+   the first move's table switch.
+
+Every wait above is implemented as 64 cycles rather than 34. One aging sweep
+of the tracker bank serves all of them. It visits each tracker at a fixed
+interval, and a bit counts as aged only when it was set at least 64 cycles
+earlier, so a single interval needs one sweep and one snapshot for each group
+of bits. The waits of rules 2, 3 and 5 overlap the traffic of other moves,
+because a move takes 64 cycles anyway, and the 30 cycles above G + D leave
+room for a deeper pipeline without a change to the protocol. The wait of
+rule 4 lies on the job's critical path and is discussed under Throughput.
+
+Each active job keeps one tracker in reserve. Job j may allocate only while
+the free trackers outnumber the other ACTIVE jobs that hold none, so a stalled
+job cannot take every tracker from the others.
+
+The protocol is model-checked in Murphi before the tracker, walker and
+redirect RTL is written. The message model covers host reads and writes,
+engine reads and writes with a write in the port, the acceptance order and the
+window G. The pipeline model follows the redirect cycle by cycle with its
+tables, trackers, D and the read-modify-write slots. Both run at the smallest
+size at which requests collide (two lines, three frames and three trackers,
+so that a cycle inside the target can be expressed) and check ownership, data,
+order, deadlock and the progress of a line that the host keeps writing. You
+run them with ``make model``, which is not part of CI. Each counterexample
+becomes a bench test, and each decision it forces is written into this
+section.
+
+Walker order
+------------
+
+The walker keeps a context for each ACTIVE job and serves the jobs
+round-robin. It allocates moves in dependency order, so the move that empties
+a frame is allocated before the move that fills it.
+
+It first follows the chains that start at foreign slots. Slot s is foreign
+when its occupant T + s is not one of the job's subpages, which the job's
+inverse map shows. The walker moves the occupant into the current hole and
+then moves subpage s from F[s] into T + s. If F[s] lies inside the target, the
+slot it vacated is filled next through the inverse map, and so on until a
+source outside the target is vacated. That frame becomes the hole. Subpages
+already in place cost nothing.
+
+Cycles that lie wholly inside the target come next. For each cycle the walker
+parks the content of its first slot in the hole, fills the slots along the
+cycle, and leaves the last vacated slot open as the next cycle's hole. When
+every cycle is open, the walker closes them in reverse order. Closing a cycle
+moves its parked page home into the slot that was left open for it, which
+frees the previous cycle's open slot, where that page was parked. The hole at
+the start of the cycles is the job's leftover free frame. The link from each
+parked page back to the previous cycle is kept in the inverse map's spare
+bits or recovered from the location table.
+
+A cycle of k slots costs k + 1 moves where k foreign slots would cost 2k, so
+a job never takes more than 1,024 moves. Closing each cycle at once would
+make every cycle wait on rule 6 for its first move's table switch, which comes
+after the last acknowledge. With the latency run's 250 ns read and 1.15 us
+acknowledge, each two-page cycle would then take at least 2,024 mclk cycles,
+and a job of 256 of them about 518,000. In reverse order each closing move finds its first
+move switched long before, and only the turn from opening to closing waits
+once for one tracker's life.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 46 18
+
+   * - Module
+     - Clock
+     - Contents
+     - Cells (estimate)
+   * - ``tracker_bank``
+     - mclk
+     - NTRK trackers (page id, source and destination frames, 64 written and
+       64 dirty bits and their aging), two match ports, slice update ports
+     - 30,000 at 32
+   * - ``chan_slice`` (x4)
+     - mclk
+     - command sequencer, read-ahead within staging space, staging pair,
+       write-data path, tags
+     - 6,000 each
+   * - ``redirect`` (two lanes)
+     - hclk ends, mclk core
+     - window decode, table read, tracker match, line select, rewrite
+     - 3,000 a lane
+   * - ``walker``
+     - mclk
+     - chain and cycle following, move issue
+     - 4,000
+   * - ``job_ctrl``
+     - mclk
+     - four job slots, table loader, table and inverse-map access slots,
+       command executor
+     - 6,000
+   * - ``ahb_regs``
+     - fclk
+     - AHB-Lite slave, registers, interrupt, crossings to mclk
+     - 4,000
+   * - ``clock_ctrl`` (x2), ``scan_clock_mux``
+     - root
+     - pulse gate and glitch-free mux, fclk scan mux
+     - 300
+
+The units add up to about 74,000 cells at NTRK = 32. Each tracker costs about
+940 cells, so 85,000 cells would need about 43 trackers, beyond the accepted
+range of 12 to 40. NTRK is 32 pending the first synthesis, which sets it within
+that range to bring the block nearest 85,000 cells and is recorded in runs/.
+If the block is still short at 40, the planned size is corrected here and no
+logic is added. SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_256x128``, ``sram_256x32``, ``clock_gate`` and ``sync_2ff``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 10 30 22
+
+   * - Group
+     - Macro
+     - Count
+     - Organization
+     - Access
+   * - Location tables
+     - ``fakeram_256x128``
+     - 8
+     - one per job and header lane, four 32-bit entries a row, row
+       {kind, slot}[9:2]
+     - header read slot and update slot in each hclk cycle
+   * - Inverse maps
+     - ``fakeram7_256x32``
+     - 4
+     - one per job, two 16-bit slot entries a row
+     - update slots (walker and loader)
+   * - Staging buffers
+     - ``fakeram_256x128``
+     - 8
+     - a pair a slice, used as one 256-entry by 256-bit store
+     - one access a cycle
+
+A table entry is {valid, three reserved bits, frame}. The Req lane reads the
+first copy of the addressed job's table and the RwD lane the second. Both
+copies are written in the same update slot, so they never differ at a header
+read. Neither macro has a write mask, so an entry update is a read-modify-write
+that takes two update slots, one update every four mclk cycles.
+
+A slice's staging pair holds 256 beats, which is eight blocks of 16 lines and
+two beats. One block holds one move's share of a page in that slice, so a
+slice can stage eight moves at once.
+
+Both macros have only a typical timing view. They carry a 10% derate, and every
+figure here that rests on them (the 240 ps clock-to-output used for pipelining,
+the macro clock pins' share of the insertion budget and the macro power) is an
+estimate.
+
+Redirect pipeline
+-----------------
+
+A header is taken on hclk, looked up in the mclk core and driven out on hclk
+exactly 5 hclk cycles later, inside the 6-cycle slot that the CXL controller's
+pipeline fixes. The edges below are mclk edges, with E0 the hclk edge that
+takes the header, so hclk edges are the even ones. The signal ``hphase`` marks
+the mclk cycles that start at an hclk edge. Those cycles are the header read
+slots and the others are update slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - E0
+     - hclk input register takes the header
+   * - E1
+     - window decode and job state registered
+   * - E3
+     - the lane's table SRAMs capture the row address (read slot E2 to E3)
+   * - E4
+     - table row registered
+   * - E5 to E8
+     - entry selected and checked, query operands registered
+   * - E9
+     - tracker query in the cycle that ends at E9, result registered, RwD
+       updates committed
+   * - E10
+     - hclk output register loads the answer
+
+The header's own address travels on hclk registers beside the core, so the
+slot is answered even while the core is in reset. The table read may move to
+the read slot that ends at E5 or E7 but never earlier than E3. A header then
+reads the table at most 7 cycles before its query, so a tracker that stays
+valid for 8 cycles after its table write slot (rule 5) is still found by every
+header that read the old entry. A header that reads a row between the two
+slots of a read-modify-write also gets the old entry, which is why the drain
+counts from the write slot.
+
+Tracker state is sampled in the last mclk stage. An update committed at any
+edge up to E8 is therefore seen by the header taken at E0, and an RwD's own
+update at E9 is seen by the next header on either lane (taken at E2, queried
+at E11). Both lanes match against every tracker in the same cycle, and only
+the RwD lane updates tracker state.
+
+Throughput
+----------
+
+Each page move costs every slice 32 read beats into staging and 32 write beats
+out of it. The staging pair takes one access a cycle, so the floor is 64 mclk
+cycles a move. A job of 1,024 moves takes at least 65,536 cycles, which leaves
+about 460 cycles for the ramp within the 66,000-cycle target. The bench
+workload is one full job with unstalled ports at a short fixed latency, and it
+prints ``FIGURE assembly_cycles N`` from the START command's edge to the done
+flag.
+
+With one hole, every move fills the frame that the move before it emptied, so
+the whole job is one chain and the wait of rule 4 sits between every two
+moves. A move's line L is accepted at Y no sooner than the wait after the
+predecessor's written bit for L, plus about three cycles from the end of the
+wait to the port's acceptance. With a 64-cycle wait each link therefore takes about 67
+cycles, and a full job about 68,600 cycles, which is above the target. An
+aging sweep that can age a bit as late as 128 cycles after it was set would
+bring the job near 100,000 cycles. The rule 4 wait must end within about 60
+cycles of the predecessor's written bit for the target to hold, and G + D = 34
+cycles is all that the protocol needs. The workload run measures the figure,
+and the rule 4 wait is the one to shorten if the run confirms this estimate.
+
+Staging, not the trackers, bounds the read latency that full rate can hide. A
+read is issued only into reserved staging space, which is free again when the
+write data leaves. At one move every 64 cycles, the eight blocks of a slice
+cover 512 cycles, and a block is held for about 64 cycles of its own traffic
+plus the read latency. Full rate therefore needs a read latency of at most
+about 448 cycles (320 ns), and the interface sets the bound at about 300 ns to
+leave room for queueing. The rest of the latency goes on the write
+acknowledge, where only trackers are held.
+
+A tracker is held for about 64 cycles before its first read, the read latency,
+about 64 cycles of transfer and the acknowledge latency. With the latency
+run's 250 ns (350 cycles) and 1.15 us (1,611 cycles) that is about 2,090
+cycles, so NTRK trackers sustain one move every max(64, 2,090 / NTRK) cycles.
+That gives about 65 cycles a move at 32 trackers, 87 at 24 and 174 at 12
+(estimates). The latency run prints the steady cycles per move.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - mclk
+     - 714 ps (1.4 GHz)
+     - DDR PLL, through clock controller A
+     - trackers, walker, slices, tables, redirect core
+   * - hclk
+     - 1,428 ps
+     - the same PLL, rising edges aligned with mclk, through controller B
+     - header input and output registers
+   * - fclk
+     - 2,500 ps
+     - fabric, asynchronous
+     - AHB-Lite slave and registers
+   * - tclk
+     - 10 ns
+     - chip test controller
+     - every register in ``shift``, the fclk domain in ``capture``
+
+mclk and hclk are related (2:1, same phase) and are timed together in
+``func`` and ``capture``. Paths between fclk and either of them pass through
+two-flop synchronizers or the four-phase command handshake. They are bounded
+with ``set_max_delay`` and ``set_false_path -hold`` written between registers,
+each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - mclk, hclk, fclk
+   * - ``shift``
+     - 1
+     - 1
+     - tclk through every root
+   * - ``capture``
+     - 1
+     - 0
+     - mclk and hclk through their controllers' pulse gates, tclk on the fclk
+       domain
+
+The port budgets are taken from the mean clock arrival at the port registers.
+After the external delay and the setup uncertainty, a channel port leaves
+714 - 290 - 20 = 404 ps inside the block, a header port 1,428 - 640 - 30 =
+758 ps and an AHB-Lite port 2,500 - 1,250 - 75 = 1,175 ps. Channel outputs come
+straight from registers for this reason.
+
+Clock controllers
+-----------------
+
+Each on-chip clock controller sits at its clock root. Its glitch-free mux
+selects, on ``test_mode`` alone, between the free-running functional clock and
+the test clock, so it switches only at test entry and exit while both inputs
+run. The test clock is ``tclk AND scan_en``, ORed with the functional clock
+through a pulse gate. ``scan_en`` changes only while tclk is low and the pulse
+gate is shut, so the OR needs no further protection. The pulse gate's test
+enable is tied low. The fclk root has a plain scan clock mux selected by
+``test_mode``.
+
+In ``capture``, a rising edge on the controller's trigger (``test_trig_a`` for
+mclk, ``test_trig_b`` for hclk, asynchronous) is synchronized into its own
+clock and opens the pulse gate for exactly two pulses, one to launch and one
+to capture. Triggers in ``shift`` are ignored, and the two domains capture in
+separate patterns. Each mode's SDC makes one path through each root live by
+case analysis on the mode pins and on the mux's enable registers.
+
+The mux enables are non-scan flip-flops with asynchronous reset
+(``DFFASRHQNx1``), the only asynchronous resets in the block. In ``func`` the
+mux's test input is constantly low, so a test-side enable that powers up at 1
+would get no edge to clear it and would keep the functional clock off for
+good. The test-side enable is therefore cleared asynchronously while
+``test_mode`` is low and ``por_n`` or the domain's own reset (``mrst_n`` for
+controller A, ``hrst_n`` for controller B) is asserted. The functional side then
+turns on after two edges of its free-running clock. The controllers' trigger
+synchronizers, pulse counters and mux enables are not scanned.
+
+Resets
+------
+
+The block has four reset inputs, asserted asynchronously and synchronized by
+two flip-flops in each clock that they reach. Flip-flops use synchronous
+reset, since ASAP7 scan flops have no asynchronous reset.
+
+``por_n`` is the power-on reset. It clears every register of every domain,
+including the tracker valid bits, the job states and the channel epoch, and
+clears the controllers' test-side enables asynchronously. It must be asserted
+at power-up before anything else is used, with the clocks running. SRAM
+contents are not cleared. No other input can tell a power-up from a later
+reset that must keep state, which is why the power-on reset is a separate pin.
+
+``mrst_n`` resets the mclk domain's sequencing and keeps its state. The
+walker, the slices (staging, block bindings and queues), the redirect core and
+the command handshake are cleared, and the channel epoch toggles, so responses
+tagged before the reset are dropped. The trackers, the job parameters, the
+tables and the inverse maps are frozen. Valid trackers are marked aborted, and
+jobs in LOADING or ACTIVE go to ABORTED. ``hdr_ready`` falls, and headers
+already taken are answered in their slots, unchanged with the error flag set.
+After the reset every window header for an aborted job passes with its error
+flag set until you give REPAIRED or RELEASE, and the frozen trackers are used
+only by the recovery commands. A reset that cleared the trackers would leave
+tables pointing at frames that half-finished moves had overwritten, and a
+redirect that kept answering from the frozen state would let a host write land
+on a copy that the recovery later overwrites.
+
+``hrst_n`` empties the header lanes and ``frst_n`` resets the AHB-Lite slave
+and its registers. Neither touches the mclk state. Their effects on the ports
+are given in *Sorrento-CE interface*, section Resets.
+
+Every reset must be held low for at least 64 mclk cycles (45.7 ns). The
+length covers, in series, the work that a reset must finish before the domain
+leaves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Item
+     - Worst case
+     - mclk cycles
+   * - Reset synchronizer in the slowest clock (fclk), two stages and the
+       edge of arrival
+     - 3 fclk
+     - 10.5
+   * - Header drain, every header taken before the reset answered in its
+       slot
+     - 5 hclk
+     - 10
+   * - Four-phase command handshake back to idle, two crossings into fclk and
+       two into mclk at 3 cycles of the receiving clock each
+     - 6 fclk + 6 mclk
+     - 27
+   * - Sum
+     -
+     - 47.5
+   * - Minimum length
+     -
+     - 64
+
+The length also covers the second beat of an engine write whose first beat
+the port accepted before the reset. The controller accepts it within G = 32
+cycles of the first, so no half-accepted write remains when the domain leaves
+reset.
+
+Test
+----
+
+The block is full scan with 16 chains, and each chain stays in one clock
+domain, so no chain needs a lockup latch. The first synthesis's flop counts
+set the split, which is planned as 14 chains for mclk, one for hclk and one for
+fclk. Scan flops replace every flip-flop after the floorplan, and the chains
+are stitched by location after the first global placement. No chain ends on
+the first stage of a synchronizer. Clock gates are the kit's ICG with the test
+enable tied to ``scan_en``, except the controllers' pulse gates.
+
+A testbench of each controller probes the root clock across shift, capture and
+shift again, and must show exactly two pulses per trigger and none during
+shift. It starts one power-up with the test-side enable at 1. It runs on the
+RTL and on the routed netlist. A scan shift simulation flushes a pattern
+through every chain of the routed netlist.
+
+Floorplan
+---------
+
+The outline is an L whose northeast quarter is a notch for the neighbouring
+media-management processor. The bounding box is derived from the south macro
+row. The row holds twelve upright ``fakeram_256x128`` (16.72 um by 84 um), the
+four RwD tables at the west end and then the four staging pairs in channel
+order. Each pair is mirrored so that its pin edges face each other across a
+10 um channel, above its slice's port logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro row width
+     - 12 x 16.72 + 6 x 10 um
+     - 261 um
+   * - Slack in the row (RwD lane strip and back-to-back edges)
+     -
+     - 35 um
+   * - Bounding box width
+     -
+     - 296 um
+   * - Cell area (estimate at 85,000 cells)
+     -
+     - 11,500 um2
+   * - Macro area
+     - 16 x 1,404 + 4 x 351 um2
+     - 23,900 um2
+   * - L area needed at 63%
+     - 35,400 / 0.63
+     - 56,200 um2
+   * - Box height for that area
+     - 56,200 / (0.75 x 296)
+     - 253 um
+   * - Box height drawn
+     -
+     - 257 um
+   * - L area drawn
+     - 0.75 x 296 x 257
+     - 57,050 um2
+
+The drawn height rounds each arm to 128.5 um and gives 62% at the estimated
+cell area, which is 63% with 12,000 um2 of cells. The first synthesis's cell
+area sets the final height so that the L starts at 63%.
+
+The south arm holds, from the south edge up, a strip of about 20 um for the
+four slices' port logic, the 84 um macro row, and a band of about 24 um that
+joins the hub. Of the row's 35 um of slack, about 15 um is a strip at the west
+edge for the RwD lane and the rest spaces the five places where pairs stand
+back to back. The west arm holds the Req table group (two mirrored pairs,
+87 um wide) behind a 15 um strip for the Req lane on the west edge, with the
+inverse maps (two mirrored pairs of 27 um by 42 um, stacked) east of it. About
+35 um is left under the north edge for the AHB slave and the test logic. The
+tracker bank, walker and job control fill the hub at the inner corner, between
+the row and the west arm, where both lanes and all four slices reach them.
+Macro pin edges face logic, channels between facing pin edges are at least
+10 um, and macros are only placed upright or mirrored, never turned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Edge
+     - Pins
+     - Contents
+   * - South (south arm)
+     - 2,356
+     - four channels of 589 pins (305 out, 284 in), each under its staging pair
+   * - West (both arms)
+     - 168
+     - Req lane (83) on the west arm, RwD lane (84) and ``hdr_ready`` on the
+       south arm, each beside its table group
+   * - North of the west arm
+     - 121
+     - AHB-Lite (82), test (36), ``fclk``, ``tclk``, ``frst_n``
+   * - Notch's west edge, at the inner corner
+     - 5
+     - ``mclk``, ``hclk``, ``por_n``, ``mrst_n``, ``hrst_n``
+   * - East edges and the notch's south edge
+     - 0
+     -
+
+A staging pair is 43.4 um wide, so a channel's 589 pins come to about 13.6 a
+micron. They use the two vertical pin layers M5 and M7, whose tracks give
+about 36 a micron.
+
+Clock trees
+-----------
+
+The mclk and hclk ports and their controllers sit at the inner corner, the
+centre of the L. The three far corners of the L are then each about 277 um of
+wire away, where a root at the middle of the south edge would be 405 um from
+the northwest corner. Each tree must reach every register and macro clock pin
+within 380 ps of its port with at most 60 ps of skew, in ``func`` and
+``capture``, at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the tree (SS)
+     - Budget
+   * - Controller (pulse gate and glitch-free mux)
+     - 70 ps
+   * - Trunk from the inner corner
+     - 110 ps
+   * - Branches and clock gates
+     - 160 ps
+   * - Margin
+     - 40 ps
+   * - Limit
+     - 380 ps
+
+The 5% late derate on the 340 ps of delay takes 17 ps of the margin, which
+leaves 23 ps. To stay within the budget, the controllers and trunks are SLVT,
+and the trunks run on M5 to M7 with double spacing. The SRAM clock pins hang
+on the register tree rather than on a separate macro tree, which would spread
+them from the registers by much more than the skew limit. The macro pins'
+share of the tree rests on the typical-only SRAM model and is an estimate.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Each
+     - Count
+     - Total
+   * - Staging buffers
+     - 3.5 mW
+     - 8
+     - 28 mW
+   * - Location tables (signed off at 3.5 mW, the same macro)
+     - 2.5 mW
+     - 8
+     - 20 mW (28 mW)
+   * - Inverse maps
+     - 1.0 mW
+     - 4
+     - 4 mW
+   * - Logic at 1.4 GHz
+     -
+     -
+     - about 40 mW
+   * - Block
+     -
+     -
+     - 92 mW (100 mW)
+
+Every figure in this table is an estimate, since the macro figures rest on the
+typical-only SRAM models and the logic figure comes before the workload's
+activity. Over 57,050 um2 the sign-off estimate is about 1.75 W/mm2, or about
+160 mA at 0.63 V.
+
+Signal routing uses M1 to M7, and M8 and M9 carry power. The grid uses the
+rails, stacked vias and M8 and M9 straps about 1.6 um wide. It is fed at bump
+footprints no more than 50 um apart on each rail, about 27 for VDD and 27 for
+VSS over the L, which sign-off takes as power sources. Static drop must stay
+within 2.5% on each rail. Feeding the grid at single points 50 um apart gave
+about 2.7% for a similar ASAP7 grid at 1.6 W/mm2, so the footprints and strap
+widths are what holds the limit.
+
+Sign-off
+--------
+
+The one level, ``sorrento_ce``, is configured in ``signoff/sorrento_ce.toml``,
+which includes the specification's limits. Setup is signed off at SS with
+maximum RC and hold at SS and FF, in all three modes, with 5% OCV. The setup
+uncertainty is 20 ps on mclk, 30 ps on hclk, 75 ps on fclk and 300 ps on tclk,
+and the hold uncertainty is 8 ps. The project's own scripts
+measure what the sign-off command does not: the utilization of the L, the
+insertion delay and skew of mclk and hclk, the SLVT share (at most 28% of
+cells), pin sides and macro orientation, the scan chains and routing layers,
+and the controllers' pulses. Until the block signs off, every miss stands in
+``signoff/pending`` with its figure.

@@ -1,0 +1,29 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic por_n,
+  input  logic rst_n,
+  output logic clear,
+  output logic stop
+);
+
+  logic por_sync;
+  logic rst_sync;
+
+  // synchronize each reset input on its own
+  sync_2ff #(
+    .WIDTH (2)
+  ) u_sync (
+    .clk (clk),
+    .d   ({rst_n, por_n}),
+    .q   ({rst_sync, por_sync})
+  );
+
+  // register the combined resets ahead of their buffer trees
+  always_ff @(posedge clk) begin
+    clear <= ~por_sync;
+    stop <= ~por_sync | ~rst_sync;
+  end
+
+endmodule

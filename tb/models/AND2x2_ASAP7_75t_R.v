@@ -1,0 +1,10 @@
+// Two-input AND cell model
+
+module AND2x2_ASAP7_75t_R (Y, A, B);
+  output Y;
+  input  A;
+  input  B;
+
+  assign Y = A & B;
+
+endmodule

@@ -1,0 +1,769 @@
+// Channel slice
+
+module chan_slice
+  import sce_pkg::*;
+#(
+  parameter int NTRK = 32,
+  parameter int CHANNEL = 0
+) (
+  input  logic            clk,
+  input  logic            m_clear,
+  input  logic            m_stop,
+  input  logic            scan_en,
+
+  // allocation broadcast
+  input  logic            new_valid,
+  input  logic [TRKW-1:0] new_trk,
+  input  frame_t          new_src,
+  input  frame_t          new_dst,
+
+  // tracker query
+  output logic [TRKW-1:0] sq_trk,
+  input  logic            sq_valid,
+  input  logic            sq_aborted,
+  input  frame_t          sq_src,
+  input  frame_t          sq_dst,
+  input  logic [15:0]     sq_written,
+  input  logic [15:0]     sq_xfull,
+  input  logic [15:0]     sq_yfree,
+  input  logic [15:0]     sq_busy,
+  input  logic            sq_recent,
+
+  // line claim
+  output logic            cl_valid,
+  output logic [TRKW-1:0] cl_trk,
+  output logic [3:0]      cl_sline,
+  input  logic            cl_grant,
+
+  // write accepted by the port
+  output logic            ac_valid,
+  output logic [TRKW-1:0] ac_trk,
+  output logic [3:0]      ac_sline,
+  input  logic            ac_ok,
+
+  // write acknowledged
+  output logic            ak_valid,
+  output logic [TRKW-1:0] ak_trk,
+
+  // channel port
+  output logic            cmd_valid,
+  input  logic            cmd_ready,
+  output logic            cmd_write,
+  output logic            cmd_last,
+  output logic [33:0]     cmd_addr,
+  output logic [11:0]     cmd_tag,
+  output logic [255:0]    wdata,
+  input  logic            rdata_valid,
+  input  logic            rdata_last,
+  input  logic [11:0]     rdata_tag,
+  input  logic [255:0]    rdata,
+  input  logic            wack_valid,
+  input  logic [11:0]     wack_tag
+);
+
+  localparam int NBLK = 8;
+  localparam int WQ_DEPTH = 4;
+  localparam int RQ_DEPTH = 4;
+  localparam logic [1:0] CHAN = CHANNEL[1:0];
+
+  // bits of a tracker queue index
+  function automatic int index_width(input int depth);
+    index_width = 1;
+    while ((1 << index_width) < depth) begin
+      index_width++;
+    end
+  endfunction
+
+  localparam int QW = index_width(NTRK);
+
+  // lowest set bit of a line mask
+  function automatic logic [3:0] first_line(input logic [15:0] mask);
+    first_line = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (mask[i]) begin
+        first_line = i[3:0];
+      end
+    end
+  endfunction
+
+  // lowest set bit of a block mask
+  function automatic logic [2:0] first_block(input logic [NBLK-1:0] mask);
+    first_block = 3'd0;
+    for (int i = NBLK - 1; i >= 0; i--) begin
+      if (mask[i]) begin
+        first_block = i[2:0];
+      end
+    end
+  endfunction
+
+  // epoch
+  logic epoch;
+  logic m_stop_q;
+
+  // tracker queue
+  logic [TRKW-1:0] trk_queue [NTRK];
+  logic [QW-1:0]   tq_wr_ptr;
+  logic [QW-1:0]   tq_rd_ptr;
+  logic [QW:0]     tq_count;
+  logic [TRKW-1:0] tq_head;
+
+  // blocks
+  logic [NBLK-1:0] bound;
+  logic [TRKW-1:0] blk_trk [NBLK];
+  frame_t          blk_src [NBLK];
+  frame_t          blk_dst [NBLK];
+  logic [NBLK-1:0] blk_recent;
+  logic [15:0]     blk_xfull [NBLK];
+  logic [15:0]     blk_yfree [NBLK];
+  logic [15:0]     done [NBLK];
+  logic [15:0]     owned [NBLK];
+  logic [15:0]     staged [NBLK];
+  logic [15:0]     sending [NBLK];
+  logic [NBLK-1:0] blk_finished;
+  logic [NBLK-1:0] older [NBLK];
+  logic [NBLK-1:0] claim_oldest;
+  logic [NBLK-1:0] write_oldest;
+
+  // query
+  logic            q_valid;
+  logic            q_bind;
+  logic [2:0]      q_blk;
+  logic [2:0]      poll_ptr;
+  logic            bind_go;
+  logic [2:0]      bind_blk;
+  logic [NBLK-1:0] dup_bound;
+  logic            q_dup;
+  logic            q_kill;
+  logic            kill_valid;
+  logic [2:0]      kill_blk;
+  logic            src_load [NBLK];
+  logic            src_gclk [NBLK];
+
+  // claims
+  logic [15:0]     claim_cand [NBLK];
+  logic [NBLK-1:0] claim_pick_valid;
+  logic [3:0]      claim_pick_line [NBLK];
+  logic            claim_credit;
+  logic            claim_go;
+  logic [2:0]      claim_blk;
+  logic [3:0]      claim_line;
+  logic [2:0]      cl_blk;
+  logic            grant_pend;
+  logic [2:0]      grant_blk;
+  logic [3:0]      grant_sline;
+
+  // read command queue
+  logic [6:0]      read_queue [RQ_DEPTH];
+  logic [1:0]      rq_wr_ptr;
+  logic [1:0]      rq_rd_ptr;
+  logic [2:0]      rq_count;
+  logic            rq_push;
+  logic            rq_pop;
+  logic [2:0]      rq_head_blk;
+  logic [3:0]      rq_head_sline;
+
+  // write-out sequencer
+  logic [15:0]     write_cand [NBLK];
+  logic [NBLK-1:0] write_pick_valid;
+  logic [3:0]      write_pick_line [NBLK];
+  logic            w_valid;
+  logic [2:0]      w_blk;
+  logic [3:0]      w_sline;
+  logic            w_beat;
+  logic            w_load;
+  logic [2:0]      w_next_blk;
+  logic [3:0]      w_next_line;
+
+  // read data input
+  logic            rx_valid;
+  logic            rx_last;
+  logic [11:0]     rx_tag;
+  logic [255:0]    rx_data;
+  logic [NBLK-1:0] rx_hit;
+  logic [2:0]      rx_blk;
+  logic            rx_slot;
+  logic            rx_accept;
+
+  // staging pair
+  logic            stage_rd;
+  logic            stage_ce;
+  logic [7:0]      stage_addr;
+  logic [255:0]    stage_rdata;
+  logic            rd_valid;
+  logic [2:0]      rd_blk;
+  logic [3:0]      rd_sline;
+  logic            rd_beat;
+
+  // write beat queue
+  logic [255:0]    wq_data [WQ_DEPTH];
+  logic [7:0]      wq_meta [WQ_DEPTH];
+  logic [1:0]      wq_wr_ptr;
+  logic [1:0]      wq_rd_ptr;
+  logic [2:0]      wq_count;
+  logic            wq_pop;
+  logic [2:0]      wq_head_blk;
+  logic [3:0]      wq_head_sline;
+  logic            wq_head_beat;
+  logic            wq_load [WQ_DEPTH];
+  logic            wq_gclk [WQ_DEPTH];
+
+  // port output stage
+  logic            out_free;
+  logic            out_take;
+  logic            out_load;
+  logic            out_pair;
+  logic            pair_ready;
+  logic            read_free;
+  logic [3:0]      read_wait;
+  logic            take_read;
+  logic            take_write;
+  logic [2:0]      out_blk;
+  logic [2:0]      pick_blk;
+  logic [3:0]      pick_sline;
+  logic [2:0]      ac_blk;
+  logic            acp_valid;
+  logic [2:0]      acp_blk;
+  logic [3:0]      acp_sline;
+  logic            out_data_load;
+  logic            out_gclk;
+  logic            cmd_gclk;
+
+  // line update masks
+  logic [15:0]     claim_set [NBLK];
+  logic [15:0]     deny_clr [NBLK];
+  logic [15:0]     ack_clr [NBLK];
+  logic [15:0]     ack_set [NBLK];
+  logic [15:0]     stage_set [NBLK];
+  logic [15:0]     send_set [NBLK];
+
+  // oldest requesting block
+  function automatic logic [NBLK-1:0] oldest(input logic [NBLK-1:0] request);
+    for (int b = 0; b < NBLK; b++) begin
+      oldest[b] = request[b] && !(|(request & older[b]));
+    end
+  endfunction
+
+  // Toggle the epoch once at the start of every engine stop, so responses tagged before it
+  // fail the compare afterwards. Power-on reset also fixes its value for simulation.
+  always_ff @(posedge clk) begin
+    m_stop_q <= m_stop;
+    if (m_clear) begin
+      epoch <= 1'b0;
+    end else if (m_stop && !m_stop_q) begin
+      epoch <= ~epoch;
+    end
+  end
+
+  // queue every allocated tracker
+  assign tq_head = trk_queue[tq_rd_ptr];
+
+  always_ff @(posedge clk) begin
+    if (new_valid) begin
+      trk_queue[tq_wr_ptr] <= new_trk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      tq_wr_ptr <= '0;
+      tq_rd_ptr <= '0;
+      tq_count <= '0;
+    end else begin
+      if (new_valid) begin
+        tq_wr_ptr <= (tq_wr_ptr == QW'(NTRK - 1)) ? '0 : tq_wr_ptr + 1'b1;
+      end
+      if (bind_go) begin
+        tq_rd_ptr <= (tq_rd_ptr == QW'(NTRK - 1)) ? '0 : tq_rd_ptr + 1'b1;
+      end
+      tq_count <= tq_count + (QW + 1)'(new_valid) - (QW + 1)'(bind_go);
+    end
+  end
+
+  // bind the oldest queued tracker to a free block
+  assign bind_go = (tq_count != '0) && !(&bound);
+  assign bind_blk = first_block(~bound);
+
+  // choose the query of the next cycle
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      q_valid <= 1'b0;
+      q_bind <= 1'b0;
+      q_blk <= '0;
+      sq_trk <= '0;
+      poll_ptr <= '0;
+    end else if (bind_go) begin
+      q_valid <= 1'b1;
+      q_bind <= 1'b1;
+      q_blk <= bind_blk;
+      sq_trk <= tq_head;
+    end else begin
+      q_valid <= bound[poll_ptr];
+      q_bind <= 1'b0;
+      q_blk <= poll_ptr;
+      poll_ptr <= poll_ptr + 1'b1;
+      if (bound[poll_ptr]) begin
+        sq_trk <= blk_trk[poll_ptr];
+      end
+    end
+  end
+
+  // A stale queue entry can name a tracker that was released and allocated again while it
+  // waited, so a bind that finds its tracker in another block is undone.
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      dup_bound[b] = bound[b] && (blk_trk[b] == sq_trk) && (q_blk != b[2:0]);
+    end
+  end
+
+  assign q_dup = q_valid && q_bind && (|dup_bound);
+
+  // Finish a block whose tracker is gone, unless it still has a line in flight. The answer
+  // arrives late in the cycle, so the block is finished one cycle later.
+  assign q_kill = q_valid && (!sq_valid || sq_aborted) && (owned[q_blk] == '0);
+
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      kill_valid <= 1'b0;
+    end else begin
+      kill_valid <= q_kill;
+    end
+    kill_blk <= q_blk;
+  end
+
+  // pick a claim candidate in each block
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (bound[b] && !blk_recent[b]) begin
+        claim_cand[b] = blk_xfull[b] & ~done[b] & ~owned[b];
+      end else begin
+        claim_cand[b] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (m_stop) begin
+        claim_pick_valid[b] <= 1'b0;
+      end else begin
+        claim_pick_valid[b] <= (|claim_cand[b]) && !(claim_go && claim_blk == b[2:0]);
+      end
+      claim_pick_line[b] <= first_line(claim_cand[b]);
+    end
+  end
+
+  // Claims stop while the read queue could overflow, counting the claim on the bus and the
+  // one whose grant arrives now.
+  assign claim_credit = (rq_count + 3'(cl_valid) + 3'(grant_pend)) < 3'(RQ_DEPTH);
+  assign claim_go = (|claim_pick_valid) && claim_credit;
+  assign claim_oldest = oldest(claim_pick_valid);
+  assign claim_blk = first_block(claim_oldest);
+  assign claim_line = claim_pick_line[claim_blk];
+
+  // issue the claim
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      cl_valid <= 1'b0;
+      grant_pend <= 1'b0;
+    end else begin
+      cl_valid <= claim_go;
+      grant_pend <= cl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cl_trk <= blk_trk[claim_blk];
+    cl_sline <= claim_line;
+    cl_blk <= claim_blk;
+    grant_blk <= cl_blk;
+    grant_sline <= cl_sline;
+  end
+
+  // queue a read for every granted line
+  assign rq_push = grant_pend && cl_grant;
+  assign rq_head_blk = read_queue[rq_rd_ptr][6:4];
+  assign rq_head_sline = read_queue[rq_rd_ptr][3:0];
+
+  always_ff @(posedge clk) begin
+    if (rq_push) begin
+      read_queue[rq_wr_ptr] <= {grant_blk, grant_sline};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      rq_wr_ptr <= '0;
+      rq_rd_ptr <= '0;
+      rq_count <= '0;
+    end else begin
+      if (rq_push) begin
+        rq_wr_ptr <= rq_wr_ptr + 1'b1;
+      end
+      if (rq_pop) begin
+        rq_rd_ptr <= rq_rd_ptr + 1'b1;
+      end
+      rq_count <= rq_count + 3'(rq_push) - 3'(rq_pop);
+    end
+  end
+
+  // pick a staged line with a free destination in each block
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (bound[b]) begin
+        write_cand[b] = staged[b] & ~sending[b] & blk_yfree[b];
+      end else begin
+        write_cand[b] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (m_stop) begin
+        write_pick_valid[b] <= 1'b0;
+      end else begin
+        write_pick_valid[b] <= (|write_cand[b]) && !(w_load && w_next_blk == b[2:0]);
+      end
+      write_pick_line[b] <= first_line(write_cand[b]);
+    end
+  end
+
+  // register read data as it arrives
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      rx_valid <= 1'b0;
+    end else begin
+      rx_valid <= rdata_valid;
+    end
+    rx_last <= rdata_last;
+    rx_tag <= rdata_tag;
+    rx_data <= rdata;
+  end
+
+  // find the block of the tagged tracker
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      rx_hit[b] = bound[b] && (blk_trk[b] == rx_tag[9:4]);
+    end
+  end
+
+  assign rx_blk = first_block(rx_hit);
+
+  // Reserve the staging cycle on valid, epoch and kind alone to keep the tracker compare off
+  // the read path; a beat that then finds no block wastes that cycle.
+  assign rx_slot = rx_valid && (rx_tag[11] == epoch) && !rx_tag[10];
+  assign rx_accept = rx_slot && (|rx_hit);
+
+  // schedule the staging pair, read data first
+  assign stage_rd = !rx_slot && w_valid && ((3'(wq_count) + 3'(rd_valid)) < 3'(WQ_DEPTH));
+  assign stage_ce = rx_accept || stage_rd;
+  assign stage_addr = rx_slot ? {rx_blk, rx_tag[3:0], rx_last} : {w_blk, w_sline, w_beat};
+
+  sram_256x128 u_stage_lo (
+    .clk   (clk),
+    .ce    (stage_ce),
+    .we    (rx_accept),
+    .addr  (stage_addr),
+    .wdata (rx_data[127:0]),
+    .rdata (stage_rdata[127:0])
+  );
+
+  sram_256x128 u_stage_hi (
+    .clk   (clk),
+    .ce    (stage_ce),
+    .we    (rx_accept),
+    .addr  (stage_addr),
+    .wdata (rx_data[255:128]),
+    .rdata (stage_rdata[255:128])
+  );
+
+  // step through the two beats of the current line
+  assign write_oldest = oldest(write_pick_valid);
+  assign w_next_blk = first_block(write_oldest);
+  assign w_next_line = write_pick_line[w_next_blk];
+  assign w_load = (!w_valid || (stage_rd && w_beat)) && (|write_pick_valid);
+
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      w_valid <= 1'b0;
+      w_beat <= 1'b0;
+    end else if (w_load) begin
+      w_valid <= 1'b1;
+      w_beat <= 1'b0;
+    end else if (stage_rd) begin
+      w_valid <= !w_beat;
+      w_beat <= !w_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_load) begin
+      w_blk <= w_next_blk;
+      w_sline <= w_next_line;
+    end
+  end
+
+  // track the staging read for one cycle
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= stage_rd;
+    end
+    rd_blk <= w_blk;
+    rd_sline <= w_sline;
+    rd_beat <= w_beat;
+  end
+
+  // queue staged beats for the port, each entry on its own gated clock
+  for (genvar i = 0; i < WQ_DEPTH; i++) begin : g_wq
+    assign wq_load[i] = rd_valid && (wq_wr_ptr == i[1:0]);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (wq_load[i]),
+      .test_en (scan_en),
+      .gclk    (wq_gclk[i])
+    );
+
+    logic [255:0] data;
+
+    always_ff @(posedge wq_gclk[i]) begin
+      data <= stage_rdata;
+    end
+
+    assign wq_data[i] = data;
+
+    always_ff @(posedge clk) begin
+      if (wq_load[i]) begin
+        wq_meta[i] <= {rd_blk, rd_sline, rd_beat};
+      end
+    end
+  end
+
+  assign wq_head_blk = wq_meta[wq_rd_ptr][7:5];
+  assign wq_head_sline = wq_meta[wq_rd_ptr][4:1];
+  assign wq_head_beat = wq_meta[wq_rd_ptr][0];
+
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      wq_wr_ptr <= '0;
+      wq_rd_ptr <= '0;
+      wq_count <= '0;
+    end else begin
+      if (rd_valid) begin
+        wq_wr_ptr <= wq_wr_ptr + 1'b1;
+      end
+      if (wq_pop) begin
+        wq_rd_ptr <= wq_rd_ptr + 1'b1;
+      end
+      wq_count <= wq_count + 3'(rd_valid) - 3'(wq_pop);
+    end
+  end
+
+  // Choose the next port beat. The second beat of a write always follows the first, so a
+  // first beat is taken only when its second is queued or leaving the staging pair now.
+  assign out_free = !cmd_valid || cmd_ready;
+  assign out_pair = cmd_valid && cmd_write && !cmd_last;
+  assign pair_ready = (wq_count != '0) && ((wq_count != 3'd1) || rd_valid);
+
+  // Send a read where it cannot stall the staging pair next cycle, or after 15 cycles
+  // without one, so read data keeps arriving while writes stream out.
+  assign read_free = (wq_count + 3'(rd_valid) + 3'(stage_rd)) < 3'(WQ_DEPTH);
+  assign take_read = !out_pair && (rq_count != '0) && (!pair_ready || read_free || (read_wait == '1));
+  assign take_write = out_pair || (pair_ready && !take_read);
+  assign rq_pop = out_free && take_read;
+  assign wq_pop = out_free && take_write;
+
+  // keep the late ready to the last gate of the load enables
+  assign out_take = !m_stop && (take_read || take_write);
+  assign out_load = (cmd_ready || !cmd_valid) && out_take;
+  assign out_data_load = (cmd_ready || !cmd_valid) && take_write && (out_pair || !m_stop);
+  assign pick_blk = take_read ? rq_head_blk : wq_head_blk;
+  assign pick_sline = take_read ? rq_head_sline : wq_head_sline;
+
+  // load the port registers
+  always_ff @(posedge clk) begin
+    if (m_clear) begin
+      cmd_valid <= 1'b0;
+      cmd_write <= 1'b0;
+      cmd_last <= 1'b0;
+    end else if (m_stop) begin
+      // Finish a write whose first beat the port takes, so the controller sees whole writes.
+      if (out_pair && cmd_ready) begin
+        cmd_last <= 1'b1;
+      end else if (!(cmd_write && cmd_last) || cmd_ready) begin
+        cmd_valid <= 1'b0;
+      end
+    end else if (out_free) begin
+      cmd_valid <= take_read || take_write;
+      cmd_write <= !take_read;
+      cmd_last <= take_read || (take_write && wq_head_beat);
+    end
+  end
+
+  // Load address and tag on a gated clock, so the late ready drives one gate enable rather
+  // than a hold multiplexer in every bit.
+  clock_gate u_cmd_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (cmd_gclk)
+  );
+
+  always_ff @(posedge cmd_gclk) begin
+    out_blk <= pick_blk;
+    cmd_addr <= {take_read ? blk_src[pick_blk] : blk_dst[pick_blk], pick_sline[3:2], CHAN, pick_sline[1:0]};
+    cmd_tag <= {epoch, !take_read, blk_trk[pick_blk], pick_sline};
+  end
+
+  // load the write data on its own gated clock
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_data_load),
+    .test_en (scan_en),
+    .gclk    (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    wdata <= wq_data[wq_rd_ptr];
+  end
+
+  // count cycles since the last read
+  always_ff @(posedge clk) begin
+    if (m_stop || rq_pop) begin
+      read_wait <= '0;
+    end else if (read_wait != '1) begin
+      read_wait <= read_wait + 1'b1;
+    end
+  end
+
+  // Report accepted writes and their acknowledges. A write finished across an engine stop
+  // carries the old epoch and is not reported.
+  always_ff @(posedge clk) begin
+    if (m_stop) begin
+      ac_valid <= 1'b0;
+      acp_valid <= 1'b0;
+      ak_valid <= 1'b0;
+    end else begin
+      ac_valid <= cmd_valid && cmd_ready && cmd_write && cmd_last && (cmd_tag[11] == epoch);
+      acp_valid <= ac_valid;
+      ak_valid <= wack_valid && (wack_tag[11] == epoch) && wack_tag[10];
+    end
+    ac_trk <= cmd_tag[9:4];
+    ac_sline <= cmd_tag[3:0];
+    ac_blk <= out_blk;
+    acp_blk <= ac_blk;
+    acp_sline <= ac_sline;
+    ak_trk <= wack_tag[9:4];
+  end
+
+  // form the line update masks
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      for (int l = 0; l < 16; l++) begin
+        claim_set[b][l] = claim_go && (claim_blk == b[2:0]) && (claim_line == l[3:0]);
+        deny_clr[b][l] = grant_pend && !cl_grant && (grant_blk == b[2:0]) && (grant_sline == l[3:0]);
+        ack_clr[b][l] = acp_valid && (acp_blk == b[2:0]) && (acp_sline == l[3:0]);
+        ack_set[b][l] = ack_clr[b][l] && ac_ok;
+        stage_set[b][l] = rx_accept && rx_last && (rx_blk == b[2:0]) && (rx_tag[3:0] == l[3:0]);
+        send_set[b][l] = w_load && (w_next_blk == b[2:0]) && (w_next_line == l[3:0]);
+      end
+    end
+  end
+
+  // A block is finished once every line is done; acknowledged lines stay owned until ac_ok.
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      blk_finished[b] = bound[b] && (&done[b]);
+    end
+  end
+
+  // update the block state
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (m_stop) begin
+        bound[b] <= 1'b0;
+        done[b] <= '0;
+        owned[b] <= '0;
+        staged[b] <= '0;
+        sending[b] <= '0;
+      end else if (bind_go && bind_blk == b[2:0]) begin
+        bound[b] <= 1'b1;
+        done[b] <= '0;
+        owned[b] <= '0;
+        staged[b] <= '0;
+        sending[b] <= '0;
+      end else begin
+        if (blk_finished[b] || (q_dup && q_blk == b[2:0])) begin
+          bound[b] <= 1'b0;
+        end
+        if (kill_valid && kill_blk == b[2:0]) begin
+          done[b] <= '1;
+        end else if (q_valid && q_blk == b[2:0]) begin
+          done[b] <= done[b] | ack_set[b] | sq_written;
+        end else begin
+          done[b] <= done[b] | ack_set[b];
+        end
+        owned[b] <= (owned[b] | claim_set[b]) & ~deny_clr[b] & ~ack_clr[b];
+        staged[b] <= (staged[b] | stage_set[b]) & ~ack_clr[b];
+        sending[b] <= (sending[b] | send_set[b]) & ~ack_clr[b];
+      end
+    end
+  end
+
+  // Record bind order: every block bound earlier is older than the new one.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      for (int c = 0; c < NBLK; c++) begin
+        if (bind_go && bind_blk == b[2:0]) begin
+          older[b][c] <= bound[c];
+        end else if (bind_go && bind_blk == c[2:0]) begin
+          older[b][c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // keep the bank's line state of each block
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (bind_go && bind_blk == b[2:0]) begin
+        blk_trk[b] <= tq_head;
+        blk_recent[b] <= 1'b1;
+        blk_xfull[b] <= '0;
+        blk_yfree[b] <= '0;
+      end else if (q_valid && q_blk == b[2:0]) begin
+        blk_recent[b] <= sq_recent;
+        blk_xfull[b] <= sq_xfull;
+        blk_yfree[b] <= sq_yfree;
+      end else begin
+        blk_xfull[b] <= blk_xfull[b] & ~deny_clr[b];
+      end
+    end
+  end
+
+  // take each block's frames on its own gated clock
+  for (genvar b = 0; b < NBLK; b++) begin : g_frames
+    assign src_load[b] = q_valid && q_bind && (q_blk == b[2:0]);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (src_load[b]),
+      .test_en (scan_en),
+      .gclk    (src_gclk[b])
+    );
+
+    frame_t src;
+    frame_t dst;
+
+    always_ff @(posedge src_gclk[b]) begin
+      src <= sq_src;
+      dst <= sq_dst;
+    end
+
+    assign blk_src[b] = src;
+    assign blk_dst[b] = dst;
+  end
+
+endmodule

@@ -96,9 +96,15 @@ module chan_slice
     end
   endfunction
 
-  // epoch
+  // local resets and epoch
+  logic stop;
+  logic clear;
+  logic stop_q;
   logic epoch;
-  logic m_stop_q;
+
+  // allocation broadcast
+  logic            nv_valid;
+  logic [TRKW-1:0] nv_trk;
 
   // tracker queue
   logic [TRKW-1:0] trk_queue [NTRK];
@@ -124,13 +130,18 @@ module chan_slice
   logic [NBLK-1:0] claim_oldest;
   logic [NBLK-1:0] write_oldest;
 
-  // query
-  logic            q_valid;
-  logic            q_bind;
-  logic [2:0]      q_blk;
-  logic [2:0]      poll_ptr;
+  // query pipeline, stage 0 on sq_trk and stage 3 beside the registered answer
   logic            bind_go;
   logic [2:0]      bind_blk;
+  logic [2:0]      poll_ptr;
+  logic            q0_valid;
+  logic            q0_bind;
+  logic [2:0]      q0_blk;
+  logic [3:1]      q_valid;
+  logic [3:1]      q_bind;
+  logic [2:0]      q_blk [1:3];
+  logic [TRKW-1:0] q_trk [1:3];
+  logic            q_live;
   logic [NBLK-1:0] dup_bound;
   logic            q_dup;
   logic            q_kill;
@@ -139,27 +150,42 @@ module chan_slice
   logic            src_load [NBLK];
   logic            src_gclk [NBLK];
 
-  // claims
+  // registered answer
+  logic            r_valid;
+  logic            r_aborted;
+  frame_t          r_src;
+  frame_t          r_dst;
+  logic [15:0]     r_written;
+  logic [15:0]     r_xfull;
+  logic [15:0]     r_yfree;
+  logic            r_recent;
+
+  // claims, stage 3 beside the registered grant
   logic [15:0]     claim_cand [NBLK];
   logic [NBLK-1:0] claim_pick_valid;
   logic [3:0]      claim_pick_line [NBLK];
+  logic [3:0]      claim_open;
+  logic            rq_popped;
   logic            claim_credit;
   logic            claim_go;
   logic [2:0]      claim_blk;
   logic [3:0]      claim_line;
   logic [2:0]      cl_blk;
-  logic            grant_pend;
-  logic [2:0]      grant_blk;
-  logic [3:0]      grant_sline;
+  logic [3:1]      gr_valid;
+  logic [2:0]      gr_blk [1:3];
+  logic [3:0]      gr_sline [1:3];
+  logic            grant;
+  logic            deny;
 
-  // read command queue
-  logic [6:0]      read_queue [RQ_DEPTH];
+  // read command queue of {frame, tracker, line}
+  logic [37:0]     read_queue [RQ_DEPTH];
   logic [1:0]      rq_wr_ptr;
   logic [1:0]      rq_rd_ptr;
   logic [2:0]      rq_count;
   logic            rq_push;
   logic            rq_pop;
-  logic [2:0]      rq_head_blk;
+  frame_t          rq_head_frame;
+  logic [TRKW-1:0] rq_head_trk;
   logic [3:0]      rq_head_sline;
 
   // write-out sequencer
@@ -175,14 +201,14 @@ module chan_slice
   logic [3:0]      w_next_line;
 
   // read data input
-  logic            rx_valid;
+  logic            rx_slot;
+  logic            rx_write;
+  logic            rx_accept;
   logic            rx_last;
   logic [11:0]     rx_tag;
   logic [255:0]    rx_data;
   logic [NBLK-1:0] rx_hit;
   logic [2:0]      rx_blk;
-  logic            rx_slot;
-  logic            rx_accept;
 
   // staging pair
   logic            stage_rd;
@@ -194,13 +220,15 @@ module chan_slice
   logic [3:0]      rd_sline;
   logic            rd_beat;
 
-  // write beat queue
+  // write beat queue, data and {frame, tracker, block, line, beat}
   logic [255:0]    wq_data [WQ_DEPTH];
-  logic [7:0]      wq_meta [WQ_DEPTH];
+  logic [41:0]     wq_meta [WQ_DEPTH];
   logic [1:0]      wq_wr_ptr;
   logic [1:0]      wq_rd_ptr;
   logic [2:0]      wq_count;
   logic            wq_pop;
+  frame_t          wq_head_frame;
+  logic [TRKW-1:0] wq_head_trk;
   logic [2:0]      wq_head_blk;
   logic [3:0]      wq_head_sline;
   logic            wq_head_beat;
@@ -218,15 +246,19 @@ module chan_slice
   logic            take_read;
   logic            take_write;
   logic [2:0]      out_blk;
-  logic [2:0]      pick_blk;
+  frame_t          pick_frame;
+  logic [TRKW-1:0] pick_trk;
   logic [3:0]      pick_sline;
-  logic [2:0]      ac_blk;
-  logic            acp_valid;
-  logic [2:0]      acp_blk;
-  logic [3:0]      acp_sline;
   logic            out_data_load;
   logic            out_gclk;
   logic            cmd_gclk;
+
+  // accept reports, stage 3 beside the registered answer
+  logic [2:0]      ac_blk;
+  logic [3:1]      acp_valid;
+  logic [2:0]      acp_blk [1:3];
+  logic [3:0]      acp_sline [1:3];
+  logic            ac_clean;
 
   // line update masks
   logic [15:0]     claim_set [NBLK];
@@ -243,39 +275,56 @@ module chan_slice
     end
   endfunction
 
+  // Take the engine resets into local registers, so the shared reset nets end at one flop
+  // per unit rather than at every register of the slice.
+  always_ff @(posedge clk) begin
+    stop <= m_stop;
+    clear <= m_clear;
+    stop_q <= stop;
+  end
+
   // Toggle the epoch once at the start of every engine stop, so responses tagged before it
   // fail the compare afterwards. Power-on reset also fixes its value for simulation.
   always_ff @(posedge clk) begin
-    m_stop_q <= m_stop;
-    if (m_clear) begin
+    if (clear) begin
       epoch <= 1'b0;
-    end else if (m_stop && !m_stop_q) begin
+    end else if (stop && !stop_q) begin
       epoch <= ~epoch;
     end
+  end
+
+  // register the allocation broadcast
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      nv_valid <= 1'b0;
+    end else begin
+      nv_valid <= new_valid;
+    end
+    nv_trk <= new_trk;
   end
 
   // queue every allocated tracker
   assign tq_head = trk_queue[tq_rd_ptr];
 
   always_ff @(posedge clk) begin
-    if (new_valid) begin
-      trk_queue[tq_wr_ptr] <= new_trk;
+    if (nv_valid) begin
+      trk_queue[tq_wr_ptr] <= nv_trk;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       tq_wr_ptr <= '0;
       tq_rd_ptr <= '0;
       tq_count <= '0;
     end else begin
-      if (new_valid) begin
+      if (nv_valid) begin
         tq_wr_ptr <= (tq_wr_ptr == QW'(NTRK - 1)) ? '0 : tq_wr_ptr + 1'b1;
       end
       if (bind_go) begin
         tq_rd_ptr <= (tq_rd_ptr == QW'(NTRK - 1)) ? '0 : tq_rd_ptr + 1'b1;
       end
-      tq_count <= tq_count + (QW + 1)'(new_valid) - (QW + 1)'(bind_go);
+      tq_count <= tq_count + (QW + 1)'(nv_valid) - (QW + 1)'(bind_go);
     end
   end
 
@@ -285,21 +334,21 @@ module chan_slice
 
   // choose the query of the next cycle
   always_ff @(posedge clk) begin
-    if (m_stop) begin
-      q_valid <= 1'b0;
-      q_bind <= 1'b0;
-      q_blk <= '0;
+    if (stop) begin
+      q0_valid <= 1'b0;
+      q0_bind <= 1'b0;
+      q0_blk <= '0;
       sq_trk <= '0;
       poll_ptr <= '0;
     end else if (bind_go) begin
-      q_valid <= 1'b1;
-      q_bind <= 1'b1;
-      q_blk <= bind_blk;
+      q0_valid <= 1'b1;
+      q0_bind <= 1'b1;
+      q0_blk <= bind_blk;
       sq_trk <= tq_head;
     end else begin
-      q_valid <= bound[poll_ptr];
-      q_bind <= 1'b0;
-      q_blk <= poll_ptr;
+      q0_valid <= bound[poll_ptr];
+      q0_bind <= 1'b0;
+      q0_blk <= poll_ptr;
       poll_ptr <= poll_ptr + 1'b1;
       if (bound[poll_ptr]) begin
         sq_trk <= blk_trk[poll_ptr];
@@ -307,27 +356,61 @@ module chan_slice
     end
   end
 
+  // Follow each query to its answer. A query of a block that is bound again meanwhile
+  // describes the block's previous tracker and is dropped.
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      q_valid <= '0;
+    end else begin
+      q_valid[1] <= q0_valid && !(bind_go && bind_blk == q0_blk);
+      for (int s = 2; s <= 3; s++) begin
+        q_valid[s] <= q_valid[s-1] && !(bind_go && bind_blk == q_blk[s-1]);
+      end
+    end
+    q_bind[1] <= q0_bind;
+    q_blk[1] <= q0_blk;
+    q_trk[1] <= sq_trk;
+    for (int s = 2; s <= 3; s++) begin
+      q_bind[s] <= q_bind[s-1];
+      q_blk[s] <= q_blk[s-1];
+      q_trk[s] <= q_trk[s-1];
+    end
+  end
+
+  // register the answer
+  always_ff @(posedge clk) begin
+    r_valid <= sq_valid;
+    r_aborted <= sq_aborted;
+    r_src <= sq_src;
+    r_dst <= sq_dst;
+    r_written <= sq_written;
+    r_xfull <= sq_xfull;
+    r_yfree <= sq_yfree;
+    r_recent <= sq_recent;
+  end
+
+  assign q_live = q_valid[3] && bound[q_blk[3]];
+
   // A stale queue entry can name a tracker that was released and allocated again while it
   // waited, so a bind that finds its tracker in another block is undone.
   always_comb begin
     for (int b = 0; b < NBLK; b++) begin
-      dup_bound[b] = bound[b] && (blk_trk[b] == sq_trk) && (q_blk != b[2:0]);
+      dup_bound[b] = bound[b] && (blk_trk[b] == q_trk[3]) && (q_blk[3] != b[2:0]);
     end
   end
 
-  assign q_dup = q_valid && q_bind && (|dup_bound);
+  assign q_dup = q_live && q_bind[3] && (|dup_bound);
 
-  // Finish a block whose tracker is gone, unless it still has a line in flight. The answer
-  // arrives late in the cycle, so the block is finished one cycle later.
-  assign q_kill = q_valid && (!sq_valid || sq_aborted) && (owned[q_blk] == '0);
+  // finish a block whose tracker is gone, unless it still has a line in flight
+  assign q_kill = q_live && (!r_valid || r_aborted) && (owned[q_blk[3]] == '0);
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       kill_valid <= 1'b0;
     end else begin
       kill_valid <= q_kill;
     end
-    kill_blk <= q_blk;
+    kill_blk <= q_blk[3];
   end
 
   // pick a claim candidate in each block
@@ -343,18 +426,29 @@ module chan_slice
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NBLK; b++) begin
-      if (m_stop) begin
+      if (stop) begin
         claim_pick_valid[b] <= 1'b0;
       end else begin
-        claim_pick_valid[b] <= (|claim_cand[b]) && !(claim_go && claim_blk == b[2:0]);
+        claim_pick_valid[b] <= (|claim_cand[b]) && !(claim_go && claim_oldest[b]);
       end
       claim_pick_line[b] <= first_line(claim_cand[b]);
     end
   end
 
-  // Claims stop while the read queue could overflow, counting the claim on the bus and the
-  // one whose grant arrives now.
-  assign claim_credit = (rq_count + 3'(cl_valid) + 3'(grant_pend)) < 3'(RQ_DEPTH);
+  // Count claims from issue until their read leaves the queue or they are refused, so the
+  // read queue cannot overflow with claims in flight. A read leaving the queue is counted a
+  // cycle late to keep the port ready off the counter.
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      rq_popped <= 1'b0;
+      claim_open <= '0;
+    end else begin
+      rq_popped <= rq_pop;
+      claim_open <= claim_open + 4'(claim_go) - 4'(deny) - 4'(rq_popped);
+    end
+  end
+
+  assign claim_credit = claim_open < 4'(RQ_DEPTH);
   assign claim_go = (|claim_pick_valid) && claim_credit;
   assign claim_oldest = oldest(claim_pick_valid);
   assign claim_blk = first_block(claim_oldest);
@@ -362,36 +456,48 @@ module chan_slice
 
   // issue the claim
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       cl_valid <= 1'b0;
-      grant_pend <= 1'b0;
     end else begin
       cl_valid <= claim_go;
-      grant_pend <= cl_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
     cl_trk <= blk_trk[claim_blk];
     cl_sline <= claim_line;
     cl_blk <= claim_blk;
-    grant_blk <= cl_blk;
-    grant_sline <= cl_sline;
   end
 
+  // follow each claim to its registered grant
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      gr_valid <= '0;
+    end else begin
+      gr_valid <= {gr_valid[2:1], cl_valid};
+    end
+    gr_blk[1] <= cl_blk;
+    gr_sline[1] <= cl_sline;
+    for (int s = 2; s <= 3; s++) begin
+      gr_blk[s] <= gr_blk[s-1];
+      gr_sline[s] <= gr_sline[s-1];
+    end
+    grant <= cl_grant;
+  end
+
+  assign deny = gr_valid[3] && !grant;
+
   // queue a read for every granted line
-  assign rq_push = grant_pend && cl_grant;
-  assign rq_head_blk = read_queue[rq_rd_ptr][6:4];
+  assign rq_push = gr_valid[3] && grant;
+  assign rq_head_frame = read_queue[rq_rd_ptr][37:10];
+  assign rq_head_trk = read_queue[rq_rd_ptr][9:4];
   assign rq_head_sline = read_queue[rq_rd_ptr][3:0];
 
   always_ff @(posedge clk) begin
     if (rq_push) begin
-      read_queue[rq_wr_ptr] <= {grant_blk, grant_sline};
+      read_queue[rq_wr_ptr] <= {blk_src[gr_blk[3]], blk_trk[gr_blk[3]], gr_sline[3]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       rq_wr_ptr <= '0;
       rq_rd_ptr <= '0;
       rq_count <= '0;
@@ -419,21 +525,24 @@ module chan_slice
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NBLK; b++) begin
-      if (m_stop) begin
+      if (stop) begin
         write_pick_valid[b] <= 1'b0;
       end else begin
-        write_pick_valid[b] <= (|write_cand[b]) && !(w_load && w_next_blk == b[2:0]);
+        write_pick_valid[b] <= (|write_cand[b]) && !(w_load && write_oldest[b]);
       end
       write_pick_line[b] <= first_line(write_cand[b]);
     end
   end
 
-  // register read data as it arrives
+  // Register read data as it arrives. The epoch check is made on the way in, so the staging
+  // pair is reserved from a register, with a copy of its own beside the macros.
   always_ff @(posedge clk) begin
-    if (m_stop) begin
-      rx_valid <= 1'b0;
+    if (stop) begin
+      rx_slot <= 1'b0;
+      rx_write <= 1'b0;
     end else begin
-      rx_valid <= rdata_valid;
+      rx_slot <= rdata_valid && (rdata_tag[11] == epoch) && !rdata_tag[10];
+      rx_write <= rdata_valid && (rdata_tag[11] == epoch) && !rdata_tag[10];
     end
     rx_last <= rdata_last;
     rx_tag <= rdata_tag;
@@ -449,20 +558,20 @@ module chan_slice
 
   assign rx_blk = first_block(rx_hit);
 
-  // Reserve the staging cycle on valid, epoch and kind alone to keep the tracker compare off
-  // the read path; a beat that then finds no block wastes that cycle.
-  assign rx_slot = rx_valid && (rx_tag[11] == epoch) && !rx_tag[10];
+  // Write every beat of the current epoch without waiting for the tracker compare, which is
+  // too slow for the macro enables. Its line is claimed and not yet acknowledged, so its
+  // block stays bound and always matches.
   assign rx_accept = rx_slot && (|rx_hit);
 
   // schedule the staging pair, read data first
   assign stage_rd = !rx_slot && w_valid && ((3'(wq_count) + 3'(rd_valid)) < 3'(WQ_DEPTH));
-  assign stage_ce = rx_accept || stage_rd;
+  assign stage_ce = rx_write || stage_rd;
   assign stage_addr = rx_slot ? {rx_blk, rx_tag[3:0], rx_last} : {w_blk, w_sline, w_beat};
 
   sram_256x128 u_stage_lo (
     .clk   (clk),
     .ce    (stage_ce),
-    .we    (rx_accept),
+    .we    (rx_write),
     .addr  (stage_addr),
     .wdata (rx_data[127:0]),
     .rdata (stage_rdata[127:0])
@@ -471,7 +580,7 @@ module chan_slice
   sram_256x128 u_stage_hi (
     .clk   (clk),
     .ce    (stage_ce),
-    .we    (rx_accept),
+    .we    (rx_write),
     .addr  (stage_addr),
     .wdata (rx_data[255:128]),
     .rdata (stage_rdata[255:128])
@@ -484,7 +593,7 @@ module chan_slice
   assign w_load = (!w_valid || (stage_rd && w_beat)) && (|write_pick_valid);
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       w_valid <= 1'b0;
       w_beat <= 1'b0;
     end else if (w_load) begin
@@ -505,7 +614,7 @@ module chan_slice
 
   // track the staging read for one cycle
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       rd_valid <= 1'b0;
     end else begin
       rd_valid <= stage_rd;
@@ -536,17 +645,19 @@ module chan_slice
 
     always_ff @(posedge clk) begin
       if (wq_load[i]) begin
-        wq_meta[i] <= {rd_blk, rd_sline, rd_beat};
+        wq_meta[i] <= {blk_dst[rd_blk], blk_trk[rd_blk], rd_blk, rd_sline, rd_beat};
       end
     end
   end
 
+  assign wq_head_frame = wq_meta[wq_rd_ptr][41:14];
+  assign wq_head_trk = wq_meta[wq_rd_ptr][13:8];
   assign wq_head_blk = wq_meta[wq_rd_ptr][7:5];
   assign wq_head_sline = wq_meta[wq_rd_ptr][4:1];
   assign wq_head_beat = wq_meta[wq_rd_ptr][0];
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       wq_wr_ptr <= '0;
       wq_rd_ptr <= '0;
       wq_count <= '0;
@@ -576,19 +687,20 @@ module chan_slice
   assign wq_pop = out_free && take_write;
 
   // keep the late ready to the last gate of the load enables
-  assign out_take = !m_stop && (take_read || take_write);
+  assign out_take = !stop && (take_read || take_write);
   assign out_load = (cmd_ready || !cmd_valid) && out_take;
-  assign out_data_load = (cmd_ready || !cmd_valid) && take_write && (out_pair || !m_stop);
-  assign pick_blk = take_read ? rq_head_blk : wq_head_blk;
+  assign out_data_load = (cmd_ready || !cmd_valid) && take_write && (out_pair || !stop);
+  assign pick_frame = take_read ? rq_head_frame : wq_head_frame;
+  assign pick_trk = take_read ? rq_head_trk : wq_head_trk;
   assign pick_sline = take_read ? rq_head_sline : wq_head_sline;
 
   // load the port registers
   always_ff @(posedge clk) begin
-    if (m_clear) begin
+    if (clear) begin
       cmd_valid <= 1'b0;
       cmd_write <= 1'b0;
       cmd_last <= 1'b0;
-    end else if (m_stop) begin
+    end else if (stop) begin
       // Finish a write whose first beat the port takes, so the controller sees whole writes.
       if (out_pair && cmd_ready) begin
         cmd_last <= 1'b1;
@@ -612,9 +724,9 @@ module chan_slice
   );
 
   always_ff @(posedge cmd_gclk) begin
-    out_blk <= pick_blk;
-    cmd_addr <= {take_read ? blk_src[pick_blk] : blk_dst[pick_blk], pick_sline[3:2], CHAN, pick_sline[1:0]};
-    cmd_tag <= {epoch, !take_read, blk_trk[pick_blk], pick_sline};
+    out_blk <= wq_head_blk;
+    cmd_addr <= {pick_frame, pick_sline[3:2], CHAN, pick_sline[1:0]};
+    cmd_tag <= {epoch, !take_read, pick_trk, pick_sline};
   end
 
   // load the write data on its own gated clock
@@ -631,7 +743,7 @@ module chan_slice
 
   // count cycles since the last read
   always_ff @(posedge clk) begin
-    if (m_stop || rq_pop) begin
+    if (stop || rq_pop) begin
       read_wait <= '0;
     end else if (read_wait != '1) begin
       read_wait <= read_wait + 1'b1;
@@ -641,33 +753,45 @@ module chan_slice
   // Report accepted writes and their acknowledges. A write finished across an engine stop
   // carries the old epoch and is not reported.
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       ac_valid <= 1'b0;
-      acp_valid <= 1'b0;
       ak_valid <= 1'b0;
     end else begin
       ac_valid <= cmd_valid && cmd_ready && cmd_write && cmd_last && (cmd_tag[11] == epoch);
-      acp_valid <= ac_valid;
       ak_valid <= wack_valid && (wack_tag[11] == epoch) && wack_tag[10];
     end
     ac_trk <= cmd_tag[9:4];
     ac_sline <= cmd_tag[3:0];
     ac_blk <= out_blk;
-    acp_blk <= ac_blk;
-    acp_sline <= ac_sline;
     ak_trk <= wack_tag[9:4];
+  end
+
+  // follow each accept report to its registered answer
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      acp_valid <= '0;
+    end else begin
+      acp_valid <= {acp_valid[2:1], ac_valid};
+    end
+    acp_blk[1] <= ac_blk;
+    acp_sline[1] <= ac_sline;
+    for (int s = 2; s <= 3; s++) begin
+      acp_blk[s] <= acp_blk[s-1];
+      acp_sline[s] <= acp_sline[s-1];
+    end
+    ac_clean <= ac_ok;
   end
 
   // form the line update masks
   always_comb begin
     for (int b = 0; b < NBLK; b++) begin
       for (int l = 0; l < 16; l++) begin
-        claim_set[b][l] = claim_go && (claim_blk == b[2:0]) && (claim_line == l[3:0]);
-        deny_clr[b][l] = grant_pend && !cl_grant && (grant_blk == b[2:0]) && (grant_sline == l[3:0]);
-        ack_clr[b][l] = acp_valid && (acp_blk == b[2:0]) && (acp_sline == l[3:0]);
-        ack_set[b][l] = ack_clr[b][l] && ac_ok;
-        stage_set[b][l] = rx_accept && rx_last && (rx_blk == b[2:0]) && (rx_tag[3:0] == l[3:0]);
-        send_set[b][l] = w_load && (w_next_blk == b[2:0]) && (w_next_line == l[3:0]);
+        claim_set[b][l] = claim_go && claim_oldest[b] && (claim_line == l[3:0]);
+        deny_clr[b][l] = deny && (gr_blk[3] == b[2:0]) && (gr_sline[3] == l[3:0]);
+        ack_clr[b][l] = acp_valid[3] && (acp_blk[3] == b[2:0]) && (acp_sline[3] == l[3:0]);
+        ack_set[b][l] = ack_clr[b][l] && ac_clean;
+        stage_set[b][l] = rx_accept && rx_last && rx_hit[b] && (rx_tag[3:0] == l[3:0]);
+        send_set[b][l] = w_load && write_oldest[b] && (w_next_line == l[3:0]);
       end
     end
   end
@@ -682,7 +806,7 @@ module chan_slice
   // update the block state
   always_ff @(posedge clk) begin
     for (int b = 0; b < NBLK; b++) begin
-      if (m_stop) begin
+      if (stop) begin
         bound[b] <= 1'b0;
         done[b] <= '0;
         owned[b] <= '0;
@@ -695,13 +819,13 @@ module chan_slice
         staged[b] <= '0;
         sending[b] <= '0;
       end else begin
-        if (blk_finished[b] || (q_dup && q_blk == b[2:0])) begin
+        if (blk_finished[b] || (q_dup && q_blk[3] == b[2:0])) begin
           bound[b] <= 1'b0;
         end
         if (kill_valid && kill_blk == b[2:0]) begin
           done[b] <= '1;
-        end else if (q_valid && q_blk == b[2:0]) begin
-          done[b] <= done[b] | ack_set[b] | sq_written;
+        end else if (q_live && q_blk[3] == b[2:0]) begin
+          done[b] <= done[b] | ack_set[b] | r_written;
         end else begin
           done[b] <= done[b] | ack_set[b];
         end
@@ -733,10 +857,10 @@ module chan_slice
         blk_recent[b] <= 1'b1;
         blk_xfull[b] <= '0;
         blk_yfree[b] <= '0;
-      end else if (q_valid && q_blk == b[2:0]) begin
-        blk_recent[b] <= sq_recent;
-        blk_xfull[b] <= sq_xfull;
-        blk_yfree[b] <= sq_yfree;
+      end else if (q_live && q_blk[3] == b[2:0]) begin
+        blk_recent[b] <= r_recent;
+        blk_xfull[b] <= r_xfull;
+        blk_yfree[b] <= r_yfree;
       end else begin
         blk_xfull[b] <= blk_xfull[b] & ~deny_clr[b];
       end
@@ -745,7 +869,7 @@ module chan_slice
 
   // take each block's frames on its own gated clock
   for (genvar b = 0; b < NBLK; b++) begin : g_frames
-    assign src_load[b] = q_valid && q_bind && (q_blk == b[2:0]);
+    assign src_load[b] = q_live && q_bind[3] && (q_blk[3] == b[2:0]);
 
     clock_gate u_gate (
       .clk     (clk),
@@ -758,8 +882,8 @@ module chan_slice
     frame_t dst;
 
     always_ff @(posedge src_gclk[b]) begin
-      src <= sq_src;
-      dst <= sq_dst;
+      src <= r_src;
+      dst <= r_dst;
     end
 
     assign blk_src[b] = src;

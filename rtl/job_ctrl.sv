@@ -96,10 +96,12 @@ module job_ctrl
   localparam logic [1:0] CL_WALKER = 2'd1;
   localparam logic [1:0] CL_COMMAND = 2'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CX_IDLE,
+    CX_DECODE,
     CX_EXEC,
     CX_WAIT,
+    CX_DONE,
     CX_ACK
   } cx_state_t;
 
@@ -118,6 +120,10 @@ module job_ctrl
     IV_WRITE
   } iv_state_t;
 
+  // local resets
+  logic            stop;
+  logic            clear;
+
   // command executor
   logic            req_sync;
   logic            armed;
@@ -129,10 +135,15 @@ module job_ctrl
   logic [27:0]     arg1;
   logic [2:0]      cur_state;
   logic            in_target;
+  logic [31:0]     status0;
+  logic [31:0]     status1;
   logic            cx_finish;
   logic            cx_err;
   logic [31:0]     cx_rsp0;
   logic [31:0]     cx_rsp1;
+  logic            err_next;
+  logic [31:0]     rsp0_next;
+  logic [31:0]     rsp1_next;
   logic            cmd_tab_req;
   logic            cmd_inv_req;
   logic            fill_tab;
@@ -151,6 +162,10 @@ module job_ctrl
   logic [15:0]     reread_count [4];
   logic [15:0]     reread_limit;
   logic [15:0]     reread_next;
+  logic            rr_valid;
+  logic [1:0]      rr_job;
+  logic            rr_check;
+  logic [15:0]     rr_count;
 
   // table unit
   tu_state_t       tu_state;
@@ -164,6 +179,8 @@ module job_ctrl
   logic [TRKW-1:0] tu_trk;
   logic [127:0]    tu_data;
   logic [31:0]     tu_entry_data;
+  tu_state_t       tu_next;
+  logic [6:0]      fill_next_row;
   logic            take_switch;
   logic            take_walk_tab;
   logic            take_cmd_tab;
@@ -204,6 +221,13 @@ module job_ctrl
   logic            wk_take;
   logic            wk_rsp_inv;
 
+  // Take the engine resets into local registers, so the shared reset nets end at one flop
+  // per unit.
+  always_ff @(posedge clk) begin
+    stop <= m_stop;
+    clear <= m_clear;
+  end
+
   // bring the request into this domain
   sync_2ff #(
     .WIDTH (1)
@@ -216,7 +240,7 @@ module job_ctrl
   // Accept a command only after the request has been seen low since the last engine stop,
   // so a request left high across the stop is not run twice.
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       armed <= 1'b0;
     end else if (!req_sync) begin
       armed <= 1'b1;
@@ -234,10 +258,20 @@ module job_ctrl
     end
   end
 
-  assign cur_state = job_state[job];
-  assign in_target = (arg1[27:9] == job_T[job][27:9]);
   assign trk_rd_idx = arg0[TRKW-1:0];
   assign trk_rd_field = arg0[10:8];
+
+  // Look up the job's state and the read answers one cycle ahead of execution. Only commands
+  // change a state that a command tests, and ACTIVE, which can end meanwhile, tests false in every
+  // command.
+  always_ff @(posedge clk) begin
+    if (cx_state == CX_DECODE) begin
+      cur_state <= job_state[job];
+      in_target <= (arg1[27:9] == job_T[job][27:9]);
+      status0 <= {reread_count[job], job_count[job], 5'd0, job_state[job]};
+      status1 <= {4'd0, job_hole[job]};
+    end
+  end
 
   // decide each command in its first cycle
   always_comb begin
@@ -270,8 +304,8 @@ module job_ctrl
         end
         OP_STATUS: begin
           cx_finish = 1'b1;
-          cx_rsp0 = {reread_count[job], job_count[job], 5'd0, cur_state};
-          cx_rsp1 = {4'd0, job_hole[job]};
+          cx_rsp0 = status0;
+          cx_rsp1 = status1;
         end
         OP_TABLE_READ: begin
           cx_finish = 1'b0;
@@ -315,7 +349,7 @@ module job_ctrl
 
   // step the executor
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       cx_state <= CX_IDLE;
       cmd_ack <= 1'b0;
       cmd_tab_req <= 1'b0;
@@ -326,13 +360,15 @@ module job_ctrl
       case (cx_state)
         CX_IDLE: begin
           if (armed && req_sync) begin
-            cx_state <= CX_EXEC;
+            cx_state <= CX_DECODE;
           end
+        end
+        CX_DECODE: begin
+          cx_state <= CX_EXEC;
         end
         CX_EXEC: begin
           if (cx_finish) begin
-            cx_state <= CX_ACK;
-            cmd_ack <= 1'b1;
+            cx_state <= CX_DONE;
           end else begin
             cx_state <= CX_WAIT;
           end
@@ -350,9 +386,12 @@ module job_ctrl
         end
         CX_WAIT: begin
           if (cx_finish) begin
-            cx_state <= CX_ACK;
-            cmd_ack <= 1'b1;
+            cx_state <= CX_DONE;
           end
+        end
+        CX_DONE: begin
+          cx_state <= CX_ACK;
+          cmd_ack <= 1'b1;
         end
         default: begin
           if (!req_sync) begin
@@ -376,14 +415,20 @@ module job_ctrl
     end
   end
 
-  // hold the response while the acknowledge is up
+  // Stage the response, then hold it while the acknowledge is up.
   always_ff @(posedge clk) begin
-    if (m_clear) begin
+    err_next <= cx_err;
+    rsp0_next <= cx_rsp0;
+    rsp1_next <= cx_rsp1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
       rsp_err <= 1'b0;
-    end else if (cx_finish && !m_stop) begin
-      rsp_err <= cx_err;
-      rsp0 <= cx_rsp0;
-      rsp1 <= cx_rsp1;
+    end else if (cx_state == CX_DONE && !stop) begin
+      rsp_err <= err_next;
+      rsp0 <= rsp0_next;
+      rsp1 <= rsp1_next;
     end
   end
 
@@ -404,11 +449,11 @@ module job_ctrl
 
   // apply the window and the re-read limit
   always_ff @(posedge clk) begin
-    if (m_clear) begin
+    if (clear) begin
       win_base <= '0;
       win_en <= 1'b0;
       reread_limit <= '0;
-    end else if (cx_state == CX_EXEC && !m_stop) begin
+    end else if (cx_state == CX_EXEC && !stop) begin
       if (op == OP_WINDOW) begin
         win_base <= arg0[15:0];
         win_en <= arg0_top;
@@ -421,7 +466,7 @@ module job_ctrl
 
   // start the walker and free trackers
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       wk_start <= 1'b0;
       free_job_valid <= 1'b0;
     end else begin
@@ -435,7 +480,7 @@ module job_ctrl
   // note the walker's finish
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (m_stop || (|set_state && job == j[1:0])) begin
+      if (stop || (|set_state && job == j[1:0])) begin
         fin_seen[j] <= 1'b0;
         fin_settled[j] <= 1'b0;
       end else begin
@@ -447,24 +492,40 @@ module job_ctrl
     end
   end
 
-  // Count re-reads; the new count is compared with the limit as it is taken.
-  assign reread_next = reread_count[reread_job] + 1'b1;
+  // register the re-read report
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rr_valid <= 1'b0;
+    end else begin
+      rr_valid <= reread_pulse;
+    end
+    rr_job <= reread_job;
+  end
+
+  // Count re-reads, then compare the new count with the limit a cycle later.
+  assign reread_next = reread_count[rr_job] + 1'b1;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (m_clear) begin
+      if (clear) begin
         reread_count[j] <= '0;
       end else if (cx_state == CX_EXEC && op == OP_OPEN && job == j[1:0] && cur_state == JOB_FREE) begin
         reread_count[j] <= '0;
-      end else if (reread_pulse && reread_job == j[1:0] && reread_next != '0) begin
+      end else if (rr_valid && rr_job == j[1:0] && reread_next != '0) begin
         reread_count[j] <= reread_next;
       end
     end
-    if (m_clear) begin
+    if (clear) begin
+      rr_check <= 1'b0;
+    end else begin
+      rr_check <= rr_valid;
+    end
+    rr_count <= reread_next;
+    if (clear) begin
       reread_lvl <= 1'b0;
     end else if (cx_state == CX_EXEC && op == OP_REREAD_LIMIT) begin
       reread_lvl <= 1'b0;
-    end else if (reread_pulse && reread_limit != '0 && reread_next >= reread_limit) begin
+    end else if (rr_check && reread_limit != '0 && rr_count >= reread_limit) begin
       reread_lvl <= 1'b1;
     end
   end
@@ -472,9 +533,9 @@ module job_ctrl
   // step the job states
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (m_clear) begin
+      if (clear) begin
         job_state[j] <= JOB_FREE;
-      end else if (m_stop) begin
+      end else if (stop) begin
         if (job_state[j] == JOB_LOADING || job_state[j] == JOB_ACTIVE) begin
           job_state[j] <= JOB_ABORTED;
         end
@@ -483,7 +544,7 @@ module job_ctrl
       end else if (job_state[j] == JOB_ACTIVE && fin_settled[j] && !job_busy[j]) begin
         job_state[j] <= JOB_DONE;
       end
-      if (m_clear) begin
+      if (clear) begin
         job_done_lvl[j] <= 1'b0;
         job_abort_lvl[j] <= 1'b0;
       end else begin
@@ -496,17 +557,17 @@ module job_ctrl
   // keep the job parameters
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (m_clear) begin
+      if (clear) begin
         job_T[j] <= '0;
         job_Z[j] <= '0;
         job_hole[j] <= '0;
       end else begin
-        if (cx_state == CX_EXEC && op == OP_OPEN && job == j[1:0] && cur_state == JOB_FREE && !m_stop) begin
+        if (cx_state == CX_EXEC && op == OP_OPEN && job == j[1:0] && cur_state == JOB_FREE && !stop) begin
           job_T[j] <= arg0;
           job_Z[j] <= arg1;
           job_hole[j] <= arg1;
         end
-        if (wk_fin_valid && wk_fin_job == j[1:0] && !m_stop) begin
+        if (wk_fin_valid && wk_fin_job == j[1:0] && !stop) begin
           job_hole[j] <= wk_fin_hole;
         end
       end
@@ -534,34 +595,42 @@ module job_ctrl
   assign take_walk_tab = wk_take && (wk_req_op == WK_TABLE_READ);
   assign take_cmd_tab = tu_free && cmd_tab_req && !sw_valid && !take_walk_tab;
 
+  always_comb begin
+    tu_next = tu_state;
+    case (tu_state)
+      TU_READ: begin
+        if (!hphase) begin
+          tu_next = TU_CAPTURE;
+        end
+      end
+      TU_CAPTURE: begin
+        tu_next = tu_rmw ? TU_WRITE : TU_IDLE;
+      end
+      TU_WRITE: begin
+        if (!hphase) begin
+          tu_next = TU_FINISH;
+        end
+      end
+      default: begin
+        if (take_switch || take_walk_tab || take_cmd_tab) begin
+          tu_next = TU_READ;
+        end else begin
+          tu_next = TU_IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       tu_state <= TU_IDLE;
     end else begin
-      case (tu_state)
-        TU_READ: begin
-          if (!hphase) begin
-            tu_state <= TU_CAPTURE;
-          end
-        end
-        TU_CAPTURE: begin
-          tu_state <= tu_rmw ? TU_WRITE : TU_IDLE;
-        end
-        TU_WRITE: begin
-          if (!hphase) begin
-            tu_state <= TU_FINISH;
-          end
-        end
-        default: begin
-          if (take_switch || take_walk_tab || take_cmd_tab) begin
-            tu_state <= TU_READ;
-          end else begin
-            tu_state <= TU_IDLE;
-          end
-        end
-      endcase
+      tu_state <= tu_next;
     end
   end
+
+  // row that the fill writes next
+  assign fill_next_row = (cx_state == CX_EXEC) ? '0 : fill_tab_row + 7'(fill_tab_issue);
 
   // load the table request
   always_ff @(posedge clk) begin
@@ -591,6 +660,9 @@ module job_ctrl
         tu_entry <= arg0[1:0];
       end
       tu_value <= {1'b1, 3'd0, arg1};
+    end else if (tu_next == TU_IDLE) begin
+      tu_job <= job;
+      tu_row <= {1'b1, fill_next_row};
     end
   end
 
@@ -599,8 +671,10 @@ module job_ctrl
     tu_rdata = req_rdata[tu_job];
   end
 
+  // Hold the fill row in the write register while the unit is idle, so the macro pins see
+  // only registers.
   always_ff @(posedge clk) begin
-    if (tu_state == TU_CAPTURE) begin
+    if (tu_state == TU_CAPTURE && tu_rmw) begin
       for (int e = 0; e < 4; e++) begin
         if (tu_entry == e[1:0]) begin
           tu_data[32*e +: 32] <= tu_value;
@@ -608,6 +682,10 @@ module job_ctrl
           tu_data[32*e +: 32] <= tu_rdata[32*e +: 32];
         end
       end
+    end else if (tu_next == TU_IDLE) begin
+      tu_data <= fill_row_data;
+    end
+    if (tu_state == TU_CAPTURE) begin
       tu_entry_data <= tu_rdata[32*tu_entry +: 32];
     end
   end
@@ -617,7 +695,7 @@ module job_ctrl
 
   // report both copies written
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       sw_done <= 1'b0;
     end else begin
       sw_done <= (tu_state == TU_WRITE) && !hphase && (tu_client == CL_SWITCH);
@@ -628,17 +706,16 @@ module job_ctrl
   // fill the occupant rows, entry (1, s) = T + s, with T still in the OPEN argument
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      fill_row_data[32*e +: 32] = {1'b1, 3'd0, arg0[27:9], fill_tab_row, e[1:0]};
+      fill_row_data[32*e +: 32] = {1'b1, 3'd0, arg0[27:9], fill_next_row, e[1:0]};
     end
   end
 
-  // Drive the update slot. Only the fill writes from the idle state, so address and data are
-  // chosen from registers and hphase reaches just the enables.
+  // Drive the update slot from registers, so hphase reaches just the enables.
   assign upd_ce = ((tu_state == TU_READ) || (tu_state == TU_WRITE) || fill_tab_issue) && !hphase;
   assign upd_we = (tu_state == TU_WRITE) || ((tu_state == TU_IDLE) && fill_tab);
-  assign upd_job = (tu_state == TU_IDLE) ? job : tu_job;
-  assign upd_row = (tu_state == TU_IDLE) ? {1'b1, fill_tab_row} : tu_row;
-  assign upd_wdata = (tu_state == TU_IDLE) ? fill_row_data : tu_data;
+  assign upd_job = tu_job;
+  assign upd_row = tu_row;
+  assign upd_wdata = tu_data;
 
   // location tables, Req copy then RwD copy
   for (genvar j = 0; j < 4; j++) begin : g_table
@@ -678,7 +755,7 @@ module job_ctrl
   assign take_cmd_inv = iv_free && cmd_inv_req && !take_walk_inv;
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       iv_state <= IV_IDLE;
     end else begin
       case (iv_state)
@@ -724,12 +801,13 @@ module job_ctrl
   // merge the new entry into the row read back
   assign iv_rdata = inv_rdata[iv_job];
 
+  // A walker read returns the asked entry in the low half and its row neighbour above.
   always_ff @(posedge clk) begin
     if (iv_state == IV_CAPTURE) begin
       if (iv_rmw) begin
         iv_data <= iv_entry ? {iv_value, iv_rdata[15:0]} : {iv_rdata[31:16], iv_value};
       end else begin
-        iv_data <= {16'd0, iv_entry ? iv_rdata[31:16] : iv_rdata[15:0]};
+        iv_data <= iv_entry ? {iv_rdata[15:0], iv_rdata[31:16]} : iv_rdata;
       end
     end
   end
@@ -754,7 +832,7 @@ module job_ctrl
 
   // answer walker reads
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       wk_pend <= 1'b0;
       wk_rsp_valid <= 1'b0;
       wk_rsp_inv <= 1'b0;

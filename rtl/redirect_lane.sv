@@ -43,7 +43,7 @@ module redirect_lane
   // hclk stages, loaded at E0, E2, E4, E6 and E8
   logic [4:0]       p_valid;
   logic [4:0][39:0] p_addr;
-  logic             p4_partial;
+  logic             p3_partial;
 
   // mclk core
   logic [5:1]       core_ok;
@@ -51,11 +51,11 @@ module redirect_lane
   logic             in_window2;
   logic             job_ok;
   logic [2:0]       state;
+  logic [3:0][3:0]  entry_sel;
+  frame_t           entry_pick;
   frame_t           entry;
   logic             st_pass;
   logic             st_err;
-  logic             st_to_y;
-  frame_t           st_dst;
   logic             rewrite;
 
   // carry the header beside the core
@@ -69,15 +69,15 @@ module redirect_lane
   end
 
   if (RWD) begin : g_partial
-    logic [4:0] p_partial;
+    logic [3:0] p_partial;
 
     always_ff @(posedge hclk) begin
-      p_partial <= {p_partial[3:0], hdr_partial};
+      p_partial <= {p_partial[2:0], hdr_partial};
     end
 
-    assign p4_partial = p_partial[4];
+    assign p3_partial = p_partial[3];
   end else begin : g_no_partial
-    assign p4_partial = 1'b1;
+    assign p3_partial = 1'b1;
   end
 
   // Mark the header at every odd edge it passes without an engine stop. A header that misses
@@ -97,7 +97,7 @@ module redirect_lane
     end
   end
 
-  // Read the table in the slot that ends at E7, two edges before the tracker query, so a
+  // Read the table in the slot that ends at E7, one edge before the tracker page match, so a
   // table switch drains from the trackers well inside their hold time.
   assign tr_en = in_window && core_ok[3] && hphase;
   assign tr_job = p_addr[3][23:22];
@@ -113,39 +113,53 @@ module redirect_lane
     end
   end
 
-  // capture the table entry at E8
+  // Decode the job and entry at E7 from the header held since E6, so that the entry
+  // capture at E8 selects on a local register.
   always_ff @(posedge mclk) begin
-    if (!hphase) begin
-      entry <= tr_data[p_addr[3][23:22]][32 * p_addr[3][13:12] +: FRAMEW];
+    for (int j = 0; j < 4; j++) begin
+      for (int e = 0; e < 4; e++) begin
+        entry_sel[j][e] <= (p_addr[3][23:22] == 2'(j)) && (p_addr[3][13:12] == 2'(e));
+      end
     end
   end
 
-  // query the trackers in the cycle that ends at E9
+  always_comb begin
+    entry_pick = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int e = 0; e < 4; e++) begin
+        entry_pick = entry_pick | (tr_data[j][32 * e +: FRAMEW] & {FRAMEW{entry_sel[j][e]}});
+      end
+    end
+  end
+
+  // capture the table entry at E8
+  always_ff @(posedge mclk) begin
+    if (!hphase) begin
+      entry <= entry_pick;
+    end
+  end
+
+  // match the tracker pages in the cycle that ends at E8
   always_ff @(posedge mclk) begin
     if (m_stop) begin
       q_valid <= 1'b0;
     end else begin
-      q_valid <= !hphase && in_window2 && job_ok && core_ok[4];
+      q_valid <= hphase && in_window && ((state == JOB_ACTIVE) || (state == JOB_DONE)) && core_ok[3];
     end
   end
 
-  // Decode the line a cycle early, because it fans out to every tracker's line select.
-  always_ff @(posedge mclk) begin
-    if (!hphase) begin
-      q_line_onehot <= 64'd1 << p_addr[3][11:6];
-    end
-  end
+  assign q_page = p_addr[3][23:12];
 
-  assign q_page = p_addr[4][23:12];
-  assign q_full = !p4_partial;
+  // Page, line and write kind hold from E6 to E8. The trackers copy them, sample the line
+  // in the cycle that ends at E9 and answer from registers.
+  assign q_line_onehot = 64'd1 << p_addr[3][11:6];
+  assign q_full = !p3_partial;
 
-  // hold the result for the output register
+  // hold the window result for the output register
   always_ff @(posedge mclk) begin
     if (hphase) begin
       st_pass <= !in_window2;
       st_err <= in_window2 && !job_ok;
-      st_to_y <= r_hit && r_to_y;
-      st_dst <= r_dst;
     end
   end
 
@@ -162,7 +176,7 @@ module redirect_lane
       if (p_valid[4]) begin
         out_err <= !core_ok[5] || st_err;
         if (rewrite) begin
-          out_addr <= {st_to_y ? st_dst : entry, p_addr[4][11:0]};
+          out_addr <= {(r_hit && r_to_y) ? r_dst : entry, p_addr[4][11:0]};
         end else begin
           out_addr <= p_addr[4];
         end

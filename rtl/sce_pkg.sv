@@ -12,7 +12,9 @@ package sce_pkg;
 
   // host acceptance window and tracker-to-header delay
   localparam int G_CYCLES = 32;
-  localparam int D_EDGES = 2;
+
+  // edges from the tracker page match (E8) to the header output register (E10)
+  localparam int D_EDGES = 3;
 
   // every engine wait must cover G_CYCLES + D_EDGES
   localparam int AGE_CYCLES = G_CYCLES + D_EDGES;

@@ -24,6 +24,7 @@ module tracker_bank
 
   // slice queries
   input  logic [3:0][TRKW-1:0] sq_trk,
+  output logic [3:0][TRKW-1:0] sq_trk_echo,
   output logic [3:0]           sq_valid,
   output logic [3:0]           sq_aborted,
   output frame_t [3:0]         sq_src,
@@ -79,8 +80,11 @@ module tracker_bank
   output logic [1:0]           reread_job
 );
 
+  logic [31:0] trk_rd_next;
+
   localparam int SWEEP = (AGE_CYCLES > NTRK) ? AGE_CYCLES : NTRK;
   localparam int SWW = bits_for(SWEEP);
+  localparam int IDW = bits_for(NTRK);
   localparam int DRAIN = 8;
 
   // width of a counter that holds 0 to n-1
@@ -103,95 +107,149 @@ module tracker_bank
     end
   endfunction
 
+  // index of a one-hot tracker vector
+  function automatic logic [IDW-1:0] index_of(input logic [NTRK-1:0] onehot);
+    index_of = '0;
+    for (int t = 0; t < NTRK; t++) begin
+      index_of = index_of | (IDW'(t) & {IDW{onehot[t]}});
+    end
+  endfunction
+
+  // index of a one-hot line vector
+  function automatic logic [5:0] line_index(input logic [63:0] onehot);
+    line_index = '0;
+    for (int l = 0; l < 64; l++) begin
+      line_index = line_index | (6'(l) & {6{onehot[l]}});
+    end
+  endfunction
+
+  // local copies of the engine stop
+  logic                       stop_q;
+
   // tracker fields, gathered from the tracker blocks
   logic [NTRK-1:0]            valid;
   logic [NTRK-1:0]            aborted;
   logic [NTRK-1:0]            recent;
-  logic [NTRK-1:0]            sw_sent;
-  logic [NTRK-1:0]            drained;
-  logic [NTRK-1:0]            idle;
-  logic [NTRK-1:0]            all_written;
-  logic [NTRK-1:0]            succw_valid;
-  logic [NTRK-1:0][TRKW-1:0]  succw;
+  logic [NTRK-1:0]            claim_ok;
+  logic [NTRK-1:0]            rel_ready;
+  logic [NTRK-1:0]            sw_want;
+  logic [NTRK-1:0]            succ_valid;
+  logic [NTRK-1:0][NTRK-1:0]  succ;
   page_t [NTRK-1:0]           page;
+  logic [NTRK-1:0][3:0]       job_hot;
   frame_t [NTRK-1:0]          src;
   frame_t [NTRK-1:0]          dst;
   logic [NTRK-1:0][63:0]      written;
-  logic [NTRK-1:0][63:0]      snap;
+  logic [NTRK-1:0][63:0]      aged;
   logic [NTRK-1:0][63:0]      dirty;
   logic [NTRK-1:0][63:0]      busy;
   logic [NTRK-1:0][63:0]      yfree;
-  logic [NTRK-1:0][63:0]      grant_base;
-  logic [NTRK-1:0][63:0]      okw_base;
+  logic [NTRK-1:0]            setw_q;
+
+  // slice requests, one cycle after the slices drove them
+  logic [3:0][NTRK-1:0]       cl_sel;
+  logic [3:0][15:0]           cl_line;
+  logic [3:0][15:0]           cl_pick_line;
+  logic [3:0][NTRK-1:0]       ac_sel;
+  logic [3:0][15:0]           ac_line;
+  logic [3:0][15:0]           ac_pick_line;
+  logic [3:0][IDW-1:0]        ac_idx;
+  logic [3:0][3:0]            ac_sline_q;
+  logic [3:0][IDW-1:0]        ok_idx;
+  logic [3:0][3:0]            ok_sline;
+  logic [3:0]                 ac_seen;
+  logic [3:0]                 ac_seen_q;
   logic [3:0]                 cl_clash;
   logic [3:0]                 ac_clash;
-  logic [3:0]                 cl_free;
-  logic [3:0]                 ac_clean;
-
-  // slice events decoded by tracker and line
-  logic [3:0][NTRK-1:0]       cl_hit;
-  logic [3:0][NTRK-1:0]       ac_hit;
-  logic [3:0][NTRK-1:0]       ak_hit;
-  logic [3:0][63:0]           cl_line;
-  logic [3:0][63:0]           ac_line;
-  logic [3:0][63:0]           slice_mask;
+  logic [3:0][NTRK-1:0]       ac_count;
+  logic [3:0][NTRK-1:0]       ak_sel;
+  logic [3:0][NTRK-1:0]       sq_sel;
+  logic [3:0][NTRK-1:0]       sq_frame_sel;
+  logic [3:0][TRKW-1:0]       sq_trk_q;
+  logic [3:0]                 grant_d;
+  frame_t [3:0]               sel_src;
+  frame_t [3:0]               sel_dst;
+  logic [3:0][15:0]           sel_written;
+  logic [3:0][15:0]           sel_yfree;
+  logic [3:0][15:0]           sel_busy;
+  logic [3:0]                 ok_d;
 
   // header query
-  logic [1:0][NTRK-1:0]       match;
-  logic [NTRK-1:0]            wsel0;
-  logic [NTRK-1:0]            wsel1;
-  logic [NTRK-1:0]            ysel1;
-  logic [NTRK-1:0]            cond1;
+  logic [1:0]                 qv;
+  page_t [1:0]                qpage;
+  logic [63:0]                qline0;
+  logic [1:0][63:0]           qline1;
+  logic [1:0][63:0]           qline1_upd;
+  logic [5:0]                 qindex1;
+  logic                       qfull;
+  logic [5:0]                 setw_line;
+  logic [1:0][NTRK-1:0]       qm;
+  logic [1:0][NTRK-1:0]       qm_dst;
+  logic [1:0][NTRK-1:0]       hit;
   logic [NTRK-1:0]            l1_hit;
-  logic [NTRK-1:0]            l1_setw;
-  logic [NTRK-1:0]            l1_mark;
+  logic [1:0][NTRK-1:0]       toy;
+  logic [1:0][NTRK-1:0]       hit_y;
+  logic [NTRK-1:0]            line_w0;
+  logic [NTRK-1:0]            line_w1;
+  logic [NTRK-1:0]            line_yd1;
+  frame_t [1:0]               hit_dst;
 
-  // aging sweep
+  // aging delay lines, one a slice and one for the RwD lane
+  logic [3:0][AGE_CYCLES-2:0]            sd_valid;
+  logic [3:0][AGE_CYCLES-2:0][IDW-1:0]   sd_trk;
+  logic [3:0][AGE_CYCLES-2:0][3:0]       sd_sline;
+  logic [AGE_CYCLES-2:0]                 ld_valid;
+  logic [AGE_CYCLES-2:0][IDW-1:0]        ld_trk;
+  logic [AGE_CYCLES-2:0][5:0]            ld_line;
+  logic [3:0][NTRK-1:0]                  sd_out;
+  logic [NTRK-1:0]                       ld_out;
+  logic [3:0][15:0]                      sd_out_line;
+  logic [63:0]                           ld_out_line;
+  logic [3:0][NTRK-1:0]                  sd_succ;
+  logic [NTRK-1:0]                       ld_succ;
+
+  // sweep
   logic [SWW-1:0]             sweep_cnt;
   logic [SWW-1:0]             sweep_next;
   logic [NTRK-1:0]            visit;
-  logic                       vs_all_written;
-  logic [63:0]                vs_snap;
-  page_t                      vs_page;
-  frame_t                     vs_dst;
-  logic                       vs_active;
-  logic                       vs_sent;
-  logic                       vs_drained;
-  logic                       vs_idle;
-  logic                       vs_succw_valid;
-  logic [TRKW-1:0]            vs_succw;
   logic                       release_now;
   logic                       sw_load;
-  logic [NTRK-1:0]            yprop;
-  logic                       prop_valid;
-  logic [TRKW-1:0]            prop_trk;
-  logic [63:0]                prop_lines;
+  page_t                      visit_page;
+  frame_t                     visit_dst;
+  logic [NTRK-1:0]            visit_d;
+  page_t                      next_page;
+  frame_t                     next_dst;
 
   // allocation
   logic [NTRK-1:0]            cand;
+  logic [4:0][NTRK-1:0]       cand_line;
   logic                       cand_any;
-  logic [TRKW-1:0]            cand_idx;
+  logic [IDW-1:0]             cand_idx;
   logic                       alloc_fire;
   logic                       alloc_fire_q;
   logic [TRKW:0]              free_count;
   logic [TRKW:0]              held_count;
   logic [3:0][7:0]            job_held;
-  logic [2:0]                 reserve_need;
+  logic [3:0]                 job_busy_q;
+  logic [3:0]                 job_room;
   logic                       page_held;
   logic                       page_held_q;
   logic [NTRK-1:0]            predw;
-  page_t                      load_page;
-  frame_t                     load_src;
-  frame_t                     load_dst;
   logic [NTRK-1:0]            new_onehot;
   logic [NTRK-1:0]            pred_hit;
   logic [NTRK-1:0]            pred_live;
   logic                       link_fire;
+  logic                       link_q;
+  logic                       link_q2;
+  logic [NTRK-1:0]            link_pred;
+  logic [NTRK-1:0]            link_new;
+  logic [NTRK-1:0]            link_new2;
+  logic [63:0]                link_lines;
+  logic [63:0]                pred_aged;
   logic [NTRK-1:0]            open_y;
   logic                       release_q;
   logic [NTRK-1:0]            release_onehot;
-  logic [TRKW-1:0]            release_succw;
-  logic                       release_succw_valid;
+  logic [NTRK-1:0]            release_succ;
 
   // release, drain and freeing
   logic [NTRK-1:0]            free_hit;
@@ -201,60 +259,120 @@ module tracker_bank
 
   // re-read reports
   logic [3:0]                 rr_event;
-  logic [3:0][1:0]            rr_event_job;
+  logic [3:0][1:0]            ac_job;
+  logic [3:0][1:0]            ac_job_q;
   logic [3:0]                 rr_pend;
   logic [3:0][1:0]            rr_job;
   logic [3:0]                 rr_serve;
 
-  // decode slice events
-  always_comb begin
+  // The engine stop and power-on reset are far away and fan out to the whole block, so the
+  // bank acts on a registered copy. It stops and freezes one cycle later than the slices.
+  always_ff @(posedge clk) begin
+    stop_q <= m_stop;
+  end
+
+  // register the slice requests, decoded
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      cl_line[c] = '0;
-      ac_line[c] = '0;
-      slice_mask[c] = '0;
+      for (int t = 0; t < NTRK; t++) begin
+        if (stop_q) begin
+          cl_sel[c][t] <= 1'b0;
+          ac_sel[c][t] <= 1'b0;
+          ac_count[c][t] <= 1'b0;
+          ak_sel[c][t] <= 1'b0;
+        end else begin
+          cl_sel[c][t] <= cl_valid[c] && (cl_trk[c] == TRKW'(t));
+          ac_sel[c][t] <= ac_valid[c] && (ac_trk[c] == TRKW'(t));
+          ac_count[c][t] <= ac_valid[c] && (ac_trk[c] == TRKW'(t));
+          ak_sel[c][t] <= ak_valid[c] && (ak_trk[c] == TRKW'(t));
+        end
+        sq_sel[c][t] <= (sq_trk[c] == TRKW'(t));
+        sq_frame_sel[c][t] <= (sq_trk[c] == TRKW'(t));
+      end
       for (int i = 0; i < 16; i++) begin
-        cl_line[c][line_of(c, i)] = (cl_sline[c] == 4'(i));
-        ac_line[c][line_of(c, i)] = (ac_sline[c] == 4'(i));
-        slice_mask[c][line_of(c, i)] = 1'b1;
+        cl_line[c][i] <= (cl_sline[c] == 4'(i));
+        ac_line[c][i] <= (ac_sline[c] == 4'(i));
+        cl_pick_line[c][i] <= cl_valid[c] && (cl_sline[c] == 4'(i));
+        ac_pick_line[c][i] <= ac_valid[c] && (ac_sline[c] == 4'(i));
+      end
+      if (stop_q) begin
+        ac_seen[c] <= 1'b0;
+      end else begin
+        ac_seen[c] <= ac_valid[c];
+      end
+      ac_idx[c] <= IDW'(ac_trk[c]);
+      ac_sline_q[c] <= ac_sline[c];
+      sq_trk_q[c] <= sq_trk[c];
+    end
+  end
+
+  // The lanes hold page, line and write kind from E6 to E8, so each is copied here a cycle
+  // before it is used. The RwD line has two copies for the line selects and two for the
+  // line updates, each for half of the trackers, because one register cannot drive them all
+  // in time.
+  always_ff @(posedge clk) begin
+    qpage <= q_page;
+    qline0 <= q_line_onehot[0];
+    qline1 <= {2{q_line_onehot[1]}};
+    qfull <= q_full;
+    if (q_valid[1]) begin
+      qline1_upd <= {2{q_line_onehot[1]}};
+      qindex1 <= line_index(q_line_onehot[1]);
+    end
+  end
+
+  // Match the header pages a cycle ahead of the line sample. The registered match is masked
+  // with the valid bit again in the sample cycle, which drops a tracker released meanwhile.
+  // The destination select has a copy of the match of its own, to keep its load off the hit.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (stop_q) begin
+        qv[k] <= 1'b0;
+      end else begin
+        qv[k] <= q_valid[k];
       end
       for (int t = 0; t < NTRK; t++) begin
-        cl_hit[c][t] = cl_valid[c] && (cl_trk[c] == TRKW'(t));
-        ac_hit[c][t] = ac_valid[c] && (ac_trk[c] == TRKW'(t));
-        ak_hit[c][t] = ak_valid[c] && (ak_trk[c] == TRKW'(t));
+        qm[k][t] <= q_valid[k] && valid[t] && (page[t] == qpage[k]);
+        qm_dst[k][t] <= q_valid[k] && valid[t] && (page[t] == qpage[k]);
       end
     end
   end
 
-  // match both header lanes
+  // sample the line bits
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int t = 0; t < NTRK; t++) begin
-        match[k][t] = valid[t] && (page[t] == q_page[k]);
-      end
-    end
     for (int t = 0; t < NTRK; t++) begin
-      wsel0[t] = |(written[t] & q_line_onehot[0]);
-      wsel1[t] = |(written[t] & q_line_onehot[1]);
-      ysel1[t] = |(dirty[t] & ~busy[t] & yfree[t] & q_line_onehot[1]);
-      cond1[t] = wsel1[t] || (q_full && ysel1[t]);
-      l1_hit[t] = q_valid[1] && match[1][t] && !aborted[t];
-      l1_setw[t] = l1_hit[t] && cond1[t];
-      l1_mark[t] = l1_hit[t] && !cond1[t];
+      hit[0][t] = qv[0] && qm[0][t] && valid[t];
+      hit[1][t] = qv[1] && qm[1][t] && valid[t];
+      l1_hit[t] = hit[1][t] && !aborted[t];
+      toy[0][t] = line_w0[t];
+      toy[1][t] = line_w1[t] || (qfull && line_yd1[t]);
     end
   end
 
-  // answer the header lanes
   always_comb begin
-    r_dst = '0;
     for (int k = 0; k < 2; k++) begin
+      hit_dst[k] = '0;
       for (int t = 0; t < NTRK; t++) begin
-        r_dst[k] = r_dst[k] | (dst[t] & {FRAMEW{match[k][t]}});
+        hit_dst[k] = hit_dst[k] | (dst[t] & {FRAMEW{qm_dst[k][t]}});
       end
-      r_hit[k] = q_valid[k] && (|match[k]);
     end
-    r_to_y[0] = q_valid[0] && (|(match[0] & wsel0));
-    r_to_y[1] = q_valid[1] && (|(match[1] & cond1));
   end
+
+  // Answer the header lanes at the end of the sample cycle. The route to Y is kept for each
+  // tracker and gathered on the way to the lane, because the lane's output register has time
+  // to spare and the sample cycle has none.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      r_hit[k] <= |hit[k];
+      hit_y[k] <= hit[k] & toy[k];
+      if (qv[k]) begin
+        r_dst[k] <= hit_dst[k];
+      end
+    end
+  end
+
+  assign r_to_y[0] = |hit_y[0];
+  assign r_to_y[1] = |hit_y[1];
 
   // step the sweep
   assign sweep_next = (sweep_cnt == SWW'(SWEEP - 1)) ? '0 : sweep_cnt + 1'b1;
@@ -265,58 +383,40 @@ module tracker_bank
       visit <= NTRK'(1);
     end else begin
       sweep_cnt <= sweep_next;
-      for (int t = 0; t < NTRK; t++) begin
-        visit[t] <= (sweep_next == SWW'(t));
-      end
+      visit <= visit_d;
     end
   end
 
-  // read the visited tracker
   always_comb begin
-    vs_snap = '0;
-    vs_page = '0;
-    vs_dst = '0;
-    vs_succw = '0;
     for (int t = 0; t < NTRK; t++) begin
-      vs_snap = vs_snap | (snap[t] & {64{visit[t]}});
-      vs_page = vs_page | (page[t] & {12{visit[t]}});
-      vs_dst = vs_dst | (dst[t] & {FRAMEW{visit[t]}});
-      vs_succw = vs_succw | (succw[t] & {TRKW{visit[t]}});
+      visit_d[t] = (sweep_next == SWW'(t));
     end
-    vs_active = |(visit & valid & ~aborted);
-    vs_all_written = |(visit & all_written);
-    vs_sent = |(visit & sw_sent);
-    vs_drained = |(visit & drained);
-    vs_idle = |(visit & idle);
-    vs_succw_valid = |(visit & succw_valid);
   end
 
-  // Release and table switch requests are made only at a visit, so at most one tracker is
-  // released a cycle.
-  assign release_now = vs_active && vs_all_written && (&vs_snap) && vs_drained && vs_idle;
-  assign sw_load = vs_active && vs_all_written && !vs_sent && (!sw_valid || sw_ready);
+  // Release and table switch requests are made only at a visit, from conditions registered
+  // a cycle earlier, so at most one tracker is released a cycle.
+  assign release_now = |(visit & rel_ready & valid & ~aborted);
+  assign sw_load = (|(visit & sw_want & valid & ~aborted)) && (!sw_valid || sw_ready);
 
-  // Apply the visit's aged lines to its successor one cycle later. A successor allocated
-  // in that cycle is new, so it is skipped.
+  // Read the next visited tracker's page and Y a cycle ahead. Both are fixed while it is
+  // valid, and only a valid tracker asks for a switch.
   always_ff @(posedge clk) begin
-    if (m_clear) begin
-      prop_valid <= 1'b0;
-    end else begin
-      prop_valid <= vs_active && vs_succw_valid;
-    end
-    prop_trk <= vs_succw;
-    prop_lines <= vs_snap;
+    visit_page <= next_page;
+    visit_dst <= next_dst;
   end
 
   always_comb begin
+    next_page = '0;
+    next_dst = '0;
     for (int t = 0; t < NTRK; t++) begin
-      yprop[t] = prop_valid && (prop_trk == TRKW'(t)) && !(link_fire && new_onehot[t]);
+      next_page = next_page | (page[t] & {12{visit_d[t]}});
+      next_dst = next_dst | (dst[t] & {FRAMEW{visit_d[t]}});
     end
   end
 
   // request table switches
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop_q) begin
       sw_valid <= 1'b0;
     end else if (sw_load) begin
       sw_valid <= 1'b1;
@@ -328,14 +428,14 @@ module tracker_bank
   always_ff @(posedge clk) begin
     if (sw_load) begin
       sw_trk <= TRKW'(sweep_cnt);
-      sw_page <= vs_page;
-      sw_frame <= vs_dst;
+      sw_page <= visit_page;
+      sw_frame <= visit_dst;
     end
   end
 
   // delay switch completions by the header drain
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop_q) begin
       drain_valid <= '0;
     end else begin
       drain_valid <= {drain_valid[DRAIN-2:0], sw_done};
@@ -350,28 +450,28 @@ module tracker_bank
     end
   end
 
-  // pick the next free tracker
-  // The candidate is one cycle old, so allocation pauses for a cycle after each transfer.
+  // Pick the next free tracker. The candidate is one cycle old, so allocation pauses for a
+  // cycle after each transfer, and a tracker freed at an edge keeps its page for the next
+  // cycle, which the header match relies on.
   always_ff @(posedge clk) begin
     if (m_clear) begin
       cand <= '0;
+      cand_line <= '0;
       cand_any <= 1'b0;
       alloc_fire_q <= 1'b0;
       free_count <= '0;
+      job_busy_q <= '0;
     end else begin
       cand <= ~valid & (valid + 1'b1);
+      cand_line <= {5{~valid & (valid + 1'b1)}};
       cand_any <= |(~valid);
       alloc_fire_q <= alloc_fire;
       free_count <= (TRKW + 1)'(NTRK) - held_count;
+      job_busy_q <= job_busy;
     end
   end
 
-  always_comb begin
-    cand_idx = '0;
-    for (int t = 0; t < NTRK; t++) begin
-      cand_idx = cand_idx | (TRKW'(t) & {TRKW{cand[t]}});
-    end
-  end
+  assign cand_idx = index_of(cand);
 
   // The walker loads a move a cycle before it offers it, so rule 6 and the predecessor are
   // checked on registers. A tracker released in between only makes the check stricter.
@@ -387,18 +487,23 @@ module tracker_bank
     end
   end
 
-  // check the reserve
+  // Check the reserve on the counts of the previous cycle. Both counts are one cycle old
+  // together, and no allocation can happen in the cycle after a transfer.
   always_comb begin
-    reserve_need = '0;
     for (int j = 0; j < 4; j++) begin
-      if ((alloc_page[11:10] != 2'(j)) && (job_state[j] == JOB_ACTIVE) && !job_busy[j]) begin
-        reserve_need = reserve_need + 1'b1;
+      logic [2:0] need;
+      need = '0;
+      for (int o = 0; o < 4; o++) begin
+        if ((o != j) && (job_state[o] == JOB_ACTIVE) && !job_busy_q[o]) begin
+          need = need + 1'b1;
+        end
       end
+      job_room[j] = free_count > (TRKW + 1)'(need);
     end
   end
 
-  assign alloc_ready = cand_any && !alloc_fire_q && !page_held_q && !m_stop
-                    && (free_count > (TRKW + 1)'(reserve_need));
+  assign alloc_ready = cand_any && !alloc_fire_q && !page_held_q && !stop_q
+                    && job_room[alloc_page[11:10]];
   assign alloc_fire = alloc_valid && alloc_ready;
 
   // Find the move that empties Y. No held move can fill X, because the frame would then
@@ -410,27 +515,44 @@ module tracker_bank
     end
   end
 
-  // Power-on reset loads every tracker with zeros through the allocation path.
-  assign load_page = m_clear ? '0 : alloc_page;
-  assign load_src = m_clear ? '0 : alloc_src;
-  assign load_dst = m_clear ? '0 : alloc_dst;
-
-  // Link a new move to its predecessor one cycle after allocation, so the link does not
-  // drive every line of the bank. Its lines of Y stay closed for that cycle. A predecessor
-  // released meanwhile had every line aged, so the new move opens them all.
+  // Link a new move to its predecessor one cycle after allocation. Lines that the
+  // predecessor aged up to the link are copied two cycles later, and every later aged line
+  // reaches the successor through the link. A predecessor released meanwhile had every
+  // line aged, so the new move opens them all.
   always_ff @(posedge clk) begin
     if (alloc_fire) begin
       new_onehot <= cand;
     end
   end
 
-  assign link_fire = alloc_fire_q && !m_stop;
+  assign link_fire = alloc_fire_q && !stop_q;
   assign pred_live = pred_hit & valid & ~aborted & ~(release_onehot & {NTRK{release_q}});
 
-  // Release a tracker the cycle after its visit decides it, and open every line of Y of
-  // the move that waits on it, whichever link is current by then.
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (m_clear) begin
+      link_q <= 1'b0;
+      link_q2 <= 1'b0;
+    end else begin
+      link_q <= link_fire && (|pred_live);
+      link_q2 <= link_q;
+    end
+    link_pred <= pred_live;
+    link_new <= new_onehot;
+    link_new2 <= link_new;
+    link_lines <= pred_aged;
+  end
+
+  always_comb begin
+    pred_aged = '0;
+    for (int t = 0; t < NTRK; t++) begin
+      pred_aged = pred_aged | (aged[t] & {64{link_pred[t]}});
+    end
+  end
+
+  // Release a tracker the cycle after its visit decides it, and open every line of Y of
+  // the move that waits on it.
+  always_ff @(posedge clk) begin
+    if (stop_q) begin
       release_q <= 1'b0;
     end else begin
       release_q <= release_now;
@@ -439,139 +561,253 @@ module tracker_bank
   end
 
   always_comb begin
-    release_succw = '0;
-    release_succw_valid = 1'b0;
+    release_succ = '0;
     for (int t = 0; t < NTRK; t++) begin
-      if (release_onehot[t]) begin
-        release_succw = release_succw | succw[t];
-        release_succw_valid = release_succw_valid | succw_valid[t];
+      if (release_onehot[t] && succ_valid[t]) begin
+        release_succ = release_succ | succ[t];
       end
     end
     for (int t = 0; t < NTRK; t++) begin
-      open_y[t] = (new_onehot[t] && link_fire && !(|pred_live))
-               || (release_q && release_succw_valid && (release_succw == TRKW'(t)));
+      open_y[t] = (new_onehot[t] && link_fire && !(|pred_live)) || (release_q && release_succ[t]);
     end
   end
 
   // announce new trackers to the slices
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop_q) begin
       new_valid <= 1'b0;
     end else begin
       new_valid <= alloc_fire;
     end
     if (alloc_fire) begin
-      new_trk <= cand_idx;
+      new_trk <= TRKW'(cand_idx);
       new_src <= alloc_src;
       new_dst <= alloc_dst;
     end
   end
 
+  // Age each written bit exactly AGE_CYCLES after it was set. A slice sets at most one bit
+  // a cycle and the RwD lane one every second cycle, so each has a delay line of its own,
+  // fed from the registers loaded at the edge that set the bit.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      ok_idx[c] <= ac_idx[c];
+      ok_sline[c] <= ac_sline_q[c];
+    end
+    setw_line <= qindex1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop_q) begin
+      sd_valid <= '0;
+      ld_valid <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        sd_valid[c] <= {sd_valid[c][AGE_CYCLES-3:0], ac_ok[c]};
+      end
+      ld_valid <= {ld_valid[AGE_CYCLES-3:0], |setw_q};
+    end
+    for (int c = 0; c < 4; c++) begin
+      sd_trk[c] <= {sd_trk[c][AGE_CYCLES-3:0], ok_idx[c]};
+      sd_sline[c] <= {sd_sline[c][AGE_CYCLES-3:0], ok_sline[c]};
+    end
+    ld_trk <= {ld_trk[AGE_CYCLES-3:0], index_of(setw_q)};
+    ld_line <= {ld_line[AGE_CYCLES-3:0], setw_line};
+  end
+
+  // decode the aged events and find their successors
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int t = 0; t < NTRK; t++) begin
+        sd_out[c][t] = sd_valid[c][AGE_CYCLES-2] && (sd_trk[c][AGE_CYCLES-2] == IDW'(t));
+      end
+      for (int i = 0; i < 16; i++) begin
+        sd_out_line[c][i] = (sd_sline[c][AGE_CYCLES-2] == 4'(i));
+      end
+    end
+    for (int t = 0; t < NTRK; t++) begin
+      ld_out[t] = ld_valid[AGE_CYCLES-2] && (ld_trk[AGE_CYCLES-2] == IDW'(t));
+    end
+    for (int l = 0; l < 64; l++) begin
+      ld_out_line[l] = (ld_line[AGE_CYCLES-2] == 6'(l));
+    end
+    sd_succ = '0;
+    ld_succ = '0;
+    for (int t = 0; t < NTRK; t++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (sd_out[c][t] && succ_valid[t]) begin
+          sd_succ[c] = sd_succ[c] | succ[t];
+        end
+      end
+      if (ld_out[t] && succ_valid[t]) begin
+        ld_succ = ld_succ | succ[t];
+      end
+    end
+  end
+
   // trackers
   for (genvar t = 0; t < NTRK; t++) begin : g_trk
+    logic            t_clear;
+    logic            t_stop;
     logic            take;
     logic            load;
+    logic [4:0]      load_line;
+    logic [3:0]      t_job;
     logic            t_valid;
     logic            t_aborted;
     logic            rec_new;
     logic            rec_old;
+    logic            mark_q;
     logic            t_sent;
     logic            t_drained;
-    logic            t_succw_valid;
-    logic [TRKW-1:0] t_succw;
+    logic            t_succ_valid;
+    logic [NTRK-1:0] t_succ;
     logic [6:0]      t_outst;
-    logic [2:0]      acks_in;
-    logic [2:0]      acks_out;
     page_t           t_page;
     frame_t          t_src;
     frame_t          t_dst;
     logic [63:0]     t_written;
-    logic [63:0]     t_snap;
+    logic [63:0]     t_aged;
     logic [63:0]     t_dirty;
     logic [63:0]     t_busy;
     logic [63:0]     t_yfree;
     logic [63:0]     cl_vec;
     logic [63:0]     ac_vec;
+    localparam int HALF = (t < NTRK / 2) ? 0 : 1;
+    logic [63:0]     upd_line;
     logic [63:0]     l1_vec;
-    logic [63:0]     grant_free;
+    logic [63:0]     l1_full;
+    logic [63:0]     yd;
+    logic            hit_full;
+    logic [3:0]      ac_inc;
+    logic [3:0]      ak_dec;
+    logic            t_all_written;
+    logic            t_all_aged;
     logic [63:0]     grant;
-    logic [63:0]     okw_free;
     logic [63:0]     okw;
-    logic            claim_ok;
+    logic [63:0]     setw;
+    logic [63:0]     mark;
+    logic [63:0]     grant_free;
+    logic [63:0]     okw_free;
+    logic [63:0]     age_set;
+    logic [63:0]     free_set;
+
+    // copy the resets next to the tracker
+    always_ff @(posedge clk) begin
+      t_clear <= m_clear;
+      t_stop <= m_stop;
+    end
 
     // The free candidate loads every move the walker offers, so only the valid bit waits
     // for the allocation handshake.
     assign take = alloc_fire && cand[t];
-    assign load = (alloc_valid && cand[t] && !t_valid) || m_clear;
+    assign load = (alloc_valid && cand[t] && !t_valid) || t_clear;
 
-    // gather this tracker's slice events
+    // Each line vector loads from a candidate copy of its own, because one register cannot
+    // drive every line flop of the tracker in time.
     always_comb begin
-      cl_vec = '0;
-      ac_vec = '0;
-      acks_in = '0;
-      acks_out = '0;
-      for (int c = 0; c < 4; c++) begin
-        cl_vec = cl_vec | (cl_line[c] & {64{cl_hit[c][t]}});
-        ac_vec = ac_vec | (ac_line[c] & {64{ac_hit[c][t]}});
-        acks_in = acks_in + 3'(ac_hit[c][t]);
-        acks_out = acks_out + 3'(ak_hit[c][t]);
+      for (int v = 0; v < 5; v++) begin
+        load_line[v] = (alloc_valid && cand_line[v][t] && !t_valid) || t_clear;
       end
     end
 
-    // A claim or an accept that meets an RwD on the same line loses to the RwD.
-    assign l1_vec = q_line_onehot[1] & {64{l1_hit[t]}};
-    assign claim_ok = t_valid && !t_aborted && !(rec_new || rec_old);
-    assign grant_free = cl_vec & ~t_written & ~t_busy & {64{claim_ok}};
+    // spread this tracker's slice events over its lines
+    always_comb begin
+      cl_vec = '0;
+      ac_vec = '0;
+      age_set = '0;
+      free_set = '0;
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          cl_vec[line_of(c, i)] = cl_sel[c][t] && claim_ok[t] && cl_line[c][i];
+          ac_vec[line_of(c, i)] = ac_sel[c][t] && ac_line[c][i];
+          age_set[line_of(c, i)] = sd_out[c][t] && sd_out_line[c][i];
+          free_set[line_of(c, i)] = sd_succ[c][t] && sd_out_line[c][i];
+        end
+      end
+      age_set = age_set | (ld_out_line & {64{ld_out[t]}});
+      free_set = free_set | (ld_out_line & {64{ld_succ[t]}});
+    end
+
+    // select the queried lines
+    assign yd = t_dirty & ~t_busy & t_yfree;
+    assign line_w0[t] = |(t_written & qline0);
+    assign line_w1[t] = |(t_written & qline1[HALF]);
+    assign line_yd1[t] = |(yd & qline1[HALF]);
+
+    // A claim or an accept that meets an RwD on the same line loses to the RwD. The write
+    // kind gates the tracker's hit, not each line.
+    assign upd_line = qline1_upd[HALF];
+    assign hit_full = l1_hit[t] && qfull;
+    assign l1_vec = upd_line & {64{l1_hit[t]}};
+    assign l1_full = upd_line & {64{hit_full}};
+    assign grant_free = cl_vec & ~t_written & ~t_busy;
     assign grant = grant_free & ~l1_vec;
     assign okw_free = ac_vec & ~t_dirty;
     assign okw = okw_free & ~l1_vec;
+    assign setw = l1_full & yd & ~t_written;
+    assign mark = l1_vec & ~t_written & ~(l1_full & yd);
 
     // update the line state
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (load_line[0]) begin
         t_written <= '0;
-        t_snap <= '0;
+      end else begin
+        t_written <= t_written | okw | setw;
+      end
+      if (load_line[1]) begin
+        t_aged <= '0;
+      end else begin
+        t_aged <= t_aged | age_set;
+      end
+      if (load_line[2]) begin
         t_dirty <= '0;
+      end else begin
+        t_dirty <= (t_dirty & ~grant) | mark;
+      end
+      if (load_line[3]) begin
         t_busy <= '0;
+      end else begin
+        t_busy <= (t_busy | grant) & ~ac_vec;
+      end
+      if (load_line[4]) begin
         t_yfree <= '0;
       end else begin
-        t_written <= t_written | okw | (q_line_onehot[1] & {64{l1_setw[t]}});
-        if (visit[t]) begin
-          t_snap <= t_written;
-        end
-        t_dirty <= (t_dirty & ~grant) | (q_line_onehot[1] & {64{l1_mark[t]}});
-        t_busy <= (t_busy | grant) & ~ac_vec;
-        t_yfree <= t_yfree | (prop_lines & {64{yprop[t]}}) | {64{open_y[t]}};
+        t_yfree <= t_yfree | free_set | (link_lines & {64{link_q2 && link_new2[t]}}) | {64{open_y[t]}};
       end
     end
 
     // load the move
     always_ff @(posedge clk) begin
       if (load) begin
-        t_page <= load_page;
-        t_src <= load_src;
-        t_dst <= load_dst;
+        t_page <= t_clear ? '0 : alloc_page;
+        t_job <= t_clear ? 4'd1 : (4'd1 << alloc_page[11:10]);
+        t_src <= t_clear ? '0 : alloc_src;
+        t_dst <= t_clear ? '0 : alloc_dst;
       end
     end
 
     // hold, abort and release
     always_ff @(posedge clk) begin
-      if (m_clear) begin
+      if (t_clear) begin
         t_valid <= 1'b0;
         t_aborted <= 1'b0;
       end else if (take) begin
         t_valid <= 1'b1;
         t_aborted <= 1'b0;
-      end else if (m_stop) begin
+      end else if (t_stop) begin
         t_aborted <= t_aborted || t_valid;
       end else if ((release_q && release_onehot[t]) || free_hit[t]) begin
         t_valid <= 1'b0;
       end
     end
 
-    // age the young and dirty marks
+    // Age the young and dirty marks. A dirty mark is registered before it reaches the
+    // marks, and blocks claims in between.
     always_ff @(posedge clk) begin
-      if (m_clear) begin
+      mark_q <= l1_hit[t] && !line_w1[t] && !(qfull && line_yd1[t]);
+      setw_q[t] <= hit_full && line_yd1[t] && !line_w1[t];
+      if (t_clear) begin
         rec_new <= 1'b0;
         rec_old <= 1'b0;
       end else if (take) begin
@@ -579,9 +815,9 @@ module tracker_bank
         rec_old <= visit[t];
       end else if (visit[t]) begin
         rec_new <= 1'b0;
-        rec_old <= rec_new || l1_mark[t];
+        rec_old <= rec_new || mark_q;
       end else begin
-        rec_new <= rec_new || l1_mark[t];
+        rec_new <= rec_new || mark_q;
       end
     end
 
@@ -597,85 +833,122 @@ module tracker_bank
     end
 
     // count writes waiting for acknowledge
+    always_comb begin
+      ac_inc = '0;
+      ak_dec = '0;
+      for (int c = 0; c < 4; c++) begin
+        ac_inc = ac_inc + 4'(ac_count[c][t]);
+        ak_dec = ak_dec + 4'(ak_sel[c][t]);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (load) begin
         t_outst <= '0;
       end else begin
-        t_outst <= t_outst + 7'(acks_in) - 7'(acks_out);
+        t_outst <= t_outst + 7'(ac_inc) - 7'(ak_dec);
       end
     end
+
+    // register the release and switch conditions
+    always_ff @(posedge clk) begin
+      if (load) begin
+        t_all_written <= 1'b0;
+        t_all_aged <= 1'b0;
+      end else begin
+        t_all_written <= &t_written;
+        t_all_aged <= &t_aged;
+      end
+    end
+
+    assign rel_ready[t] = t_all_written && t_all_aged && t_drained && (t_outst == '0);
+    assign sw_want[t] = t_all_written && !t_sent;
 
     // link to the move that waits on this one
     always_ff @(posedge clk) begin
       if (load) begin
-        t_succw_valid <= 1'b0;
+        t_succ_valid <= 1'b0;
       end else if (link_fire && pred_live[t]) begin
-        t_succw_valid <= 1'b1;
-      end else if (alloc_fire && (t_succw == cand_idx)) begin
-        t_succw_valid <= 1'b0;
+        t_succ_valid <= 1'b1;
+      end else if (alloc_fire && (|(t_succ & cand))) begin
+        t_succ_valid <= 1'b0;
       end
       if (link_fire && pred_live[t]) begin
-        t_succw <= new_trk;
+        t_succ <= new_onehot;
       end
     end
 
     assign valid[t] = t_valid;
     assign aborted[t] = t_aborted;
-    assign recent[t] = rec_new || rec_old;
-    assign sw_sent[t] = t_sent;
-    assign drained[t] = t_drained;
-    assign idle[t] = (t_outst == '0);
-    assign all_written[t] = &t_written;
-    assign succw_valid[t] = t_succw_valid;
-    assign succw[t] = t_succw;
+    assign recent[t] = rec_new || rec_old || mark_q;
+    assign claim_ok[t] = t_valid && !t_aborted && !recent[t];
+    assign succ_valid[t] = t_succ_valid;
+    assign succ[t] = t_succ;
     assign page[t] = t_page;
+    assign job_hot[t] = t_job;
     assign src[t] = t_src;
     assign dst[t] = t_dst;
     assign written[t] = t_written;
-    assign snap[t] = t_snap;
+    assign aged[t] = t_aged;
     assign dirty[t] = t_dirty;
     assign busy[t] = t_busy;
     assign yfree[t] = t_yfree;
-    assign grant_base[t] = grant_free;
-    assign okw_base[t] = okw_free;
   end
 
   // Take the RwD conflict out of the wide OR trees and apply it at the end, because the
   // lane match arrives late in the cycle.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      cl_clash[c] = (|(l1_hit & cl_hit[c])) && (|(q_line_onehot[1] & cl_line[c]));
-      ac_clash[c] = (|(l1_hit & ac_hit[c])) && (|(q_line_onehot[1] & ac_line[c]));
-      cl_free[c] = |(grant_base & {NTRK{slice_mask[c]}});
-      ac_clean[c] = |(okw_base & {NTRK{slice_mask[c]}});
+      cl_clash[c] = (|(l1_hit & cl_sel[c])) && (|(slice_lines(qline1[0], c) & cl_pick_line[c]));
+      ac_clash[c] = (|(l1_hit & ac_sel[c])) && (|(slice_lines(qline1[0], c) & ac_pick_line[c]));
+    end
+  end
+
+  // Gather the slice results from line copies of their own, apart from the line updates.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      grant_d[c] = 1'b0;
+      ok_d[c] = 1'b0;
+      ac_job[c] = '0;
+      for (int t = 0; t < NTRK; t++) begin
+        grant_d[c] = grant_d[c] | (cl_sel[c][t] && claim_ok[t]
+                                   && (|(slice_lines(~written[t] & ~busy[t], c) & cl_pick_line[c])));
+        ok_d[c] = ok_d[c] | (ac_sel[c][t] && (|(slice_lines(~dirty[t], c) & ac_pick_line[c])));
+        ac_job[c] = ac_job[c] | (page[t][11:10] & {2{ac_sel[c][t]}});
+      end
     end
   end
 
   // register grants and accept results
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop_q) begin
       cl_grant <= '0;
       ac_ok <= '0;
     end else begin
-      cl_grant <= cl_free & ~cl_clash;
-      ac_ok <= ac_clean & ~ac_clash;
+      cl_grant <= grant_d & ~cl_clash;
+      ac_ok <= ok_d & ~ac_clash;
     end
   end
 
   // queue re-read reports, one a cycle
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      rr_event[c] = ac_valid[c] && !(ac_clean[c] && !ac_clash[c]);
-      rr_event_job[c] = '0;
-      for (int t = 0; t < NTRK; t++) begin
-        rr_event_job[c] = rr_event_job[c] | (page[t][11:10] & {2{ac_hit[c][t]}});
-      end
+      rr_event[c] = ac_seen_q[c] && !ac_ok[c];
     end
     rr_serve = rr_pend & (~rr_pend + 1'b1);
   end
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop_q) begin
+      ac_seen_q <= '0;
+    end else begin
+      ac_seen_q <= ac_seen;
+    end
+    ac_job_q <= ac_job;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop_q) begin
       rr_pend <= '0;
       reread_pulse <= 1'b0;
     end else begin
@@ -684,7 +957,7 @@ module tracker_bank
     end
     for (int c = 0; c < 4; c++) begin
       if (rr_event[c]) begin
-        rr_job[c] <= rr_event_job[c];
+        rr_job[c] <= ac_job_q[c];
       end
     end
     for (int c = 0; c < 4; c++) begin
@@ -694,30 +967,37 @@ module tracker_bank
     end
   end
 
-  // answer the slice queries
+  // select the queried trackers
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      sq_valid[c] = 1'b0;
-      sq_aborted[c] = 1'b0;
-      sq_recent[c] = 1'b0;
-      sq_src[c] = '0;
-      sq_dst[c] = '0;
-      sq_written[c] = '0;
-      sq_xfull[c] = '1;
-      sq_yfree[c] = '0;
-      sq_busy[c] = '0;
+      sel_src[c] = '0;
+      sel_dst[c] = '0;
+      sel_written[c] = '0;
+      sel_yfree[c] = '0;
+      sel_busy[c] = '0;
       for (int t = 0; t < NTRK; t++) begin
-        if (sq_trk[c] == TRKW'(t)) begin
-          sq_valid[c] = sq_valid[c] | valid[t];
-          sq_aborted[c] = sq_aborted[c] | aborted[t];
-          sq_recent[c] = sq_recent[c] | recent[t];
-          sq_src[c] = sq_src[c] | src[t];
-          sq_dst[c] = sq_dst[c] | dst[t];
-          sq_written[c] = sq_written[c] | slice_lines(written[t], c);
-          sq_yfree[c] = sq_yfree[c] | slice_lines(yfree[t], c);
-          sq_busy[c] = sq_busy[c] | slice_lines(busy[t], c);
-        end
+        sel_src[c] = sel_src[c] | (src[t] & {FRAMEW{sq_frame_sel[c][t]}});
+        sel_dst[c] = sel_dst[c] | (dst[t] & {FRAMEW{sq_frame_sel[c][t]}});
+        sel_written[c] = sel_written[c] | (slice_lines(written[t], c) & {16{sq_sel[c][t]}});
+        sel_yfree[c] = sel_yfree[c] | (slice_lines(yfree[t], c) & {16{sq_sel[c][t]}});
+        sel_busy[c] = sel_busy[c] | (slice_lines(busy[t], c) & {16{sq_sel[c][t]}});
       end
+    end
+  end
+
+  // answer the slice queries
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      sq_trk_echo[c] <= sq_trk_q[c];
+      sq_valid[c] <= |(sq_sel[c] & valid);
+      sq_aborted[c] <= |(sq_sel[c] & aborted);
+      sq_recent[c] <= |(sq_sel[c] & recent);
+      sq_xfull[c] <= '1;
+      sq_src[c] <= sel_src[c];
+      sq_dst[c] <= sel_dst[c];
+      sq_written[c] <= sel_written[c];
+      sq_yfree[c] <= sel_yfree[c];
+      sq_busy[c] <= sel_busy[c];
     end
   end
 
@@ -726,7 +1006,7 @@ module tracker_bank
     for (int j = 0; j < 4; j++) begin
       job_busy[j] = 1'b0;
       for (int t = 0; t < NTRK; t++) begin
-        job_busy[j] = job_busy[j] || (valid[t] && (page[t][11:10] == 2'(j)));
+        job_busy[j] = job_busy[j] || (valid[t] && job_hot[t][j]);
       end
     end
   end
@@ -736,7 +1016,7 @@ module tracker_bank
     for (int j = 0; j < 4; j++) begin
       job_held[j] = '0;
       for (int t = 0; t < NTRK; t++) begin
-        job_held[j] = job_held[j] + 8'(valid[t] && (page[t][11:10] == 2'(j)));
+        job_held[j] = job_held[j] + 8'(valid[t] && job_hot[t][j]);
       end
     end
     for (int t = 0; t < NTRK; t++) begin
@@ -752,21 +1032,26 @@ module tracker_bank
     end
   end
 
-  // read one tracker field
+  // Read one tracker field into a register. Job control holds the index and field for the whole
+  // command and takes the word two cycles after setting them.
   always_comb begin
-    trk_rd_data = '0;
+    trk_rd_next = '0;
     for (int t = 0; t < NTRK; t++) begin
       if (trk_rd_idx == TRKW'(t)) begin
         case (trk_rd_field)
-          3'd0: trk_rd_data = {4'd0, page[t], 12'd0, page[t][11:10], aborted[t], valid[t]};
-          3'd1: trk_rd_data = {4'd0, src[t]};
-          3'd2: trk_rd_data = {4'd0, dst[t]};
-          3'd3: trk_rd_data = written[t][31:0];
-          3'd4: trk_rd_data = written[t][63:32];
-          default: trk_rd_data = '0;
+          3'd0: trk_rd_next = {4'd0, page[t], 12'd0, page[t][11:10], aborted[t], valid[t]};
+          3'd1: trk_rd_next = {4'd0, src[t]};
+          3'd2: trk_rd_next = {4'd0, dst[t]};
+          3'd3: trk_rd_next = written[t][31:0];
+          3'd4: trk_rd_next = written[t][63:32];
+          default: trk_rd_next = '0;
         endcase
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    trk_rd_data <= trk_rd_next;
   end
 
 endmodule

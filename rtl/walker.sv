@@ -84,6 +84,8 @@ module walker
   logic [3:0][8:0]       mv_slot;
   frame_t [3:0]          mv_src;
   frame_t [3:0]          mv_dst;
+  logic [3:0][15:0]      spare;
+  logic [3:0]            spare_ok;
 
   // engine
   logic [1:0]            cur;
@@ -105,11 +107,17 @@ module walker
   logic [8:0]            cur_mv_slot;
   frame_t                cur_mv_src;
   frame_t                cur_mv_dst;
+  logic [15:0]           cur_spare;
+  logic                  cur_spare_ok;
   logic                  cur_act;
   logic                  run;
   logic                  port_busy;
-  logic [27:0]           rsp_data;
+  logic [31:0]           rsp_data;
   logic [15:0]           rsp_entry;
+  logic [15:0]           scan_entry;
+  logic                  decide;
+  logic                  pair_skip;
+  logic [9:0]            scan_next_row;
   logic [18:0]           base;
   logic [3:0]            n_step;
   logic [1:0]            n_phase;
@@ -127,6 +135,8 @@ module walker
   logic [8:0]            n_mv_slot;
   frame_t                n_mv_src;
   frame_t                n_mv_dst;
+  logic [15:0]           n_spare;
+  logic                  n_spare_ok;
   logic                  issue;
   logic [1:0]            issue_op;
   logic [9:0]            issue_index;
@@ -137,6 +147,10 @@ module walker
   logic                  alloc_load;
   logic                  alloc_job_valid;
   logic [1:0]            alloc_job;
+  logic                  alloc_seen;
+  logic                  alloc_took;
+  logic [1:0]            alloc_seen_job;
+  logic                  stop;
 
   // read the current context through the one-hot pointer
   always_comb begin
@@ -156,6 +170,8 @@ module walker
     cur_mv_slot = '0;
     cur_mv_src = '0;
     cur_mv_dst = '0;
+    cur_spare = '0;
+    cur_spare_ok = 1'b0;
     cur_act = 1'b0;
     base = '0;
     for (int j = 0; j < 4; j++) begin
@@ -176,12 +192,31 @@ module walker
         cur_mv_slot = cur_mv_slot | mv_slot[j];
         cur_mv_src = cur_mv_src | mv_src[j];
         cur_mv_dst = cur_mv_dst | mv_dst[j];
+        cur_spare = cur_spare | spare[j];
+        cur_spare_ok = cur_spare_ok | spare_ok[j];
         cur_act = cur_act | act[j];
         base = base | job_T[j][27:9];
       end
     end
   end
   assign rsp_entry = rsp_data[15:0];
+
+  // Only the two scan steps decide, and bit 1 of the step tells them apart.
+  assign scan_entry = cur_step[1] ? rsp_entry : cur_spare;
+
+  // pass over both slots of a row read at its even slot
+  always_comb begin
+    logic even_start;
+    logic odd_start;
+    even_start = ((cur_phase == P_CHAIN) && !rsp_data[15])
+              || ((cur_phase == P_CYCLE) && rsp_data[15] && !rsp_data[14]
+                  && (rsp_data[8:0] != cur_scan[8:0]));
+    odd_start = ((cur_phase == P_CHAIN) && !rsp_data[31])
+             || ((cur_phase == P_CYCLE) && rsp_data[31] && !rsp_data[30]
+                 && (rsp_data[24:16] != {cur_scan[8:1], 1'b1}));
+    pair_skip = !cur_scan[0] && !even_start && !odd_start;
+    scan_next_row = cur_scan + 10'd2;
+  end
 
   // pick the next active job after the current one
   always_comb begin
@@ -211,6 +246,8 @@ module walker
     n_mv_slot = cur_mv_slot;
     n_mv_src = cur_mv_src;
     n_mv_dst = cur_mv_dst;
+    n_spare = cur_spare;
+    n_spare_ok = cur_spare_ok;
     issue = 1'b0;
     issue_op = OP_TAB_RD;
     issue_index = '0;
@@ -218,11 +255,13 @@ module walker
     consume = 1'b0;
     present = 1'b0;
     finish = 1'b0;
+    decide = 1'b0;
 
     case (cur_step)
       // scan the next slot, or end the pass
       S_SCAN: begin
         if (cur_scan[9]) begin
+          n_spare_ok = 1'b0;
           if (cur_phase == P_CHAIN) begin
             n_phase = P_CYCLE;
             n_scan = '0;
@@ -231,6 +270,8 @@ module walker
             n_phase = P_CLOSE;
             n_step = S_CLOSE;
           end
+        end else if (cur_scan[0] && cur_spare_ok) begin
+          decide = 1'b1;
         end else if (!port_busy) begin
           issue = 1'b1;
           issue_op = OP_INV_RD;
@@ -239,30 +280,25 @@ module walker
         end
       end
 
-      // start a chain at a foreign occupant, or a cycle at a displaced subpage
+      // Keep the odd neighbour of an even slot, so the next scan step needs no read. When
+      // both slots of the row are passed over, read the next row at once.
       S_SCAN_R: begin
         consume = 1'b1;
-        if ((cur_phase == P_CHAIN) && !rsp_entry[15]) begin
-          n_mv_kind = 1'b1;
-          n_mv_slot = cur_scan[8:0];
-          n_mv_src = {base, cur_scan[8:0]};
-          n_mv_dst = cur_hole;
-          n_after = A_TAB;
-          n_slot = cur_scan[8:0];
-          n_step = S_ALLOC;
-        end else if ((cur_phase == P_CYCLE) && rsp_entry[15] && !rsp_entry[14]
-                     && (rsp_entry[8:0] != cur_scan[8:0])) begin
-          n_park = rsp_entry[8:0];
-          n_mv_kind = 1'b0;
-          n_mv_slot = rsp_entry[8:0];
-          n_mv_src = {base, cur_scan[8:0]};
-          n_mv_dst = cur_hole;
-          n_after = A_TAB;
-          n_slot = cur_scan[8:0];
-          n_step = S_ALLOC;
+        n_spare = rsp_data[31:16];
+        n_spare_ok = !cur_scan[0];
+        if (pair_skip) begin
+          n_spare_ok = 1'b0;
+          n_scan = scan_next_row;
+          if (scan_next_row[9]) begin
+            n_step = S_SCAN;
+          end else begin
+            issue = 1'b1;
+            issue_op = OP_INV_RD;
+            issue_index = scan_next_row;
+            n_step = S_SCAN_W;
+          end
         end else begin
-          n_scan = cur_scan + 1'b1;
-          n_step = S_SCAN;
+          decide = 1'b1;
         end
       end
 
@@ -298,6 +334,10 @@ module walker
           issue_index = {1'b0, cur_slot};
           issue_wdata = {2'b11, 4'd0, cur_bottom, cur_top};
           n_step = S_MARK_W;
+          // keep the held neighbour in step with the write
+          if (cur_slot == {cur_scan[8:1], 1'b1}) begin
+            n_spare = issue_wdata;
+          end
         end
       end
 
@@ -377,6 +417,37 @@ module walker
       default: begin
       end
     endcase
+
+    // start a chain at a foreign occupant, or a cycle at a displaced subpage
+    if (decide) begin
+      if ((cur_phase == P_CHAIN) && !scan_entry[15]) begin
+        n_mv_kind = 1'b1;
+        n_mv_slot = cur_scan[8:0];
+        n_mv_src = {base, cur_scan[8:0]};
+        n_mv_dst = cur_hole;
+        n_after = A_TAB;
+        n_slot = cur_scan[8:0];
+        n_step = S_ALLOC;
+      end else if ((cur_phase == P_CYCLE) && scan_entry[15] && !scan_entry[14]
+                   && (scan_entry[8:0] != cur_scan[8:0])) begin
+        n_park = scan_entry[8:0];
+        n_mv_kind = 1'b0;
+        n_mv_slot = scan_entry[8:0];
+        n_mv_src = {base, cur_scan[8:0]};
+        n_mv_dst = cur_hole;
+        n_after = A_TAB;
+        n_slot = cur_scan[8:0];
+        n_step = S_ALLOC;
+      end else begin
+        n_scan = cur_scan + 1'b1;
+        n_step = S_SCAN;
+      end
+    end
+  end
+
+  // Take the engine stop into a local register, so the shared reset net ends at one flop.
+  always_ff @(posedge clk) begin
+    stop <= m_stop;
   end
 
   // Wait steps belong to the port and allocation handlers below, so the engine leaves them.
@@ -404,6 +475,8 @@ module walker
         mv_slot[j] <= n_mv_slot;
         mv_src[j] <= n_mv_src;
         mv_dst[j] <= n_mv_dst;
+        spare[j] <= n_spare;
+        spare_ok[j] <= n_spare_ok;
       end
     end
 
@@ -414,8 +487,8 @@ module walker
     if (wk_rsp_valid) begin
       step[wk_req_job] <= step[wk_req_job] + 1'b1;
     end
-    if (alloc_job_valid) begin
-      step[alloc_job] <= alloc_ready ? S_ALLOC_D : S_ALLOC;
+    if (alloc_seen) begin
+      step[alloc_seen_job] <= alloc_took ? S_ALLOC_D : S_ALLOC;
     end
 
     // start a job
@@ -426,11 +499,12 @@ module walker
       top[wk_start_job] <= '0;
       bottom[wk_start_job] <= 1'b1;
       hole[wk_start_job] <= job_Z[wk_start_job];
+      spare_ok[wk_start_job] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       act <= '0;
       cur <= '0;
       cur_onehot <= 4'd1;
@@ -448,7 +522,7 @@ module walker
 
   // port requests, one outstanding
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       wk_req_valid <= 1'b0;
       port_busy <= 1'b0;
     end else begin
@@ -461,7 +535,7 @@ module walker
       if (wk_req_valid && wk_req_ready && (wk_req_op == OP_INV_WR)) begin
         port_busy <= 1'b0;
       end
-      if (run && consume) begin
+      if (run && consume && !issue) begin
         port_busy <= 1'b0;
       end
     end
@@ -475,20 +549,25 @@ module walker
       wk_req_wdata <= issue_wdata;
     end
     if (wk_rsp_valid) begin
-      rsp_data <= wk_rsp_data[27:0];
+      rsp_data <= wk_rsp_data;
     end
   end
 
   // Offer one move at a time for one cycle. The move is loaded a cycle before it is
-  // offered, so the tracker bank checks it from registers.
+  // offered, so the tracker bank checks it from registers, and the answer is registered
+  // before the waiting job moves on.
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       alloc_load <= 1'b0;
       alloc_job_valid <= 1'b0;
+      alloc_seen <= 1'b0;
     end else begin
       alloc_load <= run && present;
       alloc_job_valid <= alloc_load;
+      alloc_seen <= alloc_job_valid;
     end
+    alloc_took <= alloc_ready;
+    alloc_seen_job <= alloc_job;
     if (run && present) begin
       alloc_job <= cur;
       alloc_page <= {cur, cur_mv_kind, cur_mv_slot};
@@ -501,7 +580,7 @@ module walker
 
   // report the leftover free frame
   always_ff @(posedge clk) begin
-    if (m_stop) begin
+    if (stop) begin
       wk_fin_valid <= 1'b0;
     end else begin
       wk_fin_valid <= run && finish;

@@ -437,6 +437,7 @@ module tb;
       s = $urandom_range(511);
       walker(2'd1, 2'd1, s, 0, data);
       check(data[15:0] === ref_inv[1][s], $sformatf("walker inverse read %0d gives %h, expected %h", s, data[15:0], ref_inv[1][s]));
+      check(data[31:16] === ref_inv[1][s ^ 1], $sformatf("walker inverse read %0d gives neighbour %h, expected %h", s, data[31:16], ref_inv[1][s ^ 1]));
     end
     for (int i = 0; i < 16; i++) begin
       int s;
@@ -447,6 +448,7 @@ module tb;
       check(data[15:0] === ref_inv[1][s ^ 1], "inverse write disturbed its neighbour");
       walker(2'd1, 2'd1, s, 0, data);
       check(data[15:0] === ref_inv[1][s], "inverse write lost");
+      check(data[31:16] === ref_inv[1][s ^ 1], "inverse read lost its neighbour");
     end
 
     // table switches, one against a walker read
@@ -470,7 +472,7 @@ module tb;
     command_ok(4'd11, 2'd0, 5, 0);
     check(!reread_lvl, "re-read level set early");
     repeat (2) reread(2'd1);
-    repeat (2) @(posedge mclk);
+    repeat (4) @(posedge mclk);
     check(reread_lvl, "re-read level not set at the limit");
     command(4'd5, 2'd1, 0, 0, err, r0, r1);
     check(!err && r0 == {16'd5, 8'd7, 5'd0, JOB_ACTIVE}, $sformatf("STATUS gives %h", r0));

@@ -113,12 +113,23 @@ module tb;
   logic [63:0] trk_dirty = 64'h0000_0100_0000_0000;
   int          queries [2];
 
-  always_comb begin
+  logic [1:0]       model_qv;
+  logic [1:0]       model_match;
+  logic [1:0][63:0] model_line;
+  logic             model_full;
+
+  // Match the page in the first cycle and sample the line in the second, with the line
+  // and write kind copied at the end of the first, as the bank does.
+  always @(posedge mclk) begin
+    model_line <= q_line_onehot;
+    model_full <= q_full;
     for (int lane = 0; lane < 2; lane++) begin
-      r_hit[lane] = q_valid[lane] && (q_page[lane] == 12'h205);
-      r_to_y[lane] = r_hit[lane] && (|(trk_written & q_line_onehot[lane])
-                     || (lane == 1 && q_full && |(trk_dirty & q_line_onehot[lane])));
-      r_dst[lane] = 28'h777_7000;
+      model_qv[lane] <= q_valid[lane];
+      model_match[lane] <= q_valid[lane] && (q_page[lane] == 12'h205);
+      r_hit[lane] <= model_qv[lane] && model_match[lane];
+      r_to_y[lane] <= model_qv[lane] && model_match[lane] && (|(trk_written & model_line[lane])
+                      || (lane == 1 && model_full && |(trk_dirty & model_line[lane])));
+      r_dst[lane] <= 28'h777_7000;
     end
   end
 
@@ -126,8 +137,8 @@ module tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (q_valid[lane]) begin
         queries[lane]++;
-        if (!hphase) begin
-          fail("tracker query outside the slot that ends at an odd edge");
+        if (hphase) begin
+          fail("tracker page match outside the cycle that ends at an even edge");
         end
       end
     end

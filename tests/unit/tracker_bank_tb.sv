@@ -18,6 +18,7 @@ module tb;
   frame_t               new_src;
   frame_t               new_dst;
   logic [3:0][TRKW-1:0] sq_trk = '0;
+  logic [3:0][TRKW-1:0] sq_trk_echo;
   logic [3:0]           sq_valid;
   logic [3:0]           sq_aborted;
   frame_t [3:0]         sq_src;
@@ -123,22 +124,24 @@ module tb;
     trk = new_trk;
   endtask
 
-  // query one lane in one cycle
+  // Query one lane as the redirect does: the page a cycle ahead of the valid, line and write
+  // kind with the valid, and the answer from the registers after the following edge.
   task automatic query(input int lane, input page_t page, input int line, input bit full,
                        output bit hit, output bit to_y, output frame_t dst);
-    q_valid[lane] = 1'b1;
     q_page[lane] = page;
     q_line_onehot[lane] = 64'd1 << line;
     q_full = full;
-    #1;
+    tick();
+    q_valid[lane] = 1'b1;
+    tick();
+    q_valid[lane] = 1'b0;
+    tick();
     hit = r_hit[lane];
     to_y = r_to_y[lane];
     dst = r_dst[lane];
-    tick();
-    q_valid[lane] = 1'b0;
   endtask
 
-  // claim a line and return the grant
+  // claim a line and return the grant, two cycles later
   task automatic claim(input int trk, input int line, output bit granted);
     int c;
     c = slice_of(line);
@@ -147,10 +150,11 @@ module tb;
     cl_sline[c] = 4'(sline_of(line));
     tick();
     cl_valid[c] = 1'b0;
+    tick();
     granted = cl_grant[c];
   endtask
 
-  // report a write accepted by the port and return ok
+  // report a write accepted by the port and return ok, two cycles later
   task automatic accept(input int trk, input int line, output bit ok);
     int c;
     c = slice_of(line);
@@ -159,6 +163,7 @@ module tb;
     ac_sline[c] = 4'(sline_of(line));
     tick();
     ac_valid[c] = 1'b0;
+    tick();
     ok = ac_ok[c];
   endtask
 
@@ -167,9 +172,10 @@ module tb;
     ak_trk[0] = TRKW'(trk);
     tick();
     ak_valid[0] = 1'b0;
+    tick();
   endtask
 
-  // look at one line of a tracker through a slice query
+  // look at one line of a tracker through a slice query, answered two cycles later
   task automatic peek(input int trk, input int line, output bit written, output bit yfree,
                       output bit xfull, output bit busy, output bit recent, output bit valid);
     int c;
@@ -177,7 +183,10 @@ module tb;
     c = slice_of(line);
     i = sline_of(line);
     sq_trk[c] = TRKW'(trk);
-    #1;
+    tick(2);
+    if (sq_trk_echo[c] != TRKW'(trk)) begin
+      fail("query answer names another tracker");
+    end
     written = sq_written[c][i];
     yfree = sq_yfree[c][i];
     xfull = sq_xfull[c][i];
@@ -193,6 +202,8 @@ module tb;
   int    alloc_cycle;
   int    written_cycle;
   int    last_written;
+  int    link_cycle;
+  int    due;
   int    done_cycle;
   int    held;
   bit    hit;
@@ -267,6 +278,25 @@ module tb;
       fail("Req on a written line is not sent to Y");
     end
 
+    // two claims of one line in flight: the second is refused
+    $display("tracker_bank_tb: claims in flight");
+    cl_valid[1] = 1'b1;
+    cl_trk[1] = TRKW'(ta);
+    cl_sline[1] = 4'(sline_of(5));
+    tick(2);
+    cl_valid[1] = 1'b0;
+    if (!cl_grant[1]) begin
+      fail("first of two claims in flight refused");
+    end
+    tick();
+    if (cl_grant[1]) begin
+      fail("second of two claims in flight granted");
+    end
+    accept(ta, 5, ok);
+    if (!ok) begin
+      fail("write of line 5 refused");
+    end
+
     // an RwD in the write's way marks the line dirty and forces a re-read
     $display("tracker_bank_tb: dirty line and re-read");
     claim(ta, 7, granted);
@@ -308,6 +338,7 @@ module tb;
     // successors wait for aged lines
     $display("tracker_bank_tb: successor links");
     allocate(12'h006, 28'h300, 28'h100, tb_);
+    link_cycle = cycle;
     allocate(12'h007, 28'h200, 28'h400, tc);
     peek(tb_, 5, w, yf, xf, bz, rc, vl);
     if (yf) begin
@@ -317,11 +348,19 @@ module tb;
     if (!xf) begin
       fail("line 5 of X not full");
     end
+    sq_trk[slice_of(3)] = TRKW'(tb_);
     do begin
-      peek(tb_, 3, w, yf, xf, bz, rc, vl);
       tick();
+      yf = sq_yfree[slice_of(3)][sline_of(3)];
     end while (!yf && cycle - written_cycle < 300);
-    if (!yf || cycle - written_cycle < AGE_CYCLES) begin
+    $display("tracker_bank_tb: line 3 seen free for the successor %0d cycles after it was written, %0d after the link",
+             cycle - written_cycle, cycle - link_cycle);
+    // allow for the two-cycle query latency
+    due = written_cycle + AGE_CYCLES;
+    if (link_cycle + 4 > due) begin
+      due = link_cycle + 4;
+    end
+    if (!yf || cycle - written_cycle < AGE_CYCLES || cycle > due + 4) begin
       fail($sformatf("line 3 free for the successor after %0d cycles", cycle - written_cycle));
     end
 
@@ -331,7 +370,7 @@ module tb;
       peek(ta, 0, w, yf, xf, bz, rc, vl);
       tick();
     end while (rc);
-    held = 2;
+    held = 3;
     for (int line = 0; line < 64; line++) begin
       peek(ta, line, w, yf, xf, bz, rc, vl);
       if (!w) begin
@@ -429,17 +468,20 @@ module tb;
     tick(2);
     trk_rd_idx = TRKW'(tc);
     trk_rd_field = 3'd0;
+    tick(1);
     #1;
     if (trk_rd_data[1:0] != 2'b11 || trk_rd_data[27:16] != 12'h007) begin
       fail($sformatf("frozen tracker reads %h", trk_rd_data));
     end
     trk_rd_field = 3'd2;
+    tick(1);
     #1;
     if (trk_rd_data != 32'h400) begin
       fail("frozen tracker lost its destination");
     end
     trk_rd_idx = TRKW'(tb_);
     trk_rd_field = 3'd3;
+    tick(1);
     #1;
     if (trk_rd_data != 32'd0) begin
       fail("frozen tracker shows written lines");

@@ -185,7 +185,7 @@ module tb;
           rsp_q_time.push_back(now + 2 + ($urandom % 4));
         end
         2'd1: begin
-          rsp_q_data.push_back({16'd0, inv_mem[j][idx[8:0]]});
+          rsp_q_data.push_back({inv_mem[j][idx[8:0] ^ 9'd1], inv_mem[j][idx[8:0]]});
           rsp_q_time.push_back(now + 2 + ($urandom % 4));
         end
         2'd2: begin
@@ -289,7 +289,7 @@ module tb;
     check_job(1);
     check_job(3);
     if (errors == 0) begin
-      $display("walker_tb: PASS after %0d cycles", now);
+      $display("walker_tb: PASS, %0d moves in %0d cycles", moves[0] + moves[1] + moves[3], now);
     end else begin
       $error("walker_tb: FAIL, %0d errors", errors);
     end

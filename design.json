@@ -66,22 +66,40 @@
   "bench": {
     "top": "sorrento_ce_tb",
     "files": [
+      "tb/models/AND2x2_ASAP7_75t_R.v",
+      "tb/models/AO21x1_ASAP7_75t_R.v",
+      "tb/models/AO22x1_ASAP7_75t_R.v",
+      "tb/models/DFFASRHQNx1_ASAP7_75t_R.v",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/models/INVx1_ASAP7_75t_R.v",
+      "tb/models/OR2x2_ASAP7_75t_R.v",
+      "tb/models/fakeram7_256x32.v",
+      "tb/models/fakeram_256x128.v",
       "tb/sce_tb_pkg.sv",
       "tb/sce_ref_model.sv",
       "tb/ddr_channel_model.sv",
-      "tb/ahb_driver.sv",
       "tb/header_driver.sv",
+      "tb/ahb_driver.sv",
       "tb/sorrento_ce_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": null,
+    "seconds": 25,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
-    ],
-    "timescale": "1ns/1ps"
+      "+test=workload",
+      "+test=latency",
+      "+test=swap",
+      "+test=hazards",
+      "+test=hazards +seed=2 +boundary=100",
+      "+test=mrst",
+      "+test=mrst +seed=3 +rollback",
+      "+test=resets",
+      "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=window +verilator+rand+reset+1"
+    ]
   },
-  "spec": null,
+  "spec": "doc/interface.rst",
   "model": null,
   "macros": [
     "fakeram_256x128",

@@ -1,0 +1,234 @@
+// DDR channel controller model
+`timescale 1ns/100fs
+
+module ddr_channel_model #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         mclk,
+  input  logic         por_n,
+  input  logic         mrst_n,
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic         cmd_write,
+  input  logic         cmd_last,
+  input  logic [33:0]  cmd_addr,
+  input  logic [11:0]  cmd_tag,
+  input  logic [255:0] wdata,
+  output logic         rdata_valid,
+  output logic         rdata_last,
+  output logic [11:0]  rdata_tag,
+  output logic [255:0] rdata,
+  output logic         wack_valid,
+  output logic [11:0]  wack_tag
+);
+
+  import sce_tb_pkg::*;
+  import sce_ref_pkg::*;
+
+  // settings, changed by the test
+  int     read_latency;
+  int     ack_latency;
+  int     ready_percent;
+  int     stall_length;
+  int     stall_job;
+  bit     stall_armed;
+
+  // statistics
+  longint reads;
+  longint writes;
+  longint write_cycles [$];
+  bit     record_writes;
+
+  typedef struct {
+    longint     due;
+    bit [11:0]  tag;
+    bit [511:0] data;
+  } read_return_t;
+
+  typedef struct {
+    longint    due;
+    bit [11:0] tag;
+  } write_ack_t;
+
+  read_return_t read_queue [$];
+  write_ack_t   ack_queue [$];
+  read_return_t returning;
+  bit           second_beat;
+  bit           half_valid;
+  bit [33:0]    half_addr;
+  bit [11:0]    half_tag;
+  bit [255:0]   half_data;
+  int           stall_left;
+  int           reset_age;
+  bit           reset_seen;
+  bit           ready_now;
+  bit           trace;
+
+  initial begin
+    read_latency = 16;
+    ack_latency = 16;
+    ready_percent = 100;
+    stall_length = 0;
+    stall_job = -1;
+    stall_armed = 0;
+    reads = 0;
+    writes = 0;
+    record_writes = 0;
+    second_beat = 0;
+    half_valid = 0;
+    half_addr = 0;
+    half_tag = 0;
+    half_data = 0;
+    stall_left = 0;
+    reset_age = 0;
+    reset_seen = 0;
+    ready_now = 0;
+    trace = $test$plusargs("trace_channels");
+    cmd_ready = 0;
+    rdata_valid = 0;
+    rdata_last = 0;
+    rdata_tag = 0;
+    rdata = 0;
+    wack_valid = 0;
+    wack_tag = 0;
+  end
+
+  // accept one command beat
+  function automatic void accept_beat(longint now);
+    bit [27:0]  frame;
+    bit [511:0] data;
+    bit [11:0]  page;
+    bit [5:0]   line;
+    port_stall_t stall;
+
+    frame = cmd_addr[33:6];
+    if (trace)
+      $display("[mclk %0d] channel %0d %s %h tag %h", now, CHANNEL, cmd_write ? (cmd_last ? "write1" : "write0") : "read",
+               cmd_addr, cmd_tag);
+    if (cmd_addr[3:2] != 2'(CHANNEL))
+      fail($sformatf("channel %0d got line %h of another channel", CHANNEL, cmd_addr));
+    if (!model.engine_frame_ok(frame))
+      fail($sformatf("channel %0d: engine %s of frame %h, which no running job owns",
+                     CHANNEL, cmd_write ? "write" : "read", frame));
+
+    if (!cmd_write) begin
+      if (cmd_last !== 1'b1)
+        fail($sformatf("channel %0d: read without last", CHANNEL));
+      if (half_valid && !reset_seen)
+        fail($sformatf("channel %0d: read between the beats of a write", CHANNEL));
+      half_valid = 0;
+      data = mem_read(cmd_addr);
+      read_queue.push_back('{now + longint'(read_latency), cmd_tag, data});
+      reads++;
+      note_engine_line(data, 1);
+    end else if (cmd_last !== 1'b1) begin
+      if (half_valid && !reset_seen)
+        fail($sformatf("channel %0d: write beat 0 repeated", CHANNEL));
+      half_valid = 1;
+      half_addr = cmd_addr;
+      half_tag = cmd_tag;
+      half_data = wdata;
+      if (stall_armed && decode_line(wdata, page, line) && (stall_job < 0 || int'(page[11:10]) == stall_job)) begin
+        stall_armed = 0;
+        stall_left = stall_length;
+        stall.channel = CHANNEL;
+        stall.address = cmd_addr;
+        stall.page = page;
+        stall.line = line;
+        stall.cycle = now;
+        port_stalls.push_back(stall);
+      end
+    end else begin
+      if (!half_valid)
+        fail($sformatf("channel %0d: write beat 1 without beat 0", CHANNEL));
+      else if (half_addr != cmd_addr || half_tag != cmd_tag)
+        fail($sformatf("channel %0d: write beats disagree (%h/%h, %h/%h)", CHANNEL,
+                       half_addr, half_tag, cmd_addr, cmd_tag));
+      else begin
+        data = {wdata, half_data};
+        mem_write(cmd_addr, data);
+        ack_queue.push_back('{now + longint'(ack_latency), cmd_tag});
+        writes++;
+        if (record_writes)
+          write_cycles.push_back(now);
+        note_engine_line(data, 0);
+      end
+      half_valid = 0;
+    end
+    if (reset_age == 0)
+      reset_seen = 0;
+  endfunction
+
+  always @(posedge mclk) begin
+    longint now;
+    bit     in_reset;
+    bit     finishing;
+    now = mcycle;
+    in_reset = !por_n || !mrst_n;
+    reset_age = in_reset ? reset_age + 1 : 0;
+    if (in_reset)
+      reset_seen = 1;
+
+
+    // sample the command port
+    if (checks_on && $isunknown(cmd_valid))
+      fail($sformatf("channel %0d: cmd_valid unknown", CHANNEL));
+    // A write whose first beat was taken may finish during a reset, so the
+    // controller is never left with half a line; nothing else may start.
+    if (cmd_valid === 1'b1) begin
+      finishing = half_valid && cmd_write === 1'b1 && cmd_last === 1'b1 && cmd_addr == half_addr;
+      if (reset_age > 6 && !finishing)
+        fail($sformatf("channel %0d: %s more than 3 hclk cycles into an mclk reset", CHANNEL,
+                       cmd_write === 1'b1 ? "write" : "read"));
+      else if (checks_on && $isunknown({cmd_write, cmd_last, cmd_addr, cmd_tag}))
+        fail($sformatf("channel %0d: command fields unknown", CHANNEL));
+      else if (ready_now && checks_on)
+        accept_beat(now);
+    end
+
+    // drive ready for the next cycle
+    if (stall_left > 0) begin
+      stall_left--;
+      ready_now = 0;
+    end else if (!checks_on) begin
+      ready_now = 0;
+    end else begin
+      ready_now = ready_percent >= 100 ? 1'b1 : stream_percent(STREAM_CHANNEL + CHANNEL, ready_percent);
+    end
+    cmd_ready <= ready_now;
+
+    // return read data, two beats a line
+    if (second_beat) begin
+      rdata_valid <= 1;
+      rdata_last <= 1;
+      rdata_tag <= returning.tag;
+      rdata <= returning.data[511:256];
+      second_beat = 0;
+    end else if (read_queue.size() != 0 && read_queue[0].due <= now) begin
+      returning = read_queue.pop_front();
+      rdata_valid <= 1;
+      rdata_last <= 0;
+      rdata_tag <= returning.tag;
+      rdata <= returning.data[255:0];
+      second_beat = 1;
+    end else begin
+      rdata_valid <= 0;
+      rdata_last <= 0;
+    end
+
+    // return write acknowledges
+    if (ack_queue.size() != 0 && ack_queue[0].due <= now) begin
+      wack_valid <= 1;
+      wack_tag <= ack_queue[0].tag;
+      void'(ack_queue.pop_front());
+    end else begin
+      wack_valid <= 0;
+    end
+  end
+
+  // report outstanding work
+  function automatic bit idle();
+    return read_queue.size() == 0 && ack_queue.size() == 0 && !second_beat;
+  endfunction
+
+endmodule

@@ -1,0 +1,1708 @@
+// Sorrento-CE top-level testbench
+`timescale 1ns/100fs
+
+module sorrento_ce_tb;
+
+  import sce_tb_pkg::*;
+  import sce_ref_pkg::*;
+
+  // Clocks start at 0 with no event at time 0, so a four-state simulator
+  // does not see an edge that a two-state one misses.
+  logic        mclk = 1'b0;
+  logic        hclk = 1'b0;
+  logic        fclk = 1'b0;
+  logic        tclk = 1'b0;
+
+  // resets and test pins
+  logic        por_n;
+  logic        mrst_n;
+  logic        hrst_n;
+  logic        frst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic        test_trig_a;
+  logic        test_trig_b;
+  logic [15:0] scan_in;
+  wire  [15:0] scan_out;
+
+  // channel ports
+  wire         cmd_valid [4];
+  wire         cmd_ready [4];
+  wire         cmd_write [4];
+  wire         cmd_last [4];
+  wire [33:0]  cmd_addr [4];
+  wire [11:0]  cmd_tag [4];
+  wire [255:0] wdata [4];
+  wire         rdata_valid [4];
+  wire         rdata_last [4];
+  wire [11:0]  rdata_tag [4];
+  wire [255:0] rdata [4];
+  wire         wack_valid [4];
+  wire [11:0]  wack_tag [4];
+
+  // header ports
+  wire         hdr_ready;
+  wire         hdr_req_valid;
+  wire [39:0]  hdr_req_addr;
+  wire         hdr_req_out_valid;
+  wire [39:0]  hdr_req_out_addr;
+  wire         hdr_req_out_err;
+  wire         hdr_rwd_valid;
+  wire [39:0]  hdr_rwd_addr;
+  wire         hdr_rwd_partial;
+  wire         hdr_rwd_out_valid;
+  wire [39:0]  hdr_rwd_out_addr;
+  wire         hdr_rwd_out_err;
+
+  // AHB-Lite ports
+  wire         ahb_hsel;
+  wire [9:0]   ahb_haddr;
+  wire [1:0]   ahb_htrans;
+  wire         ahb_hwrite;
+  wire [31:0]  ahb_hwdata;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire [31:0]  ahb_hrdata;
+  wire         ahb_irq;
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  sorrento_ce dut (
+    .mclk              (mclk),
+    .hclk              (hclk),
+    .fclk              (fclk),
+    .tclk              (tclk),
+    .por_n             (por_n),
+    .mrst_n            (mrst_n),
+    .hrst_n            (hrst_n),
+    .frst_n            (frst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .test_trig_a       (test_trig_a),
+    .test_trig_b       (test_trig_b),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .ch0_cmd_valid     (cmd_valid[0]),
+    .ch0_cmd_ready     (cmd_ready[0]),
+    .ch0_cmd_write     (cmd_write[0]),
+    .ch0_cmd_last      (cmd_last[0]),
+    .ch0_cmd_addr      (cmd_addr[0]),
+    .ch0_cmd_tag       (cmd_tag[0]),
+    .ch0_wdata         (wdata[0]),
+    .ch0_rdata_valid   (rdata_valid[0]),
+    .ch0_rdata_last    (rdata_last[0]),
+    .ch0_rdata_tag     (rdata_tag[0]),
+    .ch0_rdata         (rdata[0]),
+    .ch0_wack_valid    (wack_valid[0]),
+    .ch0_wack_tag      (wack_tag[0]),
+    .ch1_cmd_valid     (cmd_valid[1]),
+    .ch1_cmd_ready     (cmd_ready[1]),
+    .ch1_cmd_write     (cmd_write[1]),
+    .ch1_cmd_last      (cmd_last[1]),
+    .ch1_cmd_addr      (cmd_addr[1]),
+    .ch1_cmd_tag       (cmd_tag[1]),
+    .ch1_wdata         (wdata[1]),
+    .ch1_rdata_valid   (rdata_valid[1]),
+    .ch1_rdata_last    (rdata_last[1]),
+    .ch1_rdata_tag     (rdata_tag[1]),
+    .ch1_rdata         (rdata[1]),
+    .ch1_wack_valid    (wack_valid[1]),
+    .ch1_wack_tag      (wack_tag[1]),
+    .ch2_cmd_valid     (cmd_valid[2]),
+    .ch2_cmd_ready     (cmd_ready[2]),
+    .ch2_cmd_write     (cmd_write[2]),
+    .ch2_cmd_last      (cmd_last[2]),
+    .ch2_cmd_addr      (cmd_addr[2]),
+    .ch2_cmd_tag       (cmd_tag[2]),
+    .ch2_wdata         (wdata[2]),
+    .ch2_rdata_valid   (rdata_valid[2]),
+    .ch2_rdata_last    (rdata_last[2]),
+    .ch2_rdata_tag     (rdata_tag[2]),
+    .ch2_rdata         (rdata[2]),
+    .ch2_wack_valid    (wack_valid[2]),
+    .ch2_wack_tag      (wack_tag[2]),
+    .ch3_cmd_valid     (cmd_valid[3]),
+    .ch3_cmd_ready     (cmd_ready[3]),
+    .ch3_cmd_write     (cmd_write[3]),
+    .ch3_cmd_last      (cmd_last[3]),
+    .ch3_cmd_addr      (cmd_addr[3]),
+    .ch3_cmd_tag       (cmd_tag[3]),
+    .ch3_wdata         (wdata[3]),
+    .ch3_rdata_valid   (rdata_valid[3]),
+    .ch3_rdata_last    (rdata_last[3]),
+    .ch3_rdata_tag     (rdata_tag[3]),
+    .ch3_rdata         (rdata[3]),
+    .ch3_wack_valid    (wack_valid[3]),
+    .ch3_wack_tag      (wack_tag[3]),
+    .hdr_ready         (hdr_ready),
+    .hdr_req_valid     (hdr_req_valid),
+    .hdr_req_addr      (hdr_req_addr),
+    .hdr_req_out_valid (hdr_req_out_valid),
+    .hdr_req_out_addr  (hdr_req_out_addr),
+    .hdr_req_out_err   (hdr_req_out_err),
+    .hdr_rwd_valid     (hdr_rwd_valid),
+    .hdr_rwd_addr      (hdr_rwd_addr),
+    .hdr_rwd_partial   (hdr_rwd_partial),
+    .hdr_rwd_out_valid (hdr_rwd_out_valid),
+    .hdr_rwd_out_addr  (hdr_rwd_out_addr),
+    .hdr_rwd_out_err   (hdr_rwd_out_err),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_irq           (ahb_irq)
+  );
+
+  // channel controllers
+  ddr_channel_model #(.CHANNEL(0)) u_channel0 (
+    .mclk (mclk), .por_n (por_n), .mrst_n (mrst_n),
+    .cmd_valid (cmd_valid[0]), .cmd_ready (cmd_ready[0]), .cmd_write (cmd_write[0]), .cmd_last (cmd_last[0]),
+    .cmd_addr (cmd_addr[0]), .cmd_tag (cmd_tag[0]), .wdata (wdata[0]),
+    .rdata_valid (rdata_valid[0]), .rdata_last (rdata_last[0]), .rdata_tag (rdata_tag[0]), .rdata (rdata[0]),
+    .wack_valid (wack_valid[0]), .wack_tag (wack_tag[0])
+  );
+
+  ddr_channel_model #(.CHANNEL(1)) u_channel1 (
+    .mclk (mclk), .por_n (por_n), .mrst_n (mrst_n),
+    .cmd_valid (cmd_valid[1]), .cmd_ready (cmd_ready[1]), .cmd_write (cmd_write[1]), .cmd_last (cmd_last[1]),
+    .cmd_addr (cmd_addr[1]), .cmd_tag (cmd_tag[1]), .wdata (wdata[1]),
+    .rdata_valid (rdata_valid[1]), .rdata_last (rdata_last[1]), .rdata_tag (rdata_tag[1]), .rdata (rdata[1]),
+    .wack_valid (wack_valid[1]), .wack_tag (wack_tag[1])
+  );
+
+  ddr_channel_model #(.CHANNEL(2)) u_channel2 (
+    .mclk (mclk), .por_n (por_n), .mrst_n (mrst_n),
+    .cmd_valid (cmd_valid[2]), .cmd_ready (cmd_ready[2]), .cmd_write (cmd_write[2]), .cmd_last (cmd_last[2]),
+    .cmd_addr (cmd_addr[2]), .cmd_tag (cmd_tag[2]), .wdata (wdata[2]),
+    .rdata_valid (rdata_valid[2]), .rdata_last (rdata_last[2]), .rdata_tag (rdata_tag[2]), .rdata (rdata[2]),
+    .wack_valid (wack_valid[2]), .wack_tag (wack_tag[2])
+  );
+
+  ddr_channel_model #(.CHANNEL(3)) u_channel3 (
+    .mclk (mclk), .por_n (por_n), .mrst_n (mrst_n),
+    .cmd_valid (cmd_valid[3]), .cmd_ready (cmd_ready[3]), .cmd_write (cmd_write[3]), .cmd_last (cmd_last[3]),
+    .cmd_addr (cmd_addr[3]), .cmd_tag (cmd_tag[3]), .wdata (wdata[3]),
+    .rdata_valid (rdata_valid[3]), .rdata_last (rdata_last[3]), .rdata_tag (rdata_tag[3]), .rdata (rdata[3]),
+    .wack_valid (wack_valid[3]), .wack_tag (wack_tag[3])
+  );
+
+  // host side
+  header_driver u_header (
+    .mclk (mclk), .hclk (hclk), .por_n (por_n), .mrst_n (mrst_n), .hrst_n (hrst_n),
+    .hdr_ready (hdr_ready),
+    .hdr_req_valid (hdr_req_valid), .hdr_req_addr (hdr_req_addr),
+    .hdr_req_out_valid (hdr_req_out_valid), .hdr_req_out_addr (hdr_req_out_addr), .hdr_req_out_err (hdr_req_out_err),
+    .hdr_rwd_valid (hdr_rwd_valid), .hdr_rwd_addr (hdr_rwd_addr), .hdr_rwd_partial (hdr_rwd_partial),
+    .hdr_rwd_out_valid (hdr_rwd_out_valid), .hdr_rwd_out_addr (hdr_rwd_out_addr), .hdr_rwd_out_err (hdr_rwd_out_err)
+  );
+
+  // firmware bus
+  ahb_driver u_ahb (
+    .fclk (fclk),
+    .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
+    .ahb_hwdata (ahb_hwdata), .ahb_hready (ahb_hready), .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp (ahb_hresp), .ahb_hrdata (ahb_hrdata)
+  );
+
+  localparam int RWD = 1;
+  localparam int REQ = 0;
+
+  int     none [$];
+  real    mclk_half;
+  bit     tclk_run;
+  int     ntrk;
+  bit     stall_loop_on;
+  bit     stall_loop_pause;
+  bit     irq_high;
+  longint irq_rise;
+  bit     reread_irq_seen;
+
+  // mclk and hclk share rising edges
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.714;
+    mclk_half = period / 2.0;
+    forever begin
+      #(mclk_half);
+      mclk = 1;
+      hclk = ~hclk;
+      #(mclk_half);
+      mclk = 0;
+    end
+  end
+
+  // An fclk phase of a whole number of ps plus half a step never meets an
+  // mclk edge, so no simulator has to order the two domains within one step.
+  initial begin
+    #0.9115;
+    forever #1.25 fclk = ~fclk;
+  end
+
+  initial begin
+    tclk_run = 0;
+    #0.1235;
+    forever begin
+      #5;
+      tclk = tclk_run ? ~tclk : 1'b0;
+    end
+  end
+
+  // time the interrupt edge for cycle counts
+  always @(posedge fclk) begin
+    if (ahb_irq === 1'b1 && !irq_high)
+      irq_rise = mcycle;
+    irq_high = ahb_irq === 1'b1;
+    if (checks_on && $isunknown(ahb_irq))
+      fail("ahb_irq unknown");
+    if (error_count > ERROR_LIMIT)
+      finish_run();
+  end
+
+  // print progress
+  function automatic void note(string text);
+    $display("[mclk %0d] %s", mcycle, text);
+  endfunction
+
+  function automatic string op_name(int op);
+    case (op)
+      OP_WINDOW:       return "WINDOW";
+      OP_OPEN:         return "OPEN";
+      OP_SOURCE:       return "SOURCE";
+      OP_START:        return "START";
+      OP_STATUS:       return "STATUS";
+      OP_TABLE_READ:   return "TABLE_READ";
+      OP_TABLE_WRITE:  return "TABLE_WRITE";
+      OP_TRACKER_READ: return "TRACKER_READ";
+      OP_REPAIRED:     return "REPAIRED";
+      OP_RELEASE:      return "RELEASE";
+      OP_REREAD_LIMIT: return "REREAD_LIMIT";
+      default:         return $sformatf("op %0d", op);
+    endcase
+  endfunction
+
+  task automatic arm_watchdog(real limit_us);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fatal($sformatf("watchdog: run still going after %0.1f us", limit_us));
+      end
+    join_none
+  endtask
+
+  // set every channel
+  function automatic void set_channels(int read_latency, int ack_latency, int ready_percent);
+    u_channel0.read_latency = read_latency;
+    u_channel1.read_latency = read_latency;
+    u_channel2.read_latency = read_latency;
+    u_channel3.read_latency = read_latency;
+    u_channel0.ack_latency = ack_latency;
+    u_channel1.ack_latency = ack_latency;
+    u_channel2.ack_latency = ack_latency;
+    u_channel3.ack_latency = ack_latency;
+    u_channel0.ready_percent = ready_percent;
+    u_channel1.ready_percent = ready_percent;
+    u_channel2.ready_percent = ready_percent;
+    u_channel3.ready_percent = ready_percent;
+  endfunction
+
+  function automatic longint engine_writes();
+    return u_channel0.writes + u_channel1.writes + u_channel2.writes + u_channel3.writes;
+  endfunction
+
+  // hold the next write of a job in one channel port
+  function automatic void arm_stall(int channel, int length, int job);
+    case (channel)
+      0: begin
+        u_channel0.stall_length = length;
+        u_channel0.stall_job = job;
+        u_channel0.stall_armed = 1;
+      end
+      1: begin
+        u_channel1.stall_length = length;
+        u_channel1.stall_job = job;
+        u_channel1.stall_armed = 1;
+      end
+      2: begin
+        u_channel2.stall_length = length;
+        u_channel2.stall_job = job;
+        u_channel2.stall_armed = 1;
+      end
+      default: begin
+        u_channel3.stall_length = length;
+        u_channel3.stall_job = job;
+        u_channel3.stall_armed = 1;
+      end
+    endcase
+  endfunction
+
+  function automatic bit stalls_busy();
+    return u_channel0.stall_armed || u_channel1.stall_armed || u_channel2.stall_armed || u_channel3.stall_armed ||
+           u_channel0.stall_left != 0 || u_channel1.stall_left != 0 || u_channel2.stall_left != 0 ||
+           u_channel3.stall_left != 0;
+  endfunction
+
+  function automatic void disarm_stalls();
+    u_channel0.stall_armed = 0;
+    u_channel1.stall_armed = 0;
+    u_channel2.stall_armed = 0;
+    u_channel3.stall_armed = 0;
+  endfunction
+
+  // set the host traffic
+  function automatic void traffic(int req, int rwd, int partial, int outside, int focus, int write_focus, int pair,
+                                  bit [3:0] mask);
+    u_header.req_percent = req;
+    u_header.rwd_percent = rwd;
+    u_header.partial_percent = partial;
+    u_header.outside_percent = outside;
+    u_header.focus_percent = focus;
+    u_header.write_focus_percent = write_focus;
+    u_header.pair_percent = pair;
+    u_header.job_mask = mask;
+    u_header.enabled = !$test$plusargs("host_off");
+  endfunction
+
+  // firmware commands
+  task automatic command_ok(int op, int job, bit [31:0] arg0, bit [31:0] arg1,
+                            output bit [31:0] resp0, output bit [31:0] resp1);
+    bit err;
+    u_ahb.command(op, job, arg0, arg1, err, resp0, resp1);
+    if (err)
+      fail($sformatf("%s on job %0d ended with an error", op_name(op), job));
+  endtask
+
+  task automatic command_refused(int op, int job, bit [31:0] arg0, bit [31:0] arg1, string state);
+    bit        err;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    u_ahb.command(op, job, arg0, arg1, err, resp0, resp1);
+    if (!err)
+      fail($sformatf("%s on job %0d was accepted in state %s", op_name(op), job, state));
+  endtask
+
+  task automatic job_status(int job, output int state, output int held, output int rereads, output bit [27:0] leftover);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    command_ok(OP_STATUS, job, 0, 0, resp0, resp1);
+    state = resp0[2:0];
+    held = resp0[15:8];
+    rereads = resp0[31:16];
+    leftover = resp1[27:0];
+  endtask
+
+  task automatic expect_state(int job, int state);
+    int        got;
+    int        held;
+    int        rereads;
+    bit [27:0] leftover;
+    job_status(job, got, held, rereads, leftover);
+    if (got != state)
+      fail($sformatf("job %0d is in state %0d, expected %0d", job, got, state));
+  endtask
+
+  task automatic table_read(int job, int index, output bit [27:0] frame);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    command_ok(OP_TABLE_READ, job, index, 0, resp0, resp1);
+    frame = resp0[27:0];
+  endtask
+
+  task automatic read_identity();
+    bit [31:0] value;
+    u_ahb.read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h", value));
+    u_ahb.read(REG_CONFIG, value);
+    ntrk = value[5:0];
+    if (ntrk < 12 || ntrk > 40 || value[9:8] != 2 || value[15:12] != 4)
+      fail($sformatf("CONFIG reads %h", value));
+    if (ntrk < 12)
+      ntrk = 12;
+    note($sformatf("%0d trackers", ntrk));
+  endtask
+
+  task automatic set_window(bit [15:0] base, bit enable);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    model.begin_window(base, enable);
+    command_ok(OP_WINDOW, 0, {enable, 15'd0, base}, 0, resp0, resp1);
+    model.settle_window();
+  endtask
+
+  // job life cycle
+  task automatic open_job(int j);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    sce_job    job;
+    job = model.jobs[j];
+    job.begin_change(ST_LOADING);
+    command_ok(OP_OPEN, j, {4'd0, job.target}, {4'd0, job.free_frame}, resp0, resp1);
+    job.settle();
+  endtask
+
+  task automatic load_sources(int j, int count);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    sce_job    job;
+    job = model.jobs[j];
+    for (int s = 0; s < count; s++)
+      command_ok(OP_SOURCE, j, s, {4'd0, job.source[s]}, resp0, resp1);
+  endtask
+
+  task automatic start_job(int j);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    sce_job    job;
+    job = model.jobs[j];
+    job.engine_may_run = 1;
+    job.begin_change(ST_ACTIVE);
+    command_ok(OP_START, j, 0, 0, resp0, resp1);
+    job.start_cycle = u_ahb.issued_cycle;
+    if (job.state == ST_ACTIVE)
+      job.settle();
+    note($sformatf("job %0d started: %0d moves", j, job.moves));
+  endtask
+
+  task automatic post_job(int j);
+    open_job(j);
+    load_sources(j, 512);
+    note($sformatf("job %0d loaded", j));
+  endtask
+
+  // take interrupts until the jobs of the mask are done
+  task automatic service_irq(inout bit [3:0] done_mask);
+    bit [31:0] status;
+    sce_job    job;
+    if (!irq_high)
+      return;
+    u_ahb.read(REG_IRQ_STATUS, status);
+    for (int j = 0; j < 4; j++)
+      if (status[IRQ_DONE + j]) begin
+        job = model.jobs[j];
+        if (job.state != ST_ACTIVE)
+          fail($sformatf("done interrupt from job %0d in state %0d", j, job.state));
+        job.done_cycle = irq_rise;
+        job.state = ST_DONE;
+        job.settle();
+        job.engine_may_run = 0;
+        done_mask[j] = 1;
+        note($sformatf("job %0d done after %0d mclk cycles", j, job.done_cycle - job.start_cycle));
+      end
+    if (status[IRQ_REREAD])
+      reread_irq_seen = 1;
+    u_ahb.write(REG_IRQ_STATUS, status);
+  endtask
+
+  task automatic wait_jobs(bit [3:0] mask, longint bound, string what);
+    bit [3:0] done_mask;
+    longint   limit;
+    longint   report;
+    int       patience;
+    if ($value$plusargs("patience=%d", patience))
+      bound = bound * patience;
+    done_mask = 0;
+    limit = mcycle + bound;
+    report = mcycle + 20000;
+    while ((done_mask & mask) != mask) begin
+      @(posedge fclk);
+      service_irq(done_mask);
+      if (mcycle > report) begin
+        note($sformatf("%s: %0d line writes so far", what, engine_writes()));
+        report = report + 20000;
+      end
+      if (mcycle > limit)
+        fatal($sformatf("%s: jobs %b not done within %0d mclk cycles", what, mask & ~done_mask, bound));
+    end
+  endtask
+
+  // find every page of a job through the window
+  task automatic sweep_job(int j);
+    sce_job job;
+    int     tags [$];
+    job = model.jobs[j];
+    job.located.delete();
+    foreach (job.pages[p])
+      tags.push_back(u_header.push(REQ, model.window_address(job.pages[p], 6'(p % 64)), 0, 1));
+    foreach (tags[t]) begin
+      u_header.wait_tag(tags[t]);
+      if (u_header.result_of[tags[t]] != 0)
+        fail($sformatf("window read of %s was not rewritten", page_name(job.pages[t])));
+    end
+  endtask
+
+  // check a job at its end
+  task automatic check_job(int j, bit complete);
+    int        state;
+    int        held;
+    int        rereads;
+    bit [27:0] leftover;
+    bit [27:0] frame;
+    bit [11:0] page;
+    sce_job    job;
+    job = model.jobs[j];
+    job_status(j, state, held, rereads, leftover);
+    if (state != ST_DONE)
+      fail($sformatf("job %0d ends in state %0d", j, state));
+    if (held != 0)
+      fail($sformatf("job %0d still holds %0d trackers", j, held));
+    job.leftover = leftover;
+    sweep_job(j);
+    model.check_layout(j, complete);
+
+    // compare table reads with the window
+    for (int k = 0; k < 6; k++) begin
+      page = job.pages[rng_below(job.pages.size())];
+      table_read(j, page[9:0], frame);
+      if (job.located.exists(page) && frame != job.located[page])
+        fail($sformatf("TABLE_READ of %s gives %h, the window gave %h", page_name(page), frame, job.located[page]));
+    end
+    note($sformatf("job %0d checked: %0d pages, %0d re-reads, leftover frame %h", j, job.pages.size(), rereads, leftover));
+  endtask
+
+  // expect window headers for a job that is not loaded to be refused
+  task automatic expect_refused_window(int j, string what);
+    sce_job    job;
+    bit [11:0] page;
+    int        tags [$];
+    job = model.jobs[j];
+    for (int k = 0; k < 4; k++) begin
+      page = job.pages.size() != 0 ? job.pages[rng_below(job.pages.size())] : page_id(j, k % 2, rng_below(512));
+      tags.push_back(u_header.push(k % 2, model.window_address(page, 6'(rng_below(64))), k == 3, 0));
+    end
+    foreach (tags[t]) begin
+      u_header.wait_tag(tags[t]);
+      if (u_header.result_of[tags[t]] != 1)
+        fail($sformatf("window header for %s job %0d was not refused", what, j));
+    end
+  endtask
+
+  task automatic release_job(int j);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    sce_job    job;
+    job = model.jobs[j];
+    job.begin_change(ST_FREE);
+    command_ok(OP_RELEASE, j, 0, 0, resp0, resp1);
+    job.settle();
+    job.engine_may_run = 0;
+    expect_refused_window(j, "released");
+  endtask
+
+  // resets
+  function automatic void settle_all();
+    for (int j = 0; j < 4; j++)
+      model.jobs[j].settle();
+    model.settle_window();
+  endfunction
+
+  function automatic void abort_running_jobs();
+    sce_job job;
+    for (int j = 0; j < 4; j++) begin
+      job = model.jobs[j];
+      if (job.state == ST_LOADING || job.state == ST_ACTIVE ||
+          (!job.settled && (job.prior_state == ST_LOADING || job.prior_state == ST_ACTIVE)))
+        job.begin_change(ST_ABORTED);
+    end
+  endfunction
+
+  task automatic assert_resets(bit por, bit mrst, bit hrst, bit frst);
+    if (por || frst)
+      u_ahb.hold = 1;
+    if (por)
+      model.power_on_reset();
+    else if (mrst)
+      abort_running_jobs();
+    if (por)
+      por_n = 0;
+    if (mrst)
+      mrst_n = 0;
+    if (hrst)
+      hrst_n = 0;
+    if (frst)
+      frst_n = 0;
+  endtask
+
+  task automatic release_resets(bit por, bit mrst, bit hrst, bit frst);
+    if (por)
+      por_n = 1;
+    if (mrst)
+      mrst_n = 1;
+    if (hrst)
+      hrst_n = 1;
+    if (frst)
+      frst_n = 1;
+    if (por || mrst)
+      for (int j = 0; j < 4; j++)
+        if (por || model.jobs[j].state == ST_ABORTED)
+          model.jobs[j].engine_may_run = 0;
+    if (por || frst)
+      u_ahb.hold = 0;
+    fork
+      begin
+        repeat (12) @(posedge hclk);
+        settle_all();
+      end
+    join_none
+  endtask
+
+  // Release an fclk-domain reset just after an fclk edge, with a transfer
+  // already in its address phase, so the slave samples it at the first edge.
+  task automatic release_with_access(bit por, bit mrst, bit hrst, bit frst, bit [11:0] addr, output int id);
+    @(negedge fclk);
+    u_ahb.hold = 0;
+    id = u_ahb.post(0, addr, 0);
+    @(posedge fclk);
+    #0.05;
+    release_resets(por, mrst, hrst, frst);
+  endtask
+
+  task automatic power_on(int length);
+    checks_on = 0;
+    u_ahb.hold = 1;
+    por_n = 0;
+    mrst_n = 1;
+    hrst_n = 1;
+    frst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    test_trig_a = 0;
+    test_trig_b = 0;
+    scan_in = 0;
+    model.power_on_reset();
+    repeat (length) @(posedge mclk);
+    #(mclk_half * 0.37);
+    checks_on = 1;
+    release_resets(1, 0, 0, 0);
+    repeat (40) @(posedge hclk);
+    if (hdr_ready !== 1'b1)
+      fatal("hdr_ready did not rise after the power-on reset");
+  endtask
+
+  // hold headers through a reset, to be taken in the first cycle after it
+  task automatic first_headers(int job, output int req_tag, output int rwd_tag);
+    sce_job    record;
+    bit [11:0] page;
+    record = model.jobs[job];
+    page = record.pages.size() != 0 ? record.pages[5] : page_id(job, 0, 5);
+    req_tag = u_header.push(REQ, model.window_address(page, 6'd3), 0, 0);
+    rwd_tag = u_header.push(RWD, {~model.window_base, 24'h12_3440}, 1, 0);
+  endtask
+
+  task automatic check_first_headers(int req_tag, int rwd_tag, int req_result, string what);
+    u_header.wait_tag(req_tag);
+    u_header.wait_tag(rwd_tag);
+    if (u_header.taken_at[req_tag] != u_header.ready_rise || u_header.taken_at[rwd_tag] != u_header.ready_rise)
+      fail($sformatf("headers held through the %s were not taken when hdr_ready rose", what));
+    if (u_header.result_of[req_tag] != req_result)
+      fail($sformatf("window header after the %s ended with result %0d, expected %0d", what,
+                     u_header.result_of[req_tag], req_result));
+    if (u_header.result_of[rwd_tag] != 2)
+      fail($sformatf("outside header after the %s was not passed", what));
+  endtask
+
+  // quiet the lanes so that held headers go first after a reset
+  task automatic quiet_headers();
+    int waited;
+    u_header.enabled = 0;
+    waited = 0;
+    while (u_header.drive_valid[REQ] || u_header.drive_valid[RWD]) begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 1000)
+        fatal("header lanes still busy after 1000 hclk cycles");
+    end
+  endtask
+
+  task automatic wait_writes(longint count, longint bound);
+    longint limit;
+    limit = mcycle + bound;
+    while (engine_writes() < count) begin
+      repeat (16) @(posedge mclk);
+      if (mcycle > limit)
+        fatal($sformatf("only %0d of %0d engine writes within %0d cycles", engine_writes(), count, bound));
+    end
+  endtask
+
+  // recover an aborted job as firmware does
+  typedef struct {
+    int        tracker;
+    bit [11:0] page;
+    bit [27:0] from_frame;
+    bit [27:0] to_frame;
+    bit [63:0] written;
+  } move_t;
+
+  task automatic recover_job(int j, bit rollback);
+    move_t     moves [$];
+    move_t     move;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    int        order [$];
+    int        indegree [$];
+    bit        taken [$];
+    bit        undo [$];
+    bit        progress;
+    int        copied;
+
+    // read the frozen trackers
+    for (int t = 0; t < ntrk; t++) begin
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd0, 2'd0, 6'(t)}, 0, resp0, resp1);
+      if (!resp0[0] || resp0[3:2] != 2'(j))
+        continue;
+      if (!resp0[1])
+        fail($sformatf("tracker %0d of aborted job %0d is not marked aborted", t, j));
+      move.tracker = t;
+      move.page = resp0[27:16];
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd1, 2'd0, 6'(t)}, 0, resp0, resp1);
+      move.from_frame = resp0[27:0];
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd2, 2'd0, 6'(t)}, 0, resp0, resp1);
+      move.to_frame = resp0[27:0];
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd3, 2'd0, 6'(t)}, 0, resp0, resp1);
+      move.written[31:0] = resp0;
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd4, 2'd0, 6'(t)}, 0, resp0, resp1);
+      move.written[63:32] = resp0;
+      moves.push_back(move);
+    end
+    note($sformatf("job %0d: %0d aborted moves", j, moves.size()));
+
+    // A move with every line written is finished whichever way firmware
+    // recovers, because its entry may already point at the destination.
+    foreach (moves[a]) begin
+      indegree.push_back(0);
+      taken.push_back(0);
+      undo.push_back(rollback && moves[a].written != '1);
+    end
+
+    // order the moves so that no copy overwrites a line still needed
+    foreach (moves[a])
+      foreach (moves[b])
+        if (a != b && undo[a] == undo[b] && must_precede(moves[a], moves[b], undo[a]))
+          indegree[b]++;
+    do begin
+      progress = 0;
+      foreach (moves[a])
+        if (!taken[a] && indegree[a] == 0) begin
+          taken[a] = 1;
+          order.push_back(a);
+          progress = 1;
+          foreach (moves[b])
+            if (a != b && undo[a] == undo[b] && must_precede(moves[a], moves[b], undo[a]))
+              indegree[b]--;
+        end
+    end while (progress);
+    if (order.size() != moves.size())
+      fail($sformatf("job %0d: the aborted moves have no recovery order", j));
+
+    // roll back the unfinished moves first, then finish the others
+    copied = 0;
+    for (int pass = 1; pass >= 0; pass--)
+      foreach (order[k]) begin
+        move = moves[order[k]];
+        if (undo[order[k]] != pass)
+          continue;
+        for (int l = 0; l < 64; l++)
+          if (pass == 1 && move.written[l]) begin
+            mem_write({move.from_frame, 6'(l)}, mem_read({move.to_frame, 6'(l)}));
+            copied++;
+          end else if (pass == 0 && !move.written[l]) begin
+            mem_write({move.to_frame, 6'(l)}, mem_read({move.from_frame, 6'(l)}));
+            copied++;
+          end
+        if (pass == 0)
+          command_ok(OP_TABLE_WRITE, j, {22'd0, move.page[9:0]}, {4'd0, move.to_frame}, resp0, resp1);
+      end
+    if (rollback)
+      note($sformatf("job %0d: %0d lines rolled back by firmware", j, copied));
+    else
+      note($sformatf("job %0d: %0d lines copied by firmware", j, copied));
+
+    model.jobs[j].begin_change(ST_DONE);
+    command_ok(OP_REPAIRED, j, 0, 0, resp0, resp1);
+    model.jobs[j].settle();
+  endtask
+
+  // Completing a move needs the move that empties its destination done
+  // first. Rolling back needs the move that refilled its source undone first,
+  // and a page moved twice is undone in reverse.
+  function automatic bit must_precede(move_t first, move_t second, bit rollback);
+    if (!rollback && first.page == second.page)
+      return second.from_frame == first.to_frame;
+    if (!rollback)
+      return second.written != '1 && first.from_frame == second.to_frame;
+    if (first.page == second.page)
+      return first.from_frame == second.to_frame;
+    return first.to_frame == second.from_frame;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    longint cycles;
+    arm_watchdog(200.0);
+    set_channels(16, 16, 100);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    model.plan_job(0, 512, 0, none, none);
+    model.load_memory(0);
+    traffic(25, 2, 30, 20, 30, 0, 1, 4'b0001);
+    post_job(0);
+    start_job(0);
+    wait_jobs(4'b0001, 150000, "workload");
+    cycles = model.jobs[0].done_cycle - model.jobs[0].start_cycle;
+    $display("FIGURE assembly_cycles %0d", cycles);
+    if (cycles > 66000)
+      fail($sformatf("assembly took %0d mclk cycles, over 66000", cycles));
+    check_job(0, 1);
+    release_job(0);
+  endtask
+
+  task automatic run_latency();
+    longint cycles;
+    longint bound;
+    longint per_move;
+    int     n;
+    int     low;
+    int     high;
+    arm_watchdog(150.0);
+    set_channels(350, 1610, 100);
+    u_channel0.record_writes = 1;
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    model.plan_job(0, 96, 32, '{3, 5}, '{4});
+    model.load_memory(0);
+    traffic(20, 2, 30, 10, 30, 0, 1, 4'b0001);
+    post_job(0);
+    start_job(0);
+
+    // Thirty-two trackers hide 1.4 us at one move in 64 cycles, and fewer
+    // trackers slow the rate in proportion.
+    per_move = ntrk >= 32 ? 74 : (64 * 32 * 115) / (100 * ntrk);
+    bound = longint'(model.jobs[0].moves) * per_move + 4000;
+    wait_jobs(4'b0001, bound, "latency");
+    cycles = model.jobs[0].done_cycle - model.jobs[0].start_cycle;
+    n = u_channel0.write_cycles.size();
+    low = n / 4;
+    high = (3 * n) / 4;
+    if (high > low)
+      $display("FIGURE move_cycles %0d", ((u_channel0.write_cycles[high] - u_channel0.write_cycles[low]) * 16) / (high - low));
+    $display("FIGURE latency_job_cycles %0d", cycles);
+    note($sformatf("%0d moves in %0d cycles, bound %0d", model.jobs[0].moves, cycles, bound));
+    check_job(0, 1);
+    release_job(0);
+  endtask
+
+  task automatic run_swap();
+    longint cycles;
+    arm_watchdog(200.0);
+    set_channels(16, 16, 100);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    model.plan_swap_job(0);
+    model.load_memory(0);
+    traffic(25, 2, 30, 10, 40, 0, 1, 4'b0001);
+    post_job(0);
+    start_job(0);
+    wait_jobs(4'b0001, 150000, "swap");
+    cycles = model.jobs[0].done_cycle - model.jobs[0].start_cycle;
+    $display("FIGURE swap_assembly_cycles %0d", cycles);
+    if (cycles > 66000)
+      fail($sformatf("the j XOR 1 assembly took %0d mclk cycles, over 66000", cycles));
+    check_job(0, 1);
+    release_job(0);
+  endtask
+
+  // overtake an engine write held in a stalled port with two host writes
+  task automatic stale_write_case(int j);
+    port_stall_t stall;
+    int          tag;
+    int          channel;
+    longint      limit;
+    u_header.aim_percent = 0;
+    stall_loop_pause = 1;
+    while (stalls_busy())
+      @(posedge mclk);
+    port_stalls.delete();
+    channel = rng_below(4);
+    arm_stall(channel, 400, j);
+    limit = mcycle + 40000;
+    while (port_stalls.size() == 0) begin
+      @(posedge mclk);
+      if (mcycle > limit || model.jobs[j].state == ST_DONE) begin
+        fail($sformatf("no engine write of job %0d reached channel %0d", j, channel));
+        disarm_stalls();
+        stall_loop_pause = 0;
+        return;
+      end
+    end
+    stall = port_stalls.pop_front();
+    note($sformatf("stalled write of %s line %0d on channel %0d", page_name(stall.page), stall.line, channel));
+    tag = u_header.push(RWD, model.window_address(stall.page, stall.line), 0, 0);
+    u_header.wait_tag(tag);
+    tag = u_header.push(RWD, model.window_address(stall.page, stall.line), 0, 0);
+    u_header.wait_tag(tag);
+    if (!stalls_busy())
+      fail("the port stall ended before both host writes were accepted");
+    while (stalls_busy())
+      @(posedge mclk);
+    repeat (8) @(posedge mclk);
+    tag = u_header.push(REQ, model.window_address(stall.page, stall.line), 0, 0);
+    u_header.wait_tag(tag);
+    u_header.aim_percent = 100;
+    stall_loop_pause = 0;
+  endtask
+
+  task automatic run_hazards();
+    bit [3:0]  done_mask;
+    longint    limit;
+    int        state;
+    int        held;
+    int        rereads;
+    int        total_rereads;
+    int        others;
+    int        first;
+    bit [27:0] leftover;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+
+    arm_watchdog(300.0);
+    set_channels(40, 500, 80);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    command_ok(OP_REREAD_LIMIT, 0, 4, 0, resp0, resp1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h10F);
+
+    // plan four jobs: a stalled one, cycles inside the target, a hot line, a stalled port
+    model.plan_job(0, 24, 0, none, '{3});
+    model.plan_job(1, 16, 8, '{3, 7}, none);
+    model.plan_job(2, 32, 0, '{2}, '{5});
+    model.plan_job(3, 32, 4, none, '{2});
+    for (int j = 0; j < 4; j++)
+      model.load_memory(j);
+    traffic(20, 8, 30, 10, 40, 40, 4, 4'b1111);
+    for (int j = 0; j < 4; j++)
+      post_job(j);
+    for (int j = 0; j < 4; j++)
+      start_job(j);
+
+    // Partial writes keep a line of job 0 dirty, so that job stalls and
+    // fills its share of trackers; full writes on a line of job 2 must
+    // still let that line finish.
+    u_header.hammer_job[0] = 0;
+    u_header.hammer_partial[0] = 1;
+    u_header.hammer_interval[0] = 10;
+    u_header.hammer_on[0] = 1;
+    u_header.hammer_job[1] = 2;
+    u_header.hammer_partial[1] = 0;
+    u_header.hammer_interval[1] = 24;
+    u_header.hammer_on[1] = 1;
+
+    // stall ports at random and aim host writes into them
+    u_header.aim_percent = 100;
+    stall_loop_on = 1;
+    fork
+      while (stall_loop_on) begin
+        repeat (300) @(posedge mclk);
+        if (!stall_loop_pause && !stalls_busy())
+          arm_stall(stream_below(STREAM_STALLS, 4), 60, -1);
+      end
+    join_none
+
+    stale_write_case(3);
+
+    // check the tracker reserve while jobs run
+    done_mask = 0;
+    first = 0;
+    limit = mcycle + 200000;
+    while (done_mask != 4'b1111) begin
+      if (u_header.hammer_on[0] && u_header.hammer_locked[0] && mcycle > u_header.hammer_since[0] + 8000) begin
+        u_header.hammer_on[0] = 0;
+        note($sformatf("hot partial line released after %0d writes", u_header.hammer_writes[0]));
+      end
+      if (!done_mask[first]) begin
+        job_status(first, state, held, rereads, leftover);
+        others = 0;
+        for (int j = 0; j < 4; j++) begin
+          int other_state;
+          int other_held;
+          if (j == first || done_mask[j])
+            continue;
+          job_status(j, other_state, other_held, rereads, leftover);
+          if (other_state == ST_ACTIVE)
+            others++;
+        end
+        if (state == ST_ACTIVE && held > ntrk - others)
+          fail($sformatf("job %0d holds %0d of %0d trackers with %0d other jobs active", first, held, ntrk, others));
+      end
+      first = (first + 1) % 4;
+      service_irq(done_mask);
+      repeat (200) @(posedge mclk);
+      if (mcycle > limit)
+        fatal($sformatf("hazard jobs %b not done", ~done_mask));
+    end
+    stall_loop_on = 0;
+    u_header.hammer_on[1] = 0;
+    note($sformatf("hot full line took %0d writes, %0d writes aimed at stalled ports",
+                   u_header.hammer_writes[1], u_header.aimed_writes));
+
+    // check re-reads and their interrupt
+    total_rereads = 0;
+    for (int j = 0; j < 4; j++) begin
+      job_status(j, state, held, rereads, leftover);
+      total_rereads += rereads;
+    end
+    if (u_header.aimed_writes >= 3 && total_rereads == 0)
+      fail("host writes hit lines in the port, yet no line was read again");
+    if (total_rereads >= 4 && !reread_irq_seen) begin
+      u_ahb.read(REG_IRQ_STATUS, resp0);
+      if (!resp0[IRQ_REREAD])
+        fail($sformatf("%0d re-reads with a limit of 4 raised no interrupt", total_rereads));
+    end
+
+    for (int j = 0; j < 4; j++)
+      check_job(j, 1);
+    for (int j = 0; j < 4; j++)
+      release_job(j);
+  endtask
+
+  task automatic run_mrst();
+    bit [31:0] status;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    bit [27:0] frame;
+    int        id;
+    int        req_tag;
+    int        rwd_tag;
+    int        polls;
+    int        in_place;
+    sce_job    job;
+
+    arm_watchdog(120.0);
+    set_channels(40, 300, 85);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h31);
+    model.plan_job(0, 128, 12, '{3, 6}, '{4});
+    model.load_memory(0);
+    model.plan_job(1, 8, 0, none, none);
+    traffic(25, 8, 30, 15, 40, 40, 3, 4'b0011);
+    post_job(0);
+    open_job(1);
+    load_sources(1, 8);
+    start_job(0);
+    job = model.jobs[0];
+    in_place = 0;
+    while (job.source[in_place] != job.target + 28'(in_place))
+      in_place++;
+
+    // abort in mid-job with a table read crossing to mclk
+    wait_writes(longint'(job.moves) * 64 * 4 / 10, 60000);
+    quiet_headers();
+    id = u_ahb.post(1, REG_ARG0, in_place);
+    id = u_ahb.post(1, REG_CMD, {26'd0, 2'd0, 4'(OP_TABLE_READ)});
+    u_ahb.wait_for(id);
+    #(mclk_half * 0.61);
+    note("mclk reset asserted");
+    assert_resets(0, 1, 0, 0);
+    repeat (8) @(posedge hclk);
+    first_headers(0, req_tag, rwd_tag);
+    repeat (64) @(posedge mclk);
+    #(mclk_half * 1.3);
+    release_resets(0, 1, 0, 0);
+    check_first_headers(req_tag, rwd_tag, 1, "mclk reset");
+    traffic(25, 8, 30, 15, 0, 0, 3, 4'b0011);
+
+    // check that the command in flight ends, with an error or its answer
+    polls = 0;
+    do begin
+      u_ahb.read(REG_CMD_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 400);
+    if (status[0])
+      fail("command in flight at the mclk reset never ended");
+    if (!status[1]) begin
+      u_ahb.read(REG_RESP0, resp0);
+      if (resp0[27:0] != job.target + 28'(in_place))
+        fail($sformatf("TABLE_READ in flight at the reset answered %h", resp0));
+    end
+    expect_state(0, ST_ABORTED);
+    expect_state(1, ST_ABORTED);
+    repeat (20) @(posedge fclk);
+    u_ahb.read(REG_IRQ_STATUS, status);
+    if (status[IRQ_ABORTED + 0] != 1 || status[IRQ_ABORTED + 1] != 1 || status[IRQ_DONE + 0] != 0)
+      fail($sformatf("IRQ_STATUS after the abort reads %h", status));
+    u_ahb.write(REG_IRQ_STATUS, status);
+    expect_refused_window(0, "aborted");
+    expect_refused_window(1, "aborted");
+    table_read(0, in_place, frame);
+    if (frame != job.target + 28'(in_place))
+      fail($sformatf("entry of subpage %0d reads %h after the abort", in_place, frame));
+
+    // firmware completes every aborted move
+    quiet_headers();
+    u_header.drain();
+    recover_job(0, $test$plusargs("rollback"));
+    expect_state(0, ST_DONE);
+    check_job(0, 0);
+    traffic(25, 8, 30, 15, 0, 0, 3, 4'b0011);
+    repeat (2000) @(posedge mclk);
+    command_refused(OP_TABLE_WRITE, 0, 5, 0, "DONE");
+    release_job(1);
+    release_job(0);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [3:0]  done_mask;
+    longint    writes_before;
+    int        id;
+    int        req_tag;
+    int        rwd_tag;
+    int        state;
+    int        held;
+    int        rereads;
+    bit [27:0] leftover;
+    sce_job    job;
+
+    arm_watchdog(200.0);
+    set_channels(24, 120, 90);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    model.plan_job(0, 160, 8, '{4}, '{3});
+    model.load_memory(0);
+    traffic(25, 8, 30, 15, 40, 40, 3, 4'b0001);
+    post_job(0);
+    start_job(0);
+    job = model.jobs[0];
+
+    // reset hclk alone in mid-job
+    wait_writes(longint'(job.moves) * 64 * 3 / 10, 60000);
+    quiet_headers();
+    writes_before = engine_writes();
+    #(mclk_half * 0.28);
+    note("hclk reset asserted");
+    assert_resets(0, 0, 1, 0);
+    repeat (4) @(posedge hclk);
+    first_headers(0, req_tag, rwd_tag);
+    repeat (64) @(posedge mclk);
+    #(mclk_half * 0.83);
+    release_resets(0, 0, 1, 0);
+    if (engine_writes() == writes_before)
+      fail("the engine stopped during the hclk reset");
+    check_first_headers(req_tag, rwd_tag, 0, "hclk reset");
+    traffic(25, 8, 30, 15, 40, 40, 3, 4'b0001);
+
+    // reset fclk alone in mid-job, while a command runs in the mclk domain
+    wait_writes(longint'(job.moves) * 64 * 6 / 10, 60000);
+    id = u_ahb.post(1, REG_CMD, {26'd0, 2'd0, 4'(OP_STATUS)});
+    u_ahb.wait_for(id);
+    repeat (3) @(posedge mclk);
+    note("fclk reset asserted");
+    assert_resets(0, 0, 0, 1);
+    repeat (64) @(posedge mclk);
+    release_with_access(0, 0, 0, 1, REG_ID, id);
+    u_ahb.wait_for(id);
+    if (u_ahb.read_data[id] != ID_VALUE || u_ahb.response[id])
+      fail($sformatf("first read after the fclk reset gives %h", u_ahb.read_data[id]));
+    u_ahb.read(REG_IRQ_ENABLE, value);
+    u_ahb.read(REG_IRQ_STATUS, status);
+    if (value != 0 || status != 0)
+      fail($sformatf("IRQ_ENABLE %h and IRQ_STATUS %h after the fclk reset", value, status));
+    u_ahb.read(REG_CMD_STATUS, status);
+    if (status[0])
+      fail("CMD_STATUS busy after the fclk reset");
+    job_status(0, state, held, rereads, leftover);
+    if (state != ST_ACTIVE && state != ST_DONE)
+      fail($sformatf("job 0 in state %0d after the fclk reset", state));
+
+    // A job that ended during the reset lost its done bit with IRQ_STATUS.
+    if (state == ST_DONE) begin
+      job.state = ST_DONE;
+      job.settle();
+      job.engine_may_run = 0;
+    end else begin
+      u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+      wait_jobs(4'b0001, 60000, "resets");
+    end
+    check_job(0, 1);
+    release_job(0);
+
+    // apply the power-on reset in mid-job
+    model.plan_job(1, 96, 8, '{3}, none);
+    model.load_memory(1);
+    traffic(25, 8, 30, 15, 40, 40, 3, 4'b0010);
+    post_job(1);
+    start_job(1);
+    wait_writes(engine_writes() + longint'(model.jobs[1].moves) * 64 * 3 / 10, 60000);
+    quiet_headers();
+    note("power-on reset asserted");
+    assert_resets(1, 0, 0, 0);
+    repeat (6) @(posedge hclk);
+    first_headers(1, req_tag, rwd_tag);
+    repeat (64) @(posedge mclk);
+    release_with_access(1, 0, 0, 0, REG_ID, id);
+    u_ahb.wait_for(id);
+    if (u_ahb.read_data[id] != ID_VALUE || u_ahb.response[id])
+      fail($sformatf("first read after the power-on reset gives %h", u_ahb.read_data[id]));
+    u_header.wait_tag(req_tag);
+    u_header.wait_tag(rwd_tag);
+    if (u_header.taken_at[req_tag] != u_header.ready_rise || u_header.taken_at[rwd_tag] != u_header.ready_rise)
+      fail("headers held through the power-on reset were not taken when hdr_ready rose");
+    if (u_header.result_of[req_tag] != 2 || u_header.result_of[rwd_tag] != 2)
+      fail("headers after the power-on reset were not passed with the window cleared");
+    traffic(25, 8, 30, 15, 0, 0, 3, 4'b1111);
+    for (int j = 0; j < 4; j++) begin
+      job_status(j, state, held, rereads, leftover);
+      if (state != ST_FREE || held != 0)
+        fail($sformatf("after the power-on reset job %0d is in state %0d with %0d trackers", j, state, held));
+    end
+    for (int t = 0; t < ntrk; t++) begin
+      bit [31:0] resp0;
+      bit [31:0] resp1;
+      command_ok(OP_TRACKER_READ, 0, t, 0, resp0, resp1);
+      if (resp0[0])
+        fail($sformatf("tracker %0d valid after the power-on reset", t));
+    end
+    set_window(16'hA5C3, 1);
+    expect_refused_window(1, "reset");
+  endtask
+
+  // assert one reset at its minimum length, a set number of mclk cycles
+  // after a command crossed from fclk
+  localparam int KIND_MRST = 0;
+  localparam int KIND_FRST = 1;
+  localparam int KIND_HRST = 2;
+  localparam int KIND_POR  = 3;
+  localparam int KIND_ALL  = 4;
+  localparam int KIND_DOMAINS = 5;
+
+  task automatic sweep_iteration(int kind, int offset, int index);
+    bit        por;
+    bit        mrst;
+    bit        hrst;
+    bit        frst;
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    bit [27:0] frame;
+    int        id;
+    int        polls;
+    int        slot_a;
+    int        slot_b;
+    int        req_tag;
+    int        rwd_tag;
+    sce_job    job;
+
+    por = kind == KIND_POR || kind == KIND_ALL;
+    mrst = kind == KIND_MRST || kind == KIND_ALL || kind == KIND_DOMAINS;
+    hrst = kind == KIND_HRST || kind == KIND_ALL || kind == KIND_DOMAINS;
+    frst = kind == KIND_FRST || kind == KIND_ALL || kind == KIND_DOMAINS;
+    job = model.jobs[1];
+    slot_a = index % 512;
+    slot_b = (index + 7) % 512;
+    if (frst || por)
+      u_ahb.write(REG_IRQ_ENABLE, 32'h3FF);
+
+    if (index % 4 == 0 && (mrst || hrst))
+      quiet_headers();
+
+    // send a table read across to mclk
+    id = u_ahb.post(1, REG_ARG0, {22'd0, 1'b1, 9'(slot_a)});
+    id = u_ahb.post(1, REG_CMD, {26'd0, 2'd1, 4'(OP_TABLE_READ)});
+    u_ahb.wait_for(id);
+    repeat (offset) @(posedge mclk);
+    #(0.001 * (1 + rng_below(355)));
+    assert_resets(por, mrst, hrst, frst);
+    if (index % 4 == 0 && (mrst || hrst)) begin
+      repeat (6) @(posedge hclk);
+      first_headers(1, req_tag, rwd_tag);
+    end
+    repeat (64) @(posedge mclk);
+    if (por || frst) begin
+      release_with_access(por, mrst, hrst, frst, REG_CMD_STATUS, id);
+    end else begin
+      #(0.001 * (1 + rng_below(355)));
+      release_resets(por, mrst, hrst, frst);
+      id = u_ahb.post(0, REG_CMD_STATUS, 0);
+    end
+    u_ahb.wait_for(id);
+    status = u_ahb.read_data[id];
+    if (index % 4 == 0 && (mrst || hrst) && !por) begin
+      check_first_headers(req_tag, rwd_tag, 1, kind == KIND_MRST ? "mclk reset" : "hclk reset");
+      u_header.enabled = 1;
+    end
+
+    // check the interrupted command
+    if (por || frst) begin
+      if (status[1:0] != 0)
+        fail($sformatf("CMD_STATUS reads %h after a reset of the fclk domain", status));
+    end else begin
+      polls = 0;
+      while (status[0] && polls < 400) begin
+        u_ahb.read(REG_CMD_STATUS, status);
+        polls++;
+      end
+      if (status[0])
+        fail("command never ended after the reset");
+      if (hrst && status[1])
+        fail("an hclk reset ended a command with an error");
+      if (!status[1]) begin
+        u_ahb.read(REG_RESP0, resp0);
+        if (resp0[27:0] != job.target + 28'(slot_a))
+          fail($sformatf("TABLE_READ of occupant %0d answered %h after a reset at offset %0d", slot_a, resp0, offset));
+      end
+    end
+    if (frst || por) begin
+      u_ahb.read(REG_IRQ_ENABLE, value);
+      u_ahb.read(REG_IRQ_STATUS, status);
+      if (value != 0 || status != 0)
+        fail($sformatf("IRQ_ENABLE %h and IRQ_STATUS %h after a reset of the fclk domain", value, status));
+    end
+
+    // check that the next command runs normally
+    if (por) begin
+      expect_state(1, ST_FREE);
+      set_window(16'hA5C3, 1);
+      open_job(1);
+    end else begin
+      table_read(1, {1'b1, 9'(slot_b)}, frame);
+      if (frame != job.target + 28'(slot_b))
+        fail($sformatf("TABLE_READ after a reset at offset %0d answered %h", offset, frame));
+    end
+  endtask
+
+  task automatic run_sweep();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [27:0] frame;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    int        state;
+    int        held;
+    int        rereads;
+    bit [27:0] leftover;
+    longint    begin_cycle;
+    int        length;
+    int        index;
+    int        last;
+    string     kind_name [6];
+
+    arm_watchdog(150.0);
+    kind_name = '{"mrst", "frst", "hrst", "por", "por with every domain reset", "mrst, hrst and frst together"};
+    set_channels(16, 16, 100);
+
+    // clear whatever state power-up left
+    power_on(64);
+    read_identity();
+    u_ahb.read(REG_IRQ_STATUS, status);
+    u_ahb.read(REG_IRQ_ENABLE, value);
+    u_ahb.read(REG_CMD_STATUS, resp0);
+    if (status != 0 || value != 0 || resp0[1:0] != 0)
+      fail($sformatf("after power-on IRQ_STATUS %h, IRQ_ENABLE %h, CMD_STATUS %h", status, value, resp0));
+    for (int j = 0; j < 4; j++) begin
+      job_status(j, state, held, rereads, leftover);
+      if (state != ST_FREE || held != 0)
+        fail($sformatf("after power-on job %0d is in state %0d with %0d trackers", j, state, held));
+    end
+    for (int t = 0; t < ntrk; t++) begin
+      command_ok(OP_TRACKER_READ, 0, t, 0, resp0, resp1);
+      if (resp0[0])
+        fail($sformatf("tracker %0d valid after power-on", t));
+    end
+    note("power-on state clean");
+
+    model.plan_job(1, 4, 0, none, none);
+    set_window(16'hA5C3, 1);
+    traffic(40, 30, 40, 40, 0, 0, 5, 4'b1111);
+    open_job(1);
+
+    // measure one command from its write to the idle status
+    begin_cycle = mcycle;
+    table_read(1, 10'h205, frame);
+    length = int'(mcycle - begin_cycle);
+    note($sformatf("a command takes about %0d mclk cycles", length));
+
+    index = 0;
+    for (int kind = 0; kind < 6; kind++) begin
+      last = kind == KIND_HRST ? 12 : (3 * length) / 2 + 8;
+      for (int offset = 0; offset <= last; offset += (kind >= KIND_POR ? 4 : 1)) begin
+        sweep_iteration(kind, offset, index);
+        index++;
+      end
+      note($sformatf("%s at minimum length swept over %0d offsets", kind_name[kind], last + 1));
+    end
+  endtask
+
+  task automatic run_window();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    bit [27:0] frame;
+    bit        error;
+    int        id;
+    int        req_tag;
+    int        rwd_tag;
+    int        tags [$];
+    sce_job    job;
+
+    arm_watchdog(60.0);
+    tclk_run = 1;
+    set_channels(16, 16, 100);
+    power_on(64);
+    read_identity();
+
+    // check the two-cycle error of unmapped offsets
+    u_ahb.read_response(12'h100, value, error);
+    if (!error)
+      fail("read of unmapped offset 0x100 was not refused");
+    u_ahb.read_response(12'hFFC, value, error);
+    if (!error)
+      fail("read of unmapped offset 0xFFC was not refused");
+    u_ahb.read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail("ID unreadable after an error response");
+
+    // pass headers with the window disabled, then place it
+    traffic(40, 30, 40, 30, 0, 0, 5, 4'b1111);
+    repeat (400) @(posedge mclk);
+    set_window(16'hA5C3, 1);
+    repeat (400) @(posedge mclk);
+    tags.push_back(u_header.push(REQ, {16'hA5C2, 24'hFF_FFC0}, 0, 0));
+    tags.push_back(u_header.push(RWD, {16'hA5C4, 24'h00_0000}, 0, 0));
+    tags.push_back(u_header.push(REQ, {16'hA5C3, 24'h00_0000}, 0, 0));
+    tags.push_back(u_header.push(RWD, {16'hA5C3, 24'hFF_FFC0}, 1, 0));
+    foreach (tags[t]) begin
+      u_header.wait_tag(tags[t]);
+      if (u_header.result_of[tags[t]] != (t < 2 ? 2 : 1))
+        fail($sformatf("window edge header %0d ended with result %0d", t, u_header.result_of[tags[t]]));
+    end
+
+    // read back the argument registers
+    u_ahb.write(REG_ARG0, 32'hA5F0_0F5A);
+    u_ahb.write(REG_ARG1, 32'h5A0F_F0A5);
+    u_ahb.read(REG_ARG0, value);
+    u_ahb.read(REG_ARG1, status);
+    if (value != 32'hA5F0_0F5A || status != 32'h5A0F_F0A5)
+      fail($sformatf("ARG0 and ARG1 read back %h and %h", value, status));
+
+    // check the interrupt registers
+    u_ahb.write(REG_IRQ_ENABLE, 32'h3FF);
+    u_ahb.read(REG_IRQ_ENABLE, value);
+    if (value[9:0] != 10'h3FF)
+      fail($sformatf("IRQ_ENABLE reads %h", value));
+    u_ahb.write(REG_IRQ_ENABLE, 0);
+
+    // try commands that a free job refuses
+    command_refused(OP_START, 3, 0, 0, "FREE");
+    command_refused(OP_SOURCE, 3, 1, 28'h010_0000, "FREE");
+    command_refused(OP_TABLE_WRITE, 3, 1, 28'h010_0000, "FREE");
+    command_refused(OP_REPAIRED, 3, 0, 0, "FREE");
+    command_refused(OP_RELEASE, 3, 0, 0, "FREE");
+    expect_refused_window(3, "unloaded");
+
+    // open a job and leave it loading
+    model.plan_job(2, 4, 0, none, none);
+    job = model.jobs[2];
+    open_job(2);
+    command_refused(OP_OPEN, 2, {4'd0, job.target}, {4'd0, job.free_frame}, "LOADING");
+    load_sources(2, 4);
+    table_read(2, 10'h205, frame);
+    if (frame != job.target + 28'h5)
+      fail($sformatf("occupant entry 5 reads %h after OPEN", frame));
+    table_read(2, 3, frame);
+    if (frame != job.source[3])
+      fail($sformatf("subpage entry 3 reads %h after SOURCE", frame));
+    command_refused(OP_TABLE_WRITE, 2, 3, 28'h010_0000, "LOADING");
+    command_refused(OP_REPAIRED, 2, 0, 0, "LOADING");
+    command_refused(OP_RELEASE, 2, 0, 0, "LOADING");
+    expect_refused_window(2, "loading");
+    command_ok(OP_REREAD_LIMIT, 0, 8, 0, resp0, resp1);
+
+    // write a command while another is busy
+    u_ahb.write(REG_IRQ_STATUS, 32'h3FF);
+    id = u_ahb.post(1, REG_CMD, {26'd0, 2'd2, 4'(OP_STATUS)});
+    id = u_ahb.post(1, REG_CMD, {26'd0, 2'd3, 4'(OP_START)});
+    u_ahb.wait_for(id);
+    do
+      u_ahb.read(REG_CMD_STATUS, status);
+    while (status[0]);
+    if (status[1])
+      fail("the command before a dropped write ended with an error");
+    u_ahb.read(REG_RESP0, resp0);
+    if (resp0[2:0] != ST_LOADING)
+      fail($sformatf("STATUS answered %h while another command was dropped", resp0));
+    u_ahb.read(REG_IRQ_STATUS, status);
+    if (!status[IRQ_CMD_ERR])
+      fail("a command written while busy did not set IRQ_STATUS[9]");
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high with IRQ_ENABLE clear");
+    u_ahb.write(REG_IRQ_ENABLE, 32'h200);
+    repeat (3) @(posedge fclk);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with IRQ_STATUS[9] enabled");
+    u_ahb.write(REG_IRQ_STATUS, 32'h200);
+    repeat (3) @(posedge fclk);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq still high after IRQ_STATUS[9] was cleared");
+    expect_state(3, ST_FREE);
+
+    // abort the loading job
+    u_ahb.write(REG_IRQ_ENABLE, 32'h40);
+    quiet_headers();
+    assert_resets(0, 1, 0, 0);
+    repeat (5) @(posedge hclk);
+    first_headers(2, req_tag, rwd_tag);
+    repeat (64) @(posedge mclk);
+    release_resets(0, 1, 0, 0);
+    check_first_headers(req_tag, rwd_tag, 1, "mclk reset");
+    traffic(40, 30, 40, 30, 0, 0, 5, 4'b1111);
+    repeat (40) @(posedge fclk);
+    if (ahb_irq !== 1'b1)
+      fail("no interrupt for the aborted job");
+    u_ahb.read(REG_IRQ_STATUS, status);
+    if (!status[IRQ_ABORTED + 2])
+      fail($sformatf("IRQ_STATUS reads %h after job 2 was aborted", status));
+    u_ahb.write(REG_IRQ_STATUS, status);
+    expect_state(2, ST_ABORTED);
+    table_read(2, 3, frame);
+    if (frame != job.source[3])
+      fail($sformatf("subpage entry 3 reads %h after the abort", frame));
+    expect_refused_window(2, "aborted");
+    release_job(2);
+    expect_state(2, ST_FREE);
+
+    // move the window, then close it
+    set_window(16'h5A3C, 1);
+    repeat (300) @(posedge mclk);
+    tags.delete();
+    tags.push_back(u_header.push(REQ, {16'hA5C3, 24'h40_0000}, 0, 0));
+    tags.push_back(u_header.push(REQ, {16'h5A3C, 24'h40_0000}, 0, 0));
+    foreach (tags[t]) begin
+      u_header.wait_tag(tags[t]);
+      if (u_header.result_of[tags[t]] != (t == 0 ? 2 : 1))
+        fail($sformatf("header %0d after the window moved ended with result %0d", t, u_header.result_of[tags[t]]));
+    end
+    set_window(16'h5A3C, 0);
+    repeat (300) @(posedge mclk);
+
+    // run scan shift, capture and shift again, then return to functional mode
+    quiet_headers();
+    u_header.drain();
+    checks_on = 0;
+    u_ahb.hold = 1;
+    note("test mode");
+    @(negedge tclk);
+    test_mode = 1;
+    scan_en = 1;
+    scan_in = 16'hA5A5;
+    repeat (16) @(posedge tclk);
+    @(negedge tclk);
+    #1;
+    scan_en = 0;
+    #20;
+    test_trig_a = 1;
+    #60;
+    test_trig_a = 0;
+    #20;
+    test_trig_b = 1;
+    #60;
+    test_trig_b = 0;
+    #40;
+    @(negedge tclk);
+    #1;
+    scan_en = 1;
+    repeat (16) @(posedge tclk);
+    test_mode = 0;
+    #40;
+    @(negedge tclk);
+    #1;
+    scan_en = 0;
+    scan_in = 0;
+    note("functional mode");
+
+    power_on(64);
+    read_identity();
+    for (int j = 0; j < 4; j++)
+      expect_state(j, ST_FREE);
+    traffic(40, 30, 40, 30, 0, 0, 5, 4'b1111);
+    set_window(16'hA5C3, 1);
+    repeat (400) @(posedge mclk);
+    expect_refused_window(0, "unloaded");
+  endtask
+
+  initial begin
+    string test;
+    int    seed;
+    int    boundary;
+    finished = 0;
+    error_count = 0;
+    checks_on = 0;
+    mcycle = 0;
+    stall_loop_on = 0;
+    stall_loop_pause = 0;
+    irq_high = 0;
+    irq_rise = 0;
+    reread_irq_seen = 0;
+    ntrk = 32;
+    por_n = 0;
+    mrst_n = 1;
+    hrst_n = 1;
+    frst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    test_trig_a = 0;
+    test_trig_b = 0;
+    scan_in = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_seed(seed);
+    model = new();
+    $display("bench: run %s, seed %0d", test, seed);
+
+    // let every component set its defaults before the run changes them
+    #0.2;
+    if ($value$plusargs("boundary=%d", boundary))
+      u_header.boundary_percent = boundary;
+
+    case (test)
+      "workload": run_workload();
+      "latency":  run_latency();
+      "swap":     run_swap();
+      "hazards":  run_hazards();
+      "mrst":     run_mrst();
+      "resets":   run_resets();
+      "sweep":    run_sweep();
+      "window":   run_window();
+      default:    fatal($sformatf("unknown run %s", test));
+    endcase
+
+    u_header.enabled = 0;
+    u_header.drain();
+    note($sformatf("%0d headers taken, %0d rewritten, %0d refused, %0d passed, %0d host reads and %0d host writes checked",
+                   u_header.taken_count, u_header.rewrite_count, u_header.error_count_answers, u_header.pass_count,
+                   model.reads_checked, model.writes_applied));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Sorrento-CE testbench runs
+set -u
+cd "$(dirname "$0")/.."
+
+# simulator command lines, kept with the other tool files where they are moved
+if [ -f tools/bench_sim.sh ]; then
+  . tools/bench_sim.sh
+else
+  . tests/bench_sim.sh
+fi
+
+build=build/bench
+mkdir -p "$build"
+period=0.714
+
+# files and runs from the design description
+design=${DESIGN_JSON:-design.json}
+DESIGN="$design" python3 - > "$build/files.f" <<'PY' || exit 1
+import glob, json, os
+d = json.load(open(os.environ["DESIGN"]))
+bench = d["bench"]["files"]
+models = [m for m in sorted(glob.glob("tb/models/*.v") + glob.glob("tb/models/*.sv")) if m not in bench]
+for f in d["files"] + models + bench:
+    print(f)
+PY
+mapfile -t runs < <(DESIGN="$design" python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["DESIGN"]))["bench"]["plusargs"]))')
+
+passed=0
+failed=0
+total_start=$(date +%s)
+
+# SIMS="verilator" or SIMS="fourstate" runs one simulator only
+for sim in ${SIMS:-verilator fourstate}; do
+  if [ "$sim" = verilator ]; then
+    echo "bench: building the Verilator model"
+    if ! verilator_build "$build/files.f" "$build/verilator" > "$build/verilator_build.log" 2>&1; then
+      echo "bench: Verilator build failed, see $build/verilator_build.log"
+      failed=$((failed + ${#runs[@]}))
+      continue
+    fi
+  fi
+
+  for entry in "${runs[@]}"; do
+    read -r -a args <<< "$entry"
+    name=$(printf '%s' "$entry" | sed 's/^+//; s/ +/,/g')
+    test=$(printf '%s' "$entry" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+
+    # RUNS="workload hazards" keeps only those runs
+    if [ -n "${RUNS:-}" ] && [[ " $RUNS " != *" $test "* ]]; then
+      continue
+    fi
+    log="$build/${sim}_$(printf '%s' "$name" | tr -c 'A-Za-z0-9_=,.\n' '_').log"
+    start=$(date +%s%N)
+    if [ "$sim" = verilator ]; then
+      timeout 600 bash -c "$(declare -f verilator_run); verilator_run '$build/verilator' ${args[*]} +period_ns=$period" > "$log" 2>&1
+    else
+      timeout 1800 bash -c "$(declare -f fourstate_run); fourstate_run '$build/files.f' '$build/fourstate_cache' ${args[*]} +period_ns=$period" > "$log" 2>&1
+    fi
+    status=$?
+    seconds=$(awk -v a="$start" -v b="$(date +%s%N)" 'BEGIN { printf "%.1f", (b - a) / 1e9 }')
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+    figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+      passed=$((passed + 1))
+      printf 'bench: %-9s %-60s PASS %6s s %s\n' "$sim" "$name" "$seconds" "$figures"
+    else
+      failed=$((failed + 1))
+      printf 'bench: %-9s %-60s FAIL %6s s %s(%s)\n' "$sim" "$name" "$seconds" "$figures" "$log"
+      grep -m 5 'ERROR' "$log" | sed 's/^/    /'
+    fi
+  done
+done
+
+echo "bench: $(( $(date +%s) - total_start )) s in all"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

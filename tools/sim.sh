@@ -1,11 +1,12 @@
-# Simulator command lines for the testbench
+# Simulator command lines for the test scripts
 
-# build the Verilator model once for all runs
+# build the two-state model of a bench once for all runs
 verilator_build() {
   filelist=$1
   outdir=$2
+  top=${3:-sorrento_ce_tb}
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module sorrento_ce_tb -f "$filelist" -Mdir "$outdir" -o tb --build-jobs "${BENCH_JOBS:-8}"
+    --top-module "$top" -f "$filelist" -Mdir "$outdir" -o tb --build-jobs "${BENCH_JOBS:-8}"
 }
 
 verilator_run() {
@@ -20,4 +21,11 @@ fourstate_run() {
   cachedir=$2
   shift 2
   poppy sim --timescale 1ns/1ps --cache "$cachedir" -f "$filelist" --top sorrento_ce_tb "$@"
+}
+
+# a small four-state test with its own top and files
+fourstate_test() {
+  top=$1
+  shift
+  poppy sim --timescale 1ps/1ps --top "$top" "$@"
 }

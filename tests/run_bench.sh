@@ -3,12 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# simulator command lines, kept with the other tool files where they are moved
-if [ -f tools/bench_sim.sh ]; then
-  . tools/bench_sim.sh
-else
-  . tests/bench_sim.sh
-fi
+# simulator command lines
+. tools/sim.sh
 
 build=build/bench
 mkdir -p "$build"

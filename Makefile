@@ -1,0 +1,132 @@
+# Sorrento-CE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include tools/tools.mk
+include scripts/checks.mk
+include model/model.mk
+
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# layout
+LAYOUT := $(BUILD)/layout
+NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/$(TOP)_func.sdc
+export NETLIST FLOW_SDC PNR_HOOKS PLATFORM_DIR
+export LAYOUT_DIR := $(LAYOUT)
+export NUM_THREADS := $(THREADS)
+
+FLOW_COMMON := flow/setup.tcl $(sort $(SDC_FILES) $(FLOW_SDC)) $(wildcard $(PNR_HOOKS))
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_INPUTS := $(LAYOUT)/2_floorplan.sum $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+CTS_INPUTS := $(LAYOUT)/3_place.sum $(FLOW_COMMON) flow/cts.tcl
+ROUTE_INPUTS := $(LAYOUT)/4_cts.sum $(FLOW_COMMON) flow/route.tcl
+FINISH_INPUTS := $(LAYOUT)/5_route.sum $(FLOW_COMMON) flow/finish.tcl
+
+# Each stage keeps the hashes of its inputs in a sum file, which is rewritten only when
+# they change. A stage is redone when that content changes, whatever the files' dates.
+define input_sum
+	@mkdir -p $(LAYOUT)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+define run_stage
+	@echo "layout: $(1) ($(2))"
+	@start=$$(date +%s); \
+	  $(PNR_RUN) flow/$(2).tcl > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds" >> $(LAYOUT)/stage_times.txt; \
+	  echo "layout: $(1) done in $$seconds s"
+endef
+
+$(LAYOUT)/2_floorplan.sum: $(NETLIST) FORCE
+	$(call input_sum,$(FLOORPLAN_INPUTS))
+$(LAYOUT)/2_floorplan.odb: $(LAYOUT)/2_floorplan.sum
+	$(call run_stage,2_floorplan,floorplan)
+
+$(LAYOUT)/3_place.sum: $(LAYOUT)/2_floorplan.odb FORCE
+	$(call input_sum,$(PLACE_INPUTS))
+$(LAYOUT)/3_place.odb: $(LAYOUT)/3_place.sum
+	$(call run_stage,3_place,place)
+
+$(LAYOUT)/4_cts.sum: $(LAYOUT)/3_place.odb FORCE
+	$(call input_sum,$(CTS_INPUTS))
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/4_cts.sum
+	$(call run_stage,4_cts,cts)
+
+$(LAYOUT)/5_route.sum: $(LAYOUT)/4_cts.odb FORCE
+	$(call input_sum,$(ROUTE_INPUTS))
+$(LAYOUT)/5_route.odb: $(LAYOUT)/5_route.sum
+	$(call run_stage,5_route,route)
+
+$(LAYOUT)/6_final.sum: $(LAYOUT)/5_route.odb FORCE
+	$(call input_sum,$(FINISH_INPUTS))
+$(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sum
+	$(call run_stage,6_final,finish)
+
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.odb scripts/gds_merge.py
+	@echo "layout: merging the GDS"
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd def_file=$(LAYOUT)/6_final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP) > $(LAYOUT)/6_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/6_gds.log; exit 1; }
+
+# change on the routed design, from a file of edits
+ECO_NAME ?= eco
+$(LAYOUT)/7_$(ECO_NAME).odb: $(LAYOUT)/6_final.odb $(ECO_EDITS) flow/eco.tcl
+	@test -n "$(ECO_EDITS)" || { echo "layout: name the edits in ECO_EDITS"; exit 1; }
+	@echo "layout: change $(ECO_NAME) from $(ECO_EDITS)"
+	ECO_NAME=$(ECO_NAME) ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/eco.tcl > $(LAYOUT)/7_$(ECO_NAME).log 2>&1 \
+	  || { tail -30 $(LAYOUT)/7_$(ECO_NAME).log; exit 1; }
+
+.PHONY: floorplan place cts route finish eco
+floorplan: $(LAYOUT)/2_floorplan.odb
+place: $(LAYOUT)/3_place.odb
+cts: $(LAYOUT)/4_cts.odb
+route: $(LAYOUT)/5_route.odb
+finish: $(LAYOUT)/6_final.gds
+eco: $(LAYOUT)/7_$(ECO_NAME).odb
+
+# layout picture
+PICTURE_STAGE ?= 6_final
+PICTURE := $(LAYOUT)/$(TOP).png
+
+.PHONY: picture
+picture: $(LAYOUT)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(LAYOUT)/$(PICTURE_STAGE).def PICTURE_PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit scripts/picture.tcl 2>&1 | grep "^picture:"
+
+# floorplan and scan check on the placed design
+.PHONY: check-floorplan
+check-floorplan: $(LAYOUT)/3_place.odb
+	CHECK_DEF=$(LAYOUT)/3_place.def CHECK_SETTINGS=$(LAYOUT)/2_floorplan.settings \
+	  CHECK_ROUTED_DEF=$(wildcard $(LAYOUT)/5_route.def) \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^check|Error"
+
+# the flow as CI runs it
+# CI routes in detail even where timing still misses, to go as far as the design allows.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) route ROUTE_ANYWAY=1
+	@violations=$$(cat $(LAYOUT)/route_drc.rpt 2>/dev/null | grep -c "violation type" || true); \
+	  echo "layout: $$violations router violations"; test "$$violations" -eq 0
+	$(MAKE) check-floorplan
+
+.PHONY: clean-layout
+clean-layout:
+	rm -rf $(LAYOUT)
+
+# project tests, the README's test command
+.PHONY: test
+test:
+	tests/run_tests.sh
+
+# equivalence of the last routed netlist with the RTL
+.PHONY: equivalence
+equivalence: $(LAYOUT)/5_route.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/5_route.v

@@ -1,0 +1,144 @@
+# Clock trees
+
+source flow/setup.tcl
+read_stage 3_place
+set block [ord::get_db_block]
+
+# Detach the SRAM clock pins
+# Left on the clock nets, the 20 SRAMs would get a macro tree of their own, clocked well ahead
+# of the registers around them. They join the register trees' leaves once these are built.
+set detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net ne "NULL"} {
+    lappend detached [list $inst $net]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $detached] SRAM clock pins detached"
+
+# Build the trees
+# The whole tree is built of SLVT buffers, as the insertion budget needs.
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set max_skew 45
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_cells -max_skew $max_skew
+
+# Hang each SRAM on the register tree
+# Each SRAM gets a leaf buffer of its own beside its clock pin, a copy of the nearest leaf
+# buffer of its clock, driven from the same branch, so that it is clocked with the registers
+# around it and its 25 fF pin loads no register leaf.
+# Leaves are the nets that drive register clock pins and no further buffers.
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    set buffered 0
+    set registers 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkbuf_sram_* [$inst getName]]} {
+        continue
+      }
+      if {[regexp {^BUF} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+          set buffered 1
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && !$buffered && $current ne $net} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach entry $detached {
+  lassign $entry inst net
+  set pin [$inst findITerm clk]
+  lassign [box_centre [$pin getBBox]] pin_x pin_y
+  set nearest ""
+  set nearest_distance ""
+  foreach leaf [tree_leaves $net] {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    $pin connect $net
+    puts "cts: [$inst getName] back on [$net getName], which has no tree"
+    continue
+  }
+  set name "clkbuf_sram_[$inst getId]"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set leaf_net [odb::dbNet_create $block "clknet_sram_[$inst getId]"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  set west_pin [expr {$pin_x < [lindex [box_centre [$inst getBBox]] 0]}]
+  set offset [$block micronsToDbu [expr {$west_pin ? -2.0 : 1.0}]]
+  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-36s %s beside it, fed like %s" [$inst getName] $name [$nearest getName]]
+}
+global_connect
+detailed_placement
+run_hook pnr_after_cts
+
+# Time behind the tree
+# The port budgets count from the registers' mean clock arrival, so the constraints are read again.
+read_constraints 1
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 1
+}
+
+# Repair setup and hold
+repair_timing -setup -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+
+# Report
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 1
+}
+report_design_area
+
+write_stage 4_cts

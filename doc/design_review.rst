@@ -4,24 +4,25 @@ Sorrento-CE design review
 The plan was reviewed against the requirements before any design work, in
 three passes that each looked for one kind of failure: ordinary operation,
 limits and mode changes, and budgets. Each finding came with a concrete failing
-case, and the plan was fixed before the RTL. A second review of the plan worked
-five more cases through it, and all five held for the plan as it then stood.
-They are listed after the first fifteen and were fixed in the same way.
+case, and the plan was fixed before the RTL. The second review of the plan
+worked five more cases through it, and they are listed after the first
+fifteen. The fixes below are given as the RTL implements them, which in some
+cases differs from the plan of the time.
 
-The last column names the test or run that is to show each case. The models
-are under model/ and run with ``make model``, and the named bench runs are
-runs of the top-level testbench. Status gives the state of that test when this
-table was last updated.
+The fifth column names what covers each case: a protocol model (``make
+model``), a run of the top-level testbench, or a check of synthesis, layout or
+sign-off. The status gives only what has been recorded. For a bench run it
+says that the run exists, since its result is not recorded in this review.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 8 26 22 10
+   :widths: 5 27 8 26 18 16
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Test or run
+     - Covered by
      - Status
    * - 1
      - An RwD reaches a line whose copy has left staging but is not yet
@@ -31,29 +32,33 @@ table was last updated.
      - high
      - The written bit means a clean copy is at Y. A dirty mark that arrives
        after the line's data left staging stops that write from counting.
-     - message model (write in the port), bench run hazards (RwDs in the
-       port window)
-     - not run
+     - message model, bench run hazards (host writes aimed at stalled ports)
+     - model passed, and the variant that checks dirty only when data leaves
+       staging fails. Bench run exists at two seeds.
    * - 2
      - Two subpages swapped inside the target. The move out of the hole reads
        it before the parking move has written it, and the parked page matches
        two trackers at once.
      - high
-     - Reads wait for the filling move's written bit (rule 4), and a page is
-       held by one tracker, its second move allocated after the first move's
-       table switch (rule 6).
-     - message model (three trackers), hazards (cycle inside the target)
-     - not run
+     - A page is held by one tracker, and its second move is allocated only
+       after the first move is released (rule 6). No live move then fills a
+       frame that another reads, so rule 4's read half needs no check.
+     - message model (the three moves of a cycle), hazards (cycles inside the
+       target)
+     - model passed, and rule 6 at the table switch fails in both models.
+       Bench run exists.
    * - 3
      - A tracker allocated at the edge where a header samples tracker state is
        missed. The header may be accepted at edge 42 while the move's first
        read goes out at 41 and copies the old line.
      - high
-     - Every engine wait is at least G + D, with D = 2 the edges from the
-       tracker query to the output register. The waits are implemented as 64
-       cycles.
-     - pipeline model (with D), hazards (header at the allocation boundary)
-     - not run
+     - Every engine wait is at least G + D = 35, with D = 3 the edges from the
+       tracker page match to the output register. Rule 4's wait is exact, and
+       the swept waits last 35 to 70 cycles.
+     - message and pipeline models, hazards at two seeds (headers at the
+       allocation boundary)
+     - models passed, and an engine that waits one cycle short of G + D
+       fails. Bench run exists.
    * - 4
      - Staging, not the trackers, bounds the hidden latency. With 0.7 us of
        read latency a slice moves one page every 126 cycles or so, whatever
@@ -63,15 +68,18 @@ table was last updated.
        requirement, and the latency run splits 1.4 us into 250 ns of read and
        1.15 us to the acknowledge.
      - latency
-     - not run
+     - bench run exists
    * - 5
      - A single-port table macro cannot read and write an entry in one update
        slot.
      - medium
-     - An update takes two update slots, and rule 5's drain counts from the
-       write slot.
+     - An update reads the Req copy in one slot and writes both copies in a
+       later write slot, one update every 4 cycles, and no update reads in
+       the previous one's write slot. The drain of 8 cycles counts from the
+       write.
      - pipeline model
-     - not run
+     - model passed, and both a read in the previous write slot and a drain
+       of 3 fail
    * - 6
      - The glitch-free mux, fed from the pulse gate, cannot switch between
        shift and capture. The tree gets no capture pulse, and back in shift
@@ -80,8 +88,8 @@ table was last updated.
      - The mux selects on ``test_mode`` alone between the free-running clock
        and ``tclk AND scan_en`` ORed with the pulse-gated clock. The pulse
        gate's test enable is tied low.
-     - tests/clock_ctrl_tb.sv (shift, capture, shift)
-     - not run
+     - clock controller testbench (shift, capture, shift)
+     - testbench exists
    * - 7
      - An mclk reset drops up to 10 headers in flight, ``hdr_ready`` stays
        high during an hclk reset, and on a joint release ``hdr_ready`` rises
@@ -90,25 +98,28 @@ table was last updated.
      - ``hdr_ready`` comes from an hclk register that falls on either reset,
        headers in flight are answered unchanged with the error flag, and each
        reset has a minimum length.
-     - resets, resets_min
-     - not run
+     - resets, sweep
+     - bench runs exist
    * - 8
      - An mclk reset in mid-job clears the trackers, and about 32 pages are
        left with table entries that name frames already overwritten.
      - high
-     - The reset freezes trackers and tables and marks moves aborted, and
-       firmware completes or rolls back each move.
-     - recovery
-     - not run
+     - The reset freezes trackers and tables and marks moves aborted.
+       Firmware completes the moves in allocation order, or rolls them back
+       in reverse order.
+     - message model (recovery), mrst with completion and with roll-back
+     - model passed, and recovery in any order fails. Bench runs exist.
    * - 9
      - A line that the host writes more often than every 0.73 us never
-       finishes copying, and its stalled job takes all 32 trackers.
+       finishes copying, and its stalled job takes all the trackers.
      - high
      - A full-line write to a dirty line goes to Y when the line at Y is free,
        re-reads are counted with an interrupt at a limit, and each active job
        keeps one tracker in reserve.
-     - hazards (hot line), jobs4, message model (progress)
-     - not run
+     - messages-hot model, hazards (hot line, stalled job, tracker reserve)
+     - model passed, and the hot line without the exception fails. A slower
+       full-line writer or a partial writer can still starve a line, and the
+       interrupt is the only defence. Bench run exists.
    * - 10
      - The capture SDC's ``tclk`` for the fclk domain, stopped only at the mux
        select, reaches both trees, and mclk to tclk paths get a 4 ps window.
@@ -116,7 +127,7 @@ table was last updated.
      - Case values sit on the mode pins and the mux enable registers, and
        crossing bounds are written between registers.
      - early sign-off run in every mode
-     - not run
+     - passed on the first synthesis netlist in all three modes
    * - 11
      - From a root at the middle of the south edge the far sinks are about
        400 um away, and the tree comes to 406 ps, 427 ps with the late derate,
@@ -125,23 +136,25 @@ table was last updated.
      - Ports and controllers at the inner corner, an SS budget of 70 + 110 +
        160 + 40 ps, SLVT controllers and trunks, SRAM clock pins on the
        register tree.
-     - insertion and skew check at both corners in ``make signoff``
-     - not run
+     - insertion and skew check in sign-off at both corners
+     - at placement, mclk reaches its sinks in 308 to 349 ps at SS.
+       Sign-off not run.
    * - 12
      - Twelve macros and six channels take 261 um of a 276 um box, and
        channel 0's staging pair lands over channel 1's pins.
      - medium
-     - The box is derived from the row (296 by 257 um), and each channel's
-       pins sit under its own staging pair.
+     - The box is derived from the row and the netlist's cell area, and each
+       channel's pins sit under its own staging pair.
      - floorplan check, placement run
-     - not run
+     - floorplan check passed on the placed first netlist (box 297.2 by
+       272.2 um)
    * - 13
      - About 95 mW on 0.057 mm2 fed at single points 50 um apart reads about
        2.7% static drop against 2.5%.
      - medium
      - M8 and M9 straps about 1.6 um wide, bump footprints no more than 50 um
        apart as power sources, and a power estimate for each macro.
-     - sign-off's ir check
+     - the static drop check in sign-off
      - not run
    * - 14
      - The latency run would measure staging rather than NTRK (finding 4 seen
@@ -149,35 +162,38 @@ table was last updated.
      - medium
      - As for finding 4.
      - latency
-     - not run
+     - bench run exists
    * - 15
      - The units add to about 74,000 cells at 32 trackers, and 85,000 cells
        would need 43, beyond the range.
      - medium
-     - NTRK is set within 12 to 40 by the first synthesis, and the planned
-       size is corrected if the block is still short. No logic is added.
-     - first synthesis record in runs/
-     - not run
+     - NTRK is set by the first synthesis and the planned size is corrected.
+       No logic is added.
+     - the record *First synthesis at full size*
+     - done. NTRK = 14 (85,435 cells), and the block is now about 98,000 to
+       100,000 cells.
    * - S1
      - An engine write of a line waits in a stalled port. A full-line host
        write goes to X and marks the line dirty, a second one goes to Y, and
        the stale engine write is accepted after it and leaves Y older than
        both.
      - high
-     - A full-line write goes to Y only when the slice has no read, staged
-       data or port write outstanding on the line.
-     - message model, hazards (full-line writes on a dirty line behind a
-       stalled port)
-     - not run
+     - A full-line write goes to Y only when the slice has no read in
+       flight, no staged data and no port write on the line. The port write
+       alone is not enough.
+     - message model, hazards (host writes overtaking a write in a stalled
+       port)
+     - model passed, and the exception without this guard fails. Bench run
+       exists.
    * - S2
      - The mux's test-side enable powers up at 1 in ``func``. Its clock input
        is constantly low, nothing clears it, and mclk or hclk never starts.
      - high
      - The mux enables are non-scan flip-flops with asynchronous reset, and
-       the test-side enable is cleared while the domain's reset is asserted
-       and ``test_mode`` is low.
-     - tests/clock_ctrl_tb.sv (power-up with the enable at 1)
-     - not run
+       the test-side enable is cleared whenever ``test_mode`` is low and
+       ``por_n`` or ``scan_en`` is low.
+     - clock controller testbench (power-up with the enable at 1)
+     - testbench exists
    * - S3
      - A job of 256 two-page cycles inside the target closes each cycle
        before opening the next. Rules 5 and 6 make each cycle wait for a full
@@ -185,8 +201,8 @@ table was last updated.
      - high
      - The walker leaves each cycle open, uses its last vacated slot as the
        next hole, and closes all cycles in reverse order.
-     - hazards (a timed job of two-page cycles inside the target)
-     - not run
+     - swap (a timed job of two-page cycles inside the target)
+     - bench run exists
    * - S4
      - At power-up the tracker valid bits and job states are random, and the
        only mclk reset freezes them. Stray valid trackers look like aborted
@@ -195,8 +211,8 @@ table was last updated.
      - high
      - A power-on reset input, ``por_n``, clears tracker valid bits and job
        state, while ``mrst_n`` alone keeps them.
-     - resets_min (``por_n`` from a random start state)
-     - not run
+     - sweep and window (both from a random power-up state), resets
+     - bench runs exist
    * - S5
      - The plan gave two answers for a window header of a job aborted by an
        mclk reset. Under the one that served it from the frozen state, a
@@ -204,5 +220,47 @@ table was last updated.
      - high
      - One rule: every window header for an aborted job passes unchanged with
        the error flag until REPAIRED or RELEASE.
-     - recovery, window
-     - not run
+     - mrst, window
+     - bench runs exist
+
+Model results
+-------------
+
+Every model run below passed, and each broken variant named in the table
+fails. A full-line host writer slower than every 64 cycles also fails the
+re-read bound, which is the limit noted under finding 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Model run
+     - States
+     - Time
+   * - messages-a
+     - 7,610,066
+     - 110 s
+   * - messages-b
+     - 5,673,294
+     - 72 s
+   * - messages-hot
+     - 111,670
+     - 2 s
+   * - pipeline
+     - 1,951,776
+     - 14 s
+
+What the models leave out is listed in *Sorrento-CE specification*, section
+Move protocol.
+
+Open items
+----------
+
+The workload run still misses the throughput target. Its
+``assembly_cycles`` was 84,400 on the last measured RTL against 66,000, and the
+run is to be repeated on the current slice.
+
+A kind-1 page id for a slot whose content is itself a subpage names a page
+that its tracker holds under the kind-0 id, so such a header misses the
+tracker. No model or bench run covers it. *Sorrento-CE interface*, section
+Addresses, forbids that id.

@@ -12,9 +12,11 @@ what you need to place it in the chip.
 Placement and pins
 ------------------
 
-The outline is an L in a box of about 296 by 257 um, with the notch in the
-northeast quarter. The first synthesis sets the final height. Pins are on these
-edges only.
+The outline is an L with the notch in the northeast quarter. Its box is
+derived from the south macro row and the netlist's cell area. On the first
+netlist at 14 trackers (84,491 cells) it came to 297.2 by 272.2 um, and the
+final netlist, at about 100,000 cells, sets the final size in the same way.
+Pins are on these edges only.
 
 .. list-table::
    :header-rows: 1
@@ -62,15 +64,21 @@ channel controllers must be reset with it or be idle. ``mrst_n``, ``hrst_n``
 and ``frst_n`` reset one domain each and can be driven by the resets of the
 neighbour on that clock. ``frst_n`` is normally the fabric's own reset. An
 mclk reset in mid-job needs the firmware recovery given in *Sorrento-CE
-interface*, section Recovery after an mclk reset.
+interface*, section Recovery after an mclk reset. A channel controller that
+stays out of reset must still accept the second beat of a write whose first
+beat it took before the block's mclk reset. The alias window survives
+``mrst_n`` and ``frst_n``, so you set it again only after ``por_n``.
 
 Test
 ----
 
 ``test_mode`` is static, 0 in ``func`` and 1 in ``shift`` and ``capture``. The
 test controller may change ``scan_en`` only while tclk is low. The block has 16
-scan chains on ``scan_in`` and ``scan_out``, and each chain stays in one clock
-domain. In ``capture``, a rising edge on ``test_trig_a`` gives one launch and
+scan chains on ``scan_in`` and ``scan_out``. Each chain stays in one clock
+domain and is stitched by location in layout, so the order of the cells in a
+chain is known only from the final netlist. The scan ports are budgeted
+4.0 ns each way in ``shift``, 40% of the tclk period. In ``capture``, a rising edge on ``test_trig_a``
+gives one launch and
 one capture pulse of mclk, and one on ``test_trig_b`` does the same for hclk.
 The triggers are asynchronous, are ignored in ``shift``, and the two domains
 capture in separate patterns. The fclk domain captures on tclk.

@@ -23,6 +23,11 @@ DPA[21] (0 for subpage j, 1 for the occupant displaced from slot s), slot
 DPA[20:12] and line DPA[11:6]. The page id is {job, kind, slot} (12 bits), and
 the location-table index is {kind, slot} (10 bits, 1,024 entries).
 
+Every page has exactly one id. When the occupant of slot s is itself
+subpage j of the same job, you must address it as subpage j (kind 0). A header
+with the kind-1 id of slot s misses the page's tracker and can reach a stale
+copy while the page moves.
+
 Ports
 -----
 
@@ -304,9 +309,10 @@ Header lanes
 A header is taken at an hclk edge where its ``valid`` and ``hdr_ready`` are
 high. ``hdr_ready`` is one signal for both lanes, and it is low only during and
 just after the resets listed under Resets. Each header taken is answered on
-its lane's ``out`` ports exactly 5 hclk edges later, with ``out_valid`` high
-for one hclk cycle, unless the hclk domain is in reset at that edge. The
-answer is chosen as follows, in order.
+its lane's ``out`` ports at the fifth hclk edge after the edge that took it,
+with ``out_valid`` high for one hclk cycle, unless the hclk domain is in reset
+at that edge. The window G of the channel controller counts from this answer
+edge. The answer is chosen as follows, in order.
 
 .. list-table::
    :header-rows: 1
@@ -338,15 +344,21 @@ An RwD whose line is held and not written goes to X and marks the line dirty,
 so the engine reads it again. The one exception is a full-line RwD (partial =
 0) to a line that is already dirty, whose line at Y is free and on which the
 engine has no read, staged data or write outstanding. It goes to Y and sets the
-line's written bit. A line at Y is free when the move that empties Y has set
-its written bit for that line at least 64 cycles earlier, or when no move
-empties Y. A header changes tracker state only when it is answered normally,
+line's written bit. A line at Y is free when the move that empties Y set its
+written bit for that line at least 35 cycles earlier, or when no move empties
+Y. This exception lets a line finish with at most one re-read only if the host
+writes the full line more often than every 64 cycles. A slower or partial
+writer can keep a line from finishing, and the re-read limit (REREAD_LIMIT) is
+then your only warning. A header changes tracker state only when it is
+answered normally,
 so a header lost to an hclk reset or answered during an mclk reset changes
 nothing.
 
-A header taken at hclk edge E0 sees every tracker update committed at an mclk
-edge up to E0 + 8. An RwD's own update is committed at E0 + 9 and is therefore
-seen by the next header on either lane.
+For a header taken at hclk edge E0, the trackers' pages are matched at mclk
+edge E0 + 8 and the line bits are sampled at E0 + 9. The header therefore
+sees every tracker allocated at an edge up to E0 + 7 and every line update
+committed at an edge up to E0 + 8. An RwD's own update is committed at
+E0 + 9 and is seen by the next header on either lane.
 
 Registers
 ---------
@@ -373,9 +385,9 @@ registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
    * - 0x004
      - CONFIG
      - RO
-     - 0x0000_4220
-     - [5:0] NTRK, [9:8] log2 of the job count (2), [15:12] channels (4).
-       The reset value is for NTRK = 32.
+     - 0x0000_420E
+     - [5:0] NTRK (14), [9:8] log2 of the job count (2), [15:12] channels
+       (4)
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -419,9 +431,11 @@ registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
      - 0
      - response word 1 of the last command
 
-A command takes some tens of fclk cycles. It reads ARG0 and ARG1 while it
-runs, so a write to them while busy is ignored, and you poll
-CMD_STATUS.busy for the end. CMD_STATUS.err is set when the op is unknown or
+A command takes some tens of fclk cycles, including a decode stage of 2 mclk
+cycles. OPEN takes about 512 mclk cycles more, because it fills the 512
+occupant entries. A command reads ARG0 and ARG1 while it runs, so a write to
+them while busy is ignored, and you poll CMD_STATUS.busy for the end.
+CMD_STATUS.err is set when the op is unknown or
 not allowed in the job's state, and the command then changes nothing.
 
 .. list-table:: Commands
@@ -437,7 +451,8 @@ not allowed in the job's state, and the command then changes nothing.
      - WINDOW
      - any state
      - ARG0[15:0] = DPA[39:24], ARG0[31] = enable
-     - sets the alias window for all jobs
+     - sets the alias window for all jobs. The setting survives ``mrst_n``
+       and ``frst_n`` and is cleared by ``por_n``.
    * - 2
      - OPEN
      - FREE
@@ -464,7 +479,7 @@ not allowed in the job's state, and the command then changes nothing.
        RESP1 = leftover free frame, valid in DONE reached from ACTIVE
    * - 6
      - TABLE_READ
-     - any state
+     - any state, LOADING and ABORTED included
      - ARG0[9:0] = {kind, slot}
      - RESP0[27:0] = the entry's frame
    * - 7
@@ -493,16 +508,22 @@ not allowed in the job's state, and the command then changes nothing.
      - any state
      - ARG0[15:0] = limit
      - IRQ_STATUS[8] is set when a job's re-read count reaches the limit
-       (0 for never)
+       (0 for never). The mclk side raises its level 3 cycles after that
+       re-read.
 
 A job's states are FREE (0), LOADING (1), ACTIVE (2), DONE (3) and ABORTED (4).
 ACTIVE goes to DONE when the walk has finished and the job holds no tracker.
-LOADING and ACTIVE go to ABORTED on an mclk reset. IRQ_STATUS sets a job's done
-bit when the job goes from ACTIVE to DONE, but not on REPAIRED, and its aborted
-bit when it enters ABORTED. A job needs at most 1,024 moves, and with
-unstalled ports the engine moves one page every 64 cycles in steady state, so
-a full job finishes within 66,000 cycles from the edge at which START executes
-to the done flag.
+LOADING and ACTIVE go to ABORTED on an mclk reset. IRQ_STATUS sets a job's
+aborted bit when the job enters ABORTED. It sets the done bit when the job's
+done level rises in the fclk domain, unless the job's aborted level was high
+in that cycle or either of the two before. REPAIRED, which ends ABORTED in
+DONE, therefore raises no done bit.
+
+A job needs at most 1,024 moves. With unstalled ports the target is one page
+every 64 cycles in steady state and a full job within 66,000 cycles, from the
+edge at which START executes to the done flag. The block does not meet this
+yet. On the last measured RTL the workload run took 84,400 cycles, and the
+same run will measure the final figure.
 
 Where requests meet
 -------------------
@@ -526,7 +547,7 @@ both choices return the same data.
      - table entry
    * - held, not written, not dirty
      - X
-     - X, sets dirty, staged data dropped, read again at least 64 cycles later
+     - X, sets dirty, staged data dropped, read again 35 to 70 cycles later
      - as a partial RwD
    * - held and written
      - Y
@@ -534,7 +555,7 @@ both choices return the same data.
      - Y
    * - held, not written, dirty
      - X
-     - X, line stays dirty, its re-read waits at least 64 cycles from this
+     - X, line stays dirty, its re-read waits 35 to 70 cycles from this
        header
      - Y and sets written if the line at Y is free and the engine has nothing
        outstanding on it, otherwise as a partial RwD
@@ -545,13 +566,12 @@ both choices return the same data.
        and the line is read again
      - X, as a partial RwD, because the engine has a write outstanding
 
-When the engine's write counts, its written bit is set one or two mclk edges
-after the edge at which the port accepts the write's last beat. A header whose
-query edge (E0 + 9) comes at least 3 cycles after the acceptance then goes to
-Y, one whose query edge comes at most 1 cycle after it goes to X, and the route
-of the one hclk slot between is free. If a dirty mark and the written bit fall on the
-same edge, or a dirty mark and the slice's claim of the line, the dirty mark
-wins and the line is read again.
+When the engine's write counts, its written bit is set two mclk edges after
+the edge at which the port accepts the write's last beat. A header whose
+line-sample edge (E0 + 9) comes at least 3 cycles after the acceptance then
+goes to Y, and an earlier one goes to X. If a dirty mark and the written bit
+fall on the same edge, or a dirty mark and the slice's claim of the line, the
+dirty mark wins and the line is read again.
 
 **An RwD against the write still in the port.** The port-window row above
 holds it. The engine's copy has left staging, so nothing is left to drop, and
@@ -574,7 +594,8 @@ interact.
 updates use separate slots, and an update is a read slot and a write slot four
 mclk cycles apart. A header that reads the row between them gets the old
 entry. Its tracker is still valid at its query, because a tracker stays valid
-for 8 cycles after its table write slot, so the header goes to Y all the same.
+for 8 cycles after both table copies are written, so the header goes to Y all
+the same. The read half of an update reads only the Req copy.
 At the ports the order of a table switch and a header is free.
 
 **Loader, walker and AHB on one table row.** Every table and inverse-map access
@@ -593,8 +614,8 @@ whole pool. Allocation among jobs is round-robin and otherwise free.
 
 **A page in a cycle inside the target.** A page is held by at most one tracker.
 A page parked in the hole gets its second move only after the first move's
-table switch, so between the two moves its headers go to the table entry,
-which names the frame where it is parked.
+tracker is released, so between the two moves its headers go to the table
+entry, which names the frame where it is parked.
 
 **Headers for a job aborted by an mclk reset.** After an mclk reset, every
 window header for a job that the reset aborted passes unchanged with err = 1
@@ -610,7 +631,8 @@ running. Each input passes through a two-stage synchronizer in each clock that
 it reaches, so a domain enters reset within 3 cycles of its clock after the
 assertion and leaves it at the second or third rising edge of its clock after
 the release. Resets may overlap in any order, and the block then behaves as
-for their union.
+for their union. The alias window set by WINDOW is cleared only by
+``por_n``.
 
 .. list-table::
    :header-rows: 1
@@ -643,16 +665,18 @@ for their union.
    * - ``frst_n``
      - AHB-Lite slave and registers (IRQ_ENABLE = 0, IRQ_STATUS = 0,
        ``ahb_irq`` low)
-     - the engine, which keeps running, and all job state
+     - the engine, which keeps running, all job state and the window
      - no transfer performed. A command in flight completes on the mclk side
        and its response is discarded.
 
-``hdr_ready`` falls within 3 hclk cycles of the assertion of ``por_n``,
-``mrst_n`` or ``hrst_n``. It rises at least 2 and at most 6 hclk cycles after
-the mclk and hclk domains have both left reset, and the first header taken
-then is answered normally. A channel slice sends no beat while its domain is
-in reset, except the second beat of a write whose first beat was taken before
-it.
+``hdr_ready`` is high whenever no reset is asserted, apart from these
+synchronizer delays. It falls within 3 hclk cycles of the assertion of
+``por_n``, ``mrst_n`` or ``hrst_n``. It rises at least 2 and at most 6 hclk
+cycles after the mclk and hclk domains have both left reset, and the first
+header taken then is answered normally. After an mclk reset a channel slice
+still sends the second beat of a write whose first beat was taken before the
+reset, and the controller must accept it. The slice then sends nothing until
+the domain leaves reset.
 
 For the AHB-Lite port, a reset ends at the third rising edge of fclk after
 ``frst_n`` (or ``por_n``) rises, and a transfer whose address phase comes at or
@@ -677,13 +701,15 @@ as follows.
 2. For each tracker below NTRK (CONFIG[5:0]), read field 0 with TRACKER_READ,
    and keep those that are valid, aborted and of the job. Read their X, Y and
    written bits (fields 1 to 4).
-3. Order the moves. Where the X of move P is the Y of move Q and neither has
-   all 64 lines written, Q fills the frame that P empties. Complete P before Q,
-   or roll back Q before P. A move with every line written needs no copy.
+3. Order the moves. Complete them in the order in which they were allocated,
+   which means that a move is completed only after the move that empties its
+   Y and the move that fills its X. To roll moves back, take them in the
+   reverse order. Any other order can lose data.
 4. To complete a move, copy every line whose written bit is clear from X to Y
    outside the window, then set the page's entry ({kind, slot} from the page
    id) to Y with TABLE_WRITE. To roll a move back, copy each written line
-   from Y back to X and leave the entry.
+   from Y back to X and leave the entry. A move with all 64 lines written is
+   always completed and never rolled back.
 5. Give REPAIRED. The job goes to DONE, its trackers are freed, and its window
    headers are served from the table again.
 
@@ -707,7 +733,8 @@ The block relies on the following from its neighbours.
      - Requirement
    * - DDR channel controller
      - Serves accesses to one line in the order it accepts them, across its
-       host and engine ports.
+       host and engine ports. A host access and an engine command accepted in
+       the same cycle are served host first.
    * - DDR channel controller
      - Accepts a rewritten host access within G = 32 mclk cycles of the hclk
        edge at which the block answers it.
@@ -719,7 +746,7 @@ The block relies on the following from its neighbours.
        interleaving reads, and echoes every tag unchanged.
    * - DDR channel controller
      - Accepts the second beat of a write within G = 32 mclk cycles of the
-       first.
+       first, also when an mclk reset is asserted between the two beats.
    * - DDR channel controller
      - Is reset with ``por_n``, or has no engine command outstanding when
        ``por_n`` is asserted.

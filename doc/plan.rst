@@ -6,8 +6,9 @@ expander. You post a job over AHB-Lite, the engine copies 4 KB pages between
 DDR frames through four channel slices, and a redirect pipeline rewrites the
 address of every CXL.mem M2S Req and RwD header so that host accesses made
 during the job reach the current copy of each 64-byte line. The block is one
-flat level, ``sorrento_ce``, in ASAP7 at 1.4 GHz, with about 85,000 cells and
-20 SRAM macros. It is signed off in the modes ``func``, ``shift`` and
+flat level, ``sorrento_ce``, in ASAP7 at 1.4 GHz, with 14 move trackers,
+about 100,000 cells and 20 SRAM macros. It is signed off in the modes
+``func``, ``shift`` and
 ``capture``.
 
 The ports, registers and commands are given in *Sorrento-CE interface*, which
@@ -64,6 +65,11 @@ case it is the tracker's destination frame. A header outside the window passes
 unchanged. A window header for a job that is FREE, LOADING or ABORTED passes
 unchanged with its error flag set.
 
+A page has one id. When the occupant of slot s is itself subpage j of the job,
+it is held under its kind-0 id {job, 0, j}, and a header with the kind-1 id
+{job, 1, s} misses the page's tracker. Firmware must therefore reach such a
+page with its kind-0 id, and *Sorrento-CE interface* forbids the other one.
+
 Accesses that name a job's frames directly, rather than through the window,
 are not redirected. Firmware must keep the host away from T, Z and every F[j]
 except through the window while the job is LOADING, ACTIVE or ABORTED.
@@ -83,12 +89,17 @@ The protocol rests on two properties of the system, which *Sorrento-CE
 interface* states as integration requirements. The DDR controller serves
 accesses to one line in the order it accepts them, across its host and engine
 ports. A rewritten host access is accepted within G = 32 mclk cycles of
-leaving the redirect pipeline. D is the number of mclk edges from the earliest
+leaving the redirect pipeline, counted from the hclk edge of its answer. D is
+the number of mclk edges from the earliest
 pipeline stage that reads tracker state to the hclk output register. The
-tracker is read in the cycle that ends at E9 and the output register loads at
-E10 (see Redirect pipeline), so D = 2. A header that reads tracker state just
-before an update can still be accepted by the controller G + D = 34 cycles
-after that update, and every engine wait below must be at least that long.
+tracker page match is registered at E8, the line bits are sampled at E9 and
+the output register loads at E10 (see Redirect pipeline), so D = 3. A header
+that reads tracker state just before an update can still be accepted by the
+controller G + D = 35 cycles after that update (``AGE_CYCLES``), and every
+engine wait below must be at least that long. The message model checks the
+boundary exactly. A host access sampled at edge e is accepted no later than
+e + G + D - 1, and an engine access that waits G + D after e is accepted no
+earlier than e + G + D.
 
 1. A header for a line whose written bit is clear goes to X, and otherwise
    to Y.
@@ -103,46 +114,59 @@ after that update, and every engine wait below must be at least that long.
    A full-line RwD (not a partial one) to a dirty line goes to Y instead and
    sets the written bit, provided that the move that empties Y has finished
    that line and the slice has no read, staged data or port write outstanding
-   on it. Otherwise it goes to X and the line stays dirty. A line that the host
-   writes often still completes this way. Re-reads are counted for each job,
-   and a limit that you set raises an interrupt.
+   on it. Otherwise it goes to X and the line stays dirty. This exception
+   completes a line with at most one re-read only when the host writes the
+   full line more often than every 64 cycles. A slower or partial writer can
+   starve the line, and the only defence is the re-read count of each job,
+   which raises an interrupt at a limit that you set.
 4. A move writes line L of Y only after the move that empties Y has set its
    written bit for L at least G + D cycles earlier, so that host reads routed
-   to the old content have reached the controller. A move reads line L of X
-   only after the move that fills X has set its written bit for L. Moves along
-   one chain therefore overlap line by line rather than page by page.
+   to the old content have reached the controller. Moves along one chain
+   therefore overlap line by line rather than page by page. A move must also
+   read line L of X only after the move that fills X has set its written bit
+   for L. Rule 6 makes this hold without a check, because no live move fills
+   a frame that another live move reads, and the RTL keeps the tracker's
+   ``xfull`` vector at all ones.
 5. When all 64 lines are written, the location entry is switched to Y in both
    table copies. The tracker stays valid until at least G + D cycles after its
-   last written bit, until 8 cycles after the table write slot, and until all
-   its write acknowledges have arrived.
+   last written bit, until 8 cycles after both table copies are written, and
+   until all its write acknowledges have arrived. The pipeline model shows
+   that the drain must be at least the query edge minus the table-read edge
+   minus 2, and a drain of 3 fails.
 6. A page is held by at most one tracker. The second move of a page that
    passes through the hole (a cycle inside the target) is allocated only after
-   the first move's table switch.
+   the first move's tracker is released. The message model shows that the
+   table switch is too early, since the page is then held by two trackers.
 
-Every wait above is implemented as 64 cycles rather than 34. One aging sweep
-of the tracker bank serves all of them. It visits each tracker at a fixed
-interval, and a bit counts as aged only when it was set at least 64 cycles
-earlier, so a single interval needs one sweep and one snapshot for each group
-of bits. The waits of rules 2, 3 and 5 overlap the traffic of other moves,
-because a move takes 64 cycles anyway, and the 30 cycles above G + D leave
-room for a deeper pipeline without a change to the protocol. The wait of
-rule 4 lies on the job's critical path and is discussed under Throughput.
+The waits on written bits are exact. Each slice keeps a delay line of 34
+stages for the writes it has accepted, and the RwD lane keeps one for its
+Y-exception writes. The last stage sets the tracker's aged bit and the
+successor's ``yfree`` bit for the line exactly 35 cycles after the written bit
+was set. Rule 4's wait lies on the job's critical path (see Throughput), which
+is why it gets this precision. The young mark of rule 2 and the dirty recency
+of rule 3 use an aging sweep of the tracker bank instead, with a period of
+max(35, NTRK) = 35 cycles, so those waits last between 35 and 70 cycles. They
+overlap the traffic of other moves.
 
 Each active job keeps one tracker in reserve. Job j may allocate only while
 the free trackers outnumber the other ACTIVE jobs that hold none, so a stalled
 job cannot take every tracker from the others.
 
-The protocol is model-checked in Murphi before the tracker, walker and
-redirect RTL is written. The message model covers host reads and writes,
-engine reads and writes with a write in the port, the acceptance order and the
-window G. The pipeline model follows the redirect cycle by cycle with its
-tables, trackers, D and the read-modify-write slots. Both run at the smallest
-size at which requests collide (two lines, three frames and three trackers,
-so that a cycle inside the target can be expressed) and check ownership, data,
-order, deadlock and the progress of a line that the host keeps writing. You
-run them with ``make model``, which is not part of CI. Each counterexample
-becomes a bench test, and each decision it forces is written into this
-section.
+The protocol is model-checked. The message model has two lines, three frames
+(T + a, T + b and Z) and the three moves of a cycle inside the target. It
+checks that a page is held by at most one tracker, that a read returns the
+latest write, that older data never overwrites the current copy, that the
+table holds the latest data at rest, and that the job and the recovery
+complete. The pipeline model follows the redirect and the table slots cycle by
+cycle. You run both with ``make model`` (about 3.5 minutes), and
+``make model-faults`` shows that each broken variant of the protocol fails.
+The results are listed in *Sorrento-CE design review*.
+
+The models leave out write acknowledges, beats, other jobs and the tracker
+reserve, the latency of the aging sweep, and more than one host line per run.
+The walker order is fixed, and the header lookup is atomic in the message
+model. The pipeline model has one line per page, RwDs for one page only and
+no resets. These are left to the testbench.
 
 Walker order
 ------------
@@ -165,13 +189,14 @@ cycle, and leaves the last vacated slot open as the next cycle's hole. When
 every cycle is open, the walker closes them in reverse order. Closing a cycle
 moves its parked page home into the slot that was left open for it, which
 frees the previous cycle's open slot, where that page was parked. The hole at
-the start of the cycles is the job's leftover free frame. The link from each
-parked page back to the previous cycle is kept in the inverse map's spare
-bits or recovered from the location table.
+the start of the cycles is the job's leftover free frame. The link back to the
+previous cycle is kept in the inverse-map entry of the slot just handled, with
+the previous parked slot in bits [8:0] and a first-cycle flag in bit [9]. An
+inverse-map read returns the row neighbour (slot XOR 1) as well.
 
 A cycle of k slots costs k + 1 moves where k foreign slots would cost 2k, so
 a job never takes more than 1,024 moves. Closing each cycle at once would
-make every cycle wait on rule 6 for its first move's table switch, which comes
+make every cycle wait on rule 6 for its first move's release, which comes
 after the last acknowledge. With the latency run's 250 ns read and 1.15 us
 acknowledge, each two-page cycle would then take at least 2,024 mclk cycles,
 and a job of 256 of them about 518,000. In reverse order each closing move finds its first
@@ -192,8 +217,9 @@ Units
    * - ``tracker_bank``
      - mclk
      - NTRK trackers (page id, source and destination frames, 64 written and
-       64 dirty bits and their aging), two match ports, slice update ports
-     - 30,000 at 32
+       64 dirty bits and their aging), aging delay lines, two match ports,
+       slice update ports
+     - 30,000 at 32 (measured about 2,800 a tracker)
    * - ``chan_slice`` (x4)
      - mclk
      - command sequencer, read-ahead within staging space, staging pair,
@@ -221,12 +247,22 @@ Units
      - pulse gate and glitch-free mux, fclk scan mux
      - 300
 
-The units add up to about 74,000 cells at NTRK = 32. Each tracker costs about
-940 cells, so 85,000 cells would need about 43 trackers, beyond the accepted
-range of 12 to 40. NTRK is 32 pending the first synthesis, which sets it within
-that range to bring the block nearest 85,000 cells and is recorded in runs/.
-If the block is still short at 40, the planned size is corrected here and no
-logic is added. SRAMs, clock gates and synchronizers sit behind the wrappers
+The estimates above add up to about 74,000 cells at 32 trackers, with about
+940 cells a tracker. The first synthesis (see the record *First synthesis at
+full size*) measured 2,700 to 2,800 cells a tracker, three times the estimate,
+and 85,400 cells at NTRK = 14, which is the value nearest the planned 85,000.
+NTRK is therefore 14. Later timing work grew the block to about 98,000 to
+100,000 cells at the same NTRK, through the registered interface between the
+slices and the tracker bank and the exact aging delay lines, and the planned
+size is corrected here to that figure. No logic was added to reach it.
+Sign-off fits about 110,000 cells on this machine.
+
+Every signal from a slice to the tracker bank is registered at the bank's
+inputs, and every result comes from a bank register. A claim is granted and a
+write acceptance is answered 2 cycles after the request, and a query result
+arrives 2 cycles after the query.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
 ``sram_256x128``, ``sram_256x32``, ``clock_gate`` and ``sync_2ff``.
 
 Memories
@@ -250,7 +286,7 @@ Memories
    * - Inverse maps
      - ``fakeram7_256x32``
      - 4
-     - one per job, two 16-bit slot entries a row
+     - one per job, two 16-bit slot entries a row, both returned on a read
      - update slots (walker and loader)
    * - Staging buffers
      - ``fakeram_256x128``
@@ -262,7 +298,9 @@ A table entry is {valid, three reserved bits, frame}. The Req lane reads the
 first copy of the addressed job's table and the RwD lane the second. Both
 copies are written in the same update slot, so they never differ at a header
 read. Neither macro has a write mask, so an entry update is a read-modify-write
-that takes two update slots, one update every four mclk cycles.
+that reads only the Req copy and writes both copies in one write slot. It
+takes two update slots, one update every four mclk cycles, and no update reads
+in the write slot of the one before it.
 
 A slice's staging pair holds 256 beats, which is eight blocks of 16 lines and
 two beats. One block holds one move's share of a page in that slice, so a
@@ -290,34 +328,34 @@ slots and the others are update slots.
    * - Edge
      - Stage
    * - E0
-     - hclk input register takes the header
-   * - E1
-     - window decode and job state registered
-   * - E3
-     - the lane's table SRAMs capture the row address (read slot E2 to E3)
-   * - E4
-     - table row registered
-   * - E5 to E8
-     - entry selected and checked, query operands registered
+     - hclk input register takes the header, which then moves on hclk
+       registers at E2, E4, E6 and E8
+   * - E5
+     - window decode registered
+   * - E7
+     - job state checked, the lane's table SRAMs read in the slot that ends
+       at E7
+   * - E8
+     - table entry captured, tracker page match registered
    * - E9
-     - tracker query in the cycle that ends at E9, result registered, RwD
+     - line bits sampled in the cycle that ends at E9, result registered, RwD
        updates committed
    * - E10
      - hclk output register loads the answer
 
 The header's own address travels on hclk registers beside the core, so the
-slot is answered even while the core is in reset. The table read may move to
-the read slot that ends at E5 or E7 but never earlier than E3. A header then
-reads the table at most 7 cycles before its query, so a tracker that stays
-valid for 8 cycles after its table write slot (rule 5) is still found by every
-header that read the old entry. A header that reads a row between the two
-slots of a read-modify-write also gets the old entry, which is why the drain
-counts from the write slot.
+slot is answered even while the core is in reset. The table is read one edge
+before the tracker page match, so a tracker that stays valid for 8 cycles
+after both table copies are written (rule 5) is still found by every header
+that read the old entry. A header that reads a row between the two slots of a
+read-modify-write also gets the old entry, which is why the drain counts from
+the write slot.
 
-Tracker state is sampled in the last mclk stage. An update committed at any
-edge up to E8 is therefore seen by the header taken at E0, and an RwD's own
-update at E9 is seen by the next header on either lane (taken at E2, queried
-at E11). Both lanes match against every tracker in the same cycle, and only
+A tracker allocated at an edge up to E7 is matched by the header taken at E0.
+Line bits are sampled in the last mclk stage, so a line update committed at
+any edge up to E8 is seen, and an RwD's own update at E9 is seen by the next
+header on either lane (taken at E2). Both lanes match against every tracker
+in the same cycle, and only
 the RwD lane updates tracker state.
 
 Throughput
@@ -333,15 +371,13 @@ flag.
 
 With one hole, every move fills the frame that the move before it emptied, so
 the whole job is one chain and the wait of rule 4 sits between every two
-moves. A move's line L is accepted at Y no sooner than the wait after the
-predecessor's written bit for L, plus about three cycles from the end of the
-wait to the port's acceptance. With a 64-cycle wait each link therefore takes about 67
-cycles, and a full job about 68,600 cycles, which is above the target. An
-aging sweep that can age a bit as late as 128 cycles after it was set would
-bring the job near 100,000 cycles. The rule 4 wait must end within about 60
-cycles of the predecessor's written bit for the target to hold, and G + D = 34
-cycles is all that the protocol needs. The workload run measures the figure,
-and the rule 4 wait is the one to shorten if the run confirms this estimate.
+moves. A move's line L is accepted at Y no sooner than 35 cycles after the
+predecessor's written bit for L, plus the slice's own time from the end of the
+wait to the port's acceptance, which is why the rule 4 wait is exact rather
+than swept. On the last measured RTL the workload run gave 82 cycles a move and
+84,400 cycles a job, which misses the target, because each step of the chain
+took 35 cycles of aging and 47 cycles in the slice. The slice's share is the
+part to shorten, and the workload run will measure the final figure.
 
 Staging, not the trackers, bounds the read latency that full rate can hide. A
 read is issued only into reserved staging space, which is free again when the
@@ -352,12 +388,12 @@ about 448 cycles (320 ns), and the interface sets the bound at about 300 ns to
 leave room for queueing. The rest of the latency goes on the write
 acknowledge, where only trackers are held.
 
-A tracker is held for about 64 cycles before its first read, the read latency,
-about 64 cycles of transfer and the acknowledge latency. With the latency
-run's 250 ns (350 cycles) and 1.15 us (1,611 cycles) that is about 2,090
-cycles, so NTRK trackers sustain one move every max(64, 2,090 / NTRK) cycles.
-That gives about 65 cycles a move at 32 trackers, 87 at 24 and 174 at 12
-(estimates). The latency run prints the steady cycles per move.
+A tracker is held for 35 to 70 cycles before its first read, then the read
+latency, about 64 cycles of transfer and the acknowledge latency. With the
+latency run's 250 ns (350 cycles) and 1.15 us (1,611 cycles) that is about
+2,100 cycles, so NTRK trackers sustain one move every max(64, 2,100 / NTRK)
+cycles, about 150 cycles a move at NTRK = 14 (an estimate). The latency run
+prints the steady cycles per move.
 
 Clocks and modes
 ----------------
@@ -430,8 +466,9 @@ the test clock, so it switches only at test entry and exit while both inputs
 run. The test clock is ``tclk AND scan_en``, ORed with the functional clock
 through a pulse gate. ``scan_en`` changes only while tclk is low and the pulse
 gate is shut, so the OR needs no further protection. The pulse gate's test
-enable is tied low. The fclk root has a plain scan clock mux selected by
-``test_mode``.
+enable is tied low. The fclk root has a scan clock mux selected by
+``test_mode``, built from an inverter and an AO22 because the kit has no mux
+cell.
 
 In ``capture``, a rising edge on the controller's trigger (``test_trig_a`` for
 mclk, ``test_trig_b`` for hclk, asynchronous) is synchronized into its own
@@ -441,12 +478,13 @@ separate patterns. Each mode's SDC makes one path through each root live by
 case analysis on the mode pins and on the mux's enable registers.
 
 The mux enables are non-scan flip-flops with asynchronous reset
-(``DFFASRHQNx1``), the only asynchronous resets in the block. In ``func`` the
-mux's test input is constantly low, so a test-side enable that powers up at 1
-would get no edge to clear it and would keep the functional clock off for
-good. The test-side enable is therefore cleared asynchronously while
-``test_mode`` is low and ``por_n`` or the domain's own reset (``mrst_n`` for
-controller A, ``hrst_n`` for controller B) is asserted. The functional side then
+(``DFFASRHQNx1``), the only asynchronous resets in the block. They run on the
+falling edge of their clock, through the inverters ``u_func_inv`` and
+``u_test_inv``. In ``func`` the mux's test input is constantly low, so a
+test-side enable that powers up at 1 would get no edge to clear it and would
+keep the functional clock off for good. The test-side enable is therefore
+cleared asynchronously whenever ``test_mode`` is low and either ``por_n`` or
+``scan_en`` is low, which holds throughout ``func``. The functional side then
 turns on after two edges of its free-running clock. The controllers' trigger
 synchronizers, pulse counters and mux enables are not scanned.
 
@@ -464,9 +502,11 @@ at power-up before anything else is used, with the clocks running. SRAM
 contents are not cleared. No other input can tell a power-up from a later
 reset that must keep state, which is why the power-on reset is a separate pin.
 
-``mrst_n`` resets the mclk domain's sequencing and keeps its state. The
-walker, the slices (staging, block bindings and queues), the redirect core and
-the command handshake are cleared, and the channel epoch toggles, so responses
+``mrst_n`` resets the mclk domain's sequencing and keeps its state. The units
+act on local registered copies of the stop and clear signals, one cycle after
+the synchronizer. The walker, the slices (staging, block bindings and queues),
+the redirect core and the command handshake are cleared, and the channel
+epoch toggles, so responses
 tagged before the reset are dropped. The trackers, the job parameters, the
 tables and the inverse maps are frozen. Valid trackers are marked aborted, and
 jobs in LOADING or ACTIVE go to ABORTED. ``hdr_ready`` falls, and headers
@@ -513,18 +553,19 @@ leaves it.
      - 64
 
 The length also covers the second beat of an engine write whose first beat
-the port accepted before the reset. The controller accepts it within G = 32
-cycles of the first, so no half-accepted write remains when the domain leaves
+the port accepted before the reset. The slice still sends that beat during the
+reset and then sends nothing. The controller accepts it within G = 32 cycles
+of the first, so no half-accepted write remains when the domain leaves
 reset.
 
 Test
 ----
 
 The block is full scan with 16 chains, and each chain stays in one clock
-domain, so no chain needs a lockup latch. The first synthesis's flop counts
-set the split, which is planned as 14 chains for mclk, one for hclk and one for
-fclk. Scan flops replace every flip-flop after the floorplan, and the chains
-are stitched by location after the first global placement. No chain ends on
+domain, so no chain needs a lockup latch. Scan flops replace every flip-flop
+after the floorplan, and the chains are stitched by location after the first
+global placement. In ``shift`` the scan ports are budgeted 4.0 ns each way,
+40% of the tclk period, which is a project choice. No chain ends on
 the first stage of a synchronizer. Clock gates are the kit's ICG with the test
 enable tied to ``scan_en``, except the controllers' pulse gates.
 
@@ -560,7 +601,7 @@ order. Each pair is mirrored so that its pin edges face each other across a
    * - Bounding box width
      -
      - 296 um
-   * - Cell area (estimate at 85,000 cells)
+   * - Cell area (plan estimate at 85,000 cells)
      -
      - 11,500 um2
    * - Macro area
@@ -580,8 +621,12 @@ order. Each pair is mirrored so that its pin edges face each other across a
      - 57,050 um2
 
 The drawn height rounds each arm to 128.5 um and gives 62% at the estimated
-cell area, which is 63% with 12,000 um2 of cells. The first synthesis's cell
-area sets the final height so that the L starts at 63%.
+cell area, which is 63% with 12,000 um2 of cells. The floorplan sizes the L
+from the netlist's cell area instead. The layout bring-up on the first
+netlist at NTRK = 14 (84,491 cells, 14,028 um2 of cells with their scan flops)
+drew a box of 297.2 by 272.2 um and an L of 60,668 um2, 62.5% used at the
+start. The final netlist, at about 100,000 cells, sets the final height in
+the same way.
 
 The south arm holds, from the south edge up, a strip of about 20 um for the
 four slices' port logic, the 84 um macro row, and a band of about 24 um that
@@ -706,8 +751,11 @@ widths are what holds the limit.
 Sign-off
 --------
 
-The one level, ``sorrento_ce``, is configured in ``signoff/sorrento_ce.toml``,
-which includes the specification's limits. Setup is signed off at SS with
+The one level, ``sorrento_ce``, has a sign-off configuration that includes
+the specification's limits. Sign-off reads ``?`` in a port pattern literally,
+so the locked ``ch?_*`` entry matches no port and stands only as a note. The
+configuration repeats the same port budgets for ``ch0_*`` to ``ch3_*``.
+Setup is signed off at SS with
 maximum RC and hold at SS and FF, in all three modes, with 5% OCV. The setup
 uncertainty is 20 ps on mclk, 30 ps on hclk, 75 ps on fclk and 300 ps on tclk,
 and the hold uncertainty is 8 ps. The project's own scripts

@@ -75,9 +75,13 @@ set_output_delay 0 -clock $idle_clock $idle_outputs
 # never strobed. In capture the tester holds the AHB inputs and ignores its outputs,
 # because only the mclk and hclk domains capture at speed. In shift scan_en selects
 # the scan input of every flop, so no functional input is captured and the functional
-# outputs carry shift data that no receiver samples.
-set_false_path -from $idle_inputs
-set_false_path -to $idle_outputs
+# outputs carry shift data that no receiver samples. The paths still reach flops of
+# other clocks (a chain head on hclk or fclk behind a port timed on mclk), so they keep
+# a bound of one mclk period, without clock latency and without hold.
+set_max_delay 714 -ignore_clock_latency -from $idle_inputs
+set_false_path -hold -from $idle_inputs
+set_max_delay 714 -ignore_clock_latency -to $idle_outputs
+set_false_path -hold -to $idle_outputs
 
 # resets and capture triggers
 # These inputs are asynchronous and reach only the two-flop synchronizers of their

@@ -96,6 +96,24 @@ module chan_slice
     end
   endfunction
 
+  // index of the set bit of a one-hot block mask
+  function automatic logic [2:0] onehot_block(input logic [NBLK-1:0] mask);
+    onehot_block = 3'd0;
+    for (int i = 0; i < NBLK; i++) begin
+      onehot_block = onehot_block | ({3{mask[i]}} & i[2:0]);
+    end
+  endfunction
+
+  // more than one bit of a block mask set
+  function automatic logic several(input logic [NBLK-1:0] mask);
+    several = 1'b0;
+    for (int i = 0; i < NBLK; i++) begin
+      for (int j = i + 1; j < NBLK; j++) begin
+        several = several | (mask[i] & mask[j]);
+      end
+    end
+  endfunction
+
   // local resets and epoch
   logic stop;
   logic clear;
@@ -134,6 +152,15 @@ module chan_slice
   logic            bind_go;
   logic [2:0]      bind_blk;
   logic [2:0]      poll_ptr;
+  logic [1:0]      poll_phase;
+  logic [NBLK-1:0] watch_want;
+  logic [NBLK-1:0] watch_ahead [NBLK];
+  logic [NBLK-1:0] watch_first;
+  logic [NBLK-1:0] watch_second;
+  logic [NBLK-1:0] watch_mask [2];
+  logic            watch_go;
+  logic [NBLK-1:0] watch_pick;
+  logic [TRKW-1:0] watch_trk;
   logic            q0_valid;
   logic            q0_bind;
   logic [2:0]      q0_blk;
@@ -189,6 +216,8 @@ module chan_slice
   logic [3:0]      rq_head_sline;
 
   // write-out sequencer
+  logic [NBLK-1:0] q_hit;
+  logic [15:0]     fresh_yfree [NBLK];
   logic [15:0]     write_cand [NBLK];
   logic [NBLK-1:0] write_pick_valid;
   logic [3:0]      write_pick_line [NBLK];
@@ -241,8 +270,11 @@ module chan_slice
   logic            out_load;
   logic            out_pair;
   logic            pair_ready;
-  logic            read_free;
   logic [3:0]      read_wait;
+  logic            write_busy;
+  logic            read_ahead;
+  logic [NBLK-1:0] staged_waiting;
+  logic            read_paced;
   logic            take_read;
   logic            take_write;
   logic [2:0]      out_blk;
@@ -332,6 +364,50 @@ module chan_slice
   assign bind_go = (tq_count != '0) && !(&bound);
   assign bind_blk = first_block(~bound);
 
+  // Watch the two oldest blocks that still wait on the bank, either for free destination
+  // lines or for the end of the young period. The choice is registered twice and may be
+  // stale, which the query pipeline tolerates because it drops queries of unbound blocks.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (stop) begin
+        watch_want[b] <= 1'b0;
+      end else begin
+        watch_want[b] <= bound[b] && (blk_recent[b] || (|(~blk_yfree[b] & ~done[b])));
+      end
+    end
+  end
+
+  // find the oldest and second oldest watched blocks
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      watch_ahead[b] = watch_want & older[b];
+      watch_first[b] = watch_want[b] && (watch_ahead[b] == '0);
+      watch_second[b] = watch_want[b] && (watch_ahead[b] != '0) && !several(watch_ahead[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      watch_mask[0] <= '0;
+      watch_mask[1] <= '0;
+    end else begin
+      watch_mask[0] <= watch_first;
+      watch_mask[1] <= watch_second;
+    end
+  end
+
+  // Query the oldest watched block every second cycle, the next one every fourth cycle and
+  // every block in turn in the remaining cycles.
+  assign watch_go = (watch_mask[0] != '0) && (poll_phase != 2'd3);
+  assign watch_pick = (poll_phase == 2'd1 && watch_mask[1] != '0) ? watch_mask[1] : watch_mask[0];
+
+  always_comb begin
+    watch_trk = '0;
+    for (int b = 0; b < NBLK; b++) begin
+      watch_trk = watch_trk | (blk_trk[b] & {TRKW{watch_pick[b]}});
+    end
+  end
+
   // choose the query of the next cycle
   always_ff @(posedge clk) begin
     if (stop) begin
@@ -340,16 +416,24 @@ module chan_slice
       q0_blk <= '0;
       sq_trk <= '0;
       poll_ptr <= '0;
+      poll_phase <= '0;
     end else if (bind_go) begin
       q0_valid <= 1'b1;
       q0_bind <= 1'b1;
       q0_blk <= bind_blk;
       sq_trk <= tq_head;
+    end else if (watch_go) begin
+      q0_valid <= |(bound & watch_pick);
+      q0_bind <= 1'b0;
+      q0_blk <= onehot_block(watch_pick);
+      poll_phase <= poll_phase + 1'b1;
+      sq_trk <= watch_trk;
     end else begin
       q0_valid <= bound[poll_ptr];
       q0_bind <= 1'b0;
       q0_blk <= poll_ptr;
       poll_ptr <= poll_ptr + 1'b1;
+      poll_phase <= poll_phase + 1'b1;
       if (bound[poll_ptr]) begin
         sq_trk <= blk_trk[poll_ptr];
       end
@@ -512,11 +596,29 @@ module chan_slice
     end
   end
 
+  // Take free lines from the registered answer as well, a cycle before they reach the
+  // block state.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (stop) begin
+        q_hit[b] <= 1'b0;
+      end else begin
+        q_hit[b] <= q_valid[2] && !(bind_go && bind_blk == q_blk[2]) && (q_blk[2] == b[2:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      fresh_yfree[b] = r_yfree & {16{q_hit[b]}};
+    end
+  end
+
   // pick a staged line with a free destination in each block
   always_comb begin
     for (int b = 0; b < NBLK; b++) begin
       if (bound[b]) begin
-        write_cand[b] = staged[b] & ~sending[b] & blk_yfree[b];
+        write_cand[b] = staged[b] & ~sending[b] & (blk_yfree[b] | fresh_yfree[b]);
       end else begin
         write_cand[b] = '0;
       end
@@ -678,10 +780,28 @@ module chan_slice
   assign out_pair = cmd_valid && cmd_write && !cmd_last;
   assign pair_ready = (wq_count != '0) && ((wq_count != 3'd1) || rd_valid);
 
-  // Send a read where it cannot stall the staging pair next cycle, or after 15 cycles
-  // without one, so read data keeps arriving while writes stream out.
-  assign read_free = (wq_count + 3'(rd_valid) + 3'(stage_rd)) < 3'(WQ_DEPTH);
-  assign take_read = !out_pair && (rq_count != '0) && (!pair_ready || read_free || (read_wait == '1));
+  // note staged lines that still wait for their destination
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      staged_waiting[b] = bound[b] && (|(staged[b] & ~blk_yfree[b]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      read_ahead <= 1'b0;
+    end else begin
+      read_ahead <= |staged_waiting;
+    end
+  end
+
+  // Send a write as soon as both beats are at hand, because a later move of a chain can
+  // wait on it. A read goes in the gaps, or after 15 cycles without one. While reads are
+  // ahead and writes are pending, reads are spaced four cycles apart, so their data takes
+  // at most every second staging cycle rather than holding off the writes for a whole block.
+  assign write_busy = w_valid || (|write_pick_valid);
+  assign read_paced = !write_busy || !read_ahead || (read_wait >= 4'd3);
+  assign take_read = !out_pair && (rq_count != '0) && read_paced && (!pair_ready || (read_wait == '1));
   assign take_write = out_pair || (pair_ready && !take_read);
   assign rq_pop = out_free && take_read;
   assign wq_pop = out_free && take_write;

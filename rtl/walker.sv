@@ -68,6 +68,8 @@ module walker
 
   // job contexts
   logic [3:0]            act;
+  logic [3:0]            seen_inside;
+  logic                  cur_seen_inside;
   logic [3:0][3:0]       step;
   logic [3:0][1:0]       phase;
   logic [3:0][1:0]       after;
@@ -262,9 +264,13 @@ module walker
       S_SCAN: begin
         if (cur_scan[9]) begin
           n_spare_ok = 1'b0;
-          if (cur_phase == P_CHAIN) begin
+          if ((cur_phase == P_CHAIN) && cur_seen_inside) begin
             n_phase = P_CYCLE;
             n_scan = '0;
+            n_first_hole = cur_hole;
+          end else if (cur_phase == P_CHAIN) begin
+            n_phase = P_CLOSE;
+            n_step = S_CLOSE;
             n_first_hole = cur_hole;
           end else begin
             n_phase = P_CLOSE;
@@ -442,6 +448,19 @@ module walker
         n_scan = cur_scan + 1'b1;
         n_step = S_SCAN;
       end
+    end
+  end
+
+  // Note a job with any source inside its target. Without one it has no cycle to close, so
+  // the cycle pass over the 512 slots is skipped.
+  assign cur_seen_inside = |(seen_inside & cur_onehot);
+
+  always_ff @(posedge clk) begin
+    if (wk_start) begin
+      seen_inside[wk_start_job] <= 1'b0;
+    end
+    if (run && consume && (cur_step == S_SCAN_R) && (cur_phase == P_CHAIN) && (rsp_data[15] || rsp_data[31])) begin
+      seen_inside[cur] <= 1'b1;
     end
   end
 

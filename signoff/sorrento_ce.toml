@@ -3,10 +3,13 @@ include = "signoff/sorrento_ce.limits.toml"
 design = "design.json"
 related_clocks = [["mclk", "hclk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/sorrento_ce.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "$build/synth/sorrento_ce.v"
+def = "$build/layout/6_final.def"
+gds = "$build/layout/6_final.gds"
 
 # modes
 [[mode]]

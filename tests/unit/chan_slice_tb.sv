@@ -160,8 +160,8 @@ module tb;
     return {frame, s[3:2], 2'(CHANNEL), s[1:0]};
   endfunction
 
-  // The model updates its state at the rising edge; copy it at the falling edge so the slice
-  // sees it in the following cycle, as from the bank's registers.
+  // The model updates its state at the rising edge; copy it at the falling edge so each
+  // answer shows the state of the cycle before it is registered.
   bit          s_valid [NTRK];
   frame_t      s_src [NTRK];
   frame_t      s_dst [NTRK];
@@ -184,37 +184,60 @@ module tb;
     end
   end
 
-  // answer queries
-  always_comb begin
-    sq_valid = s_valid[sq_trk];
-    sq_aborted = 1'b0;
-    sq_src = s_src[sq_trk];
-    sq_dst = s_dst[sq_trk];
-    sq_written = s_written[sq_trk];
-    sq_xfull = s_xfull[sq_trk];
-    sq_yfree = s_yfree[sq_trk];
-    sq_busy = s_busy[sq_trk];
-    sq_recent = s_recent[sq_trk];
+  // register every request at the bank's inputs
+  logic [TRKW-1:0] sq_trk_r;
+  logic            cl_valid_r;
+  logic [TRKW-1:0] cl_trk_r;
+  logic [3:0]      cl_sline_r;
+  logic            ac_valid_r;
+  logic [TRKW-1:0] ac_trk_r;
+  logic [3:0]      ac_sline_r;
+  logic            ak_valid_r;
+  logic [TRKW-1:0] ak_trk_r;
+
+  always @(posedge clk) begin
+    sq_trk_r <= sq_trk;
+    cl_valid_r <= cl_valid && !m_stop;
+    cl_trk_r <= cl_trk;
+    cl_sline_r <= cl_sline;
+    ac_valid_r <= ac_valid && !m_stop;
+    ac_trk_r <= ac_trk;
+    ac_sline_r <= ac_sline;
+    ak_valid_r <= ak_valid && !m_stop;
+    ak_trk_r <= ak_trk;
   end
 
-  // grant claims and take write reports
+  // answer queries from registers, two cycles after the query
+  always @(posedge clk) begin
+    sq_valid <= s_valid[sq_trk_r];
+    sq_aborted <= 1'b0;
+    sq_src <= s_src[sq_trk_r];
+    sq_dst <= s_dst[sq_trk_r];
+    sq_written <= s_written[sq_trk_r];
+    sq_xfull <= s_xfull[sq_trk_r];
+    sq_yfree <= s_yfree[sq_trk_r];
+    sq_busy <= s_busy[sq_trk_r];
+    sq_recent <= s_recent[sq_trk_r];
+  end
+
+  // grant claims and take write reports two cycles after they were raised
   always @(posedge clk) begin
     int t;
     int l;
     cl_grant <= 1'b0;
     ac_ok <= 1'b0;
-    if (cl_valid) begin
-      t = cl_trk;
-      l = cl_sline;
+    if (cl_valid_r) begin
+      t = cl_trk_r;
+      l = cl_sline_r;
       if (t_valid[t] && !t_written[t][l] && !t_busy[t][l] && t_xfull[t][l] && cycle >= t_recent_until[t]) begin
         cl_grant <= 1'b1;
         t_busy[t][l] = 1'b1;
         t_dirty[t][l] = 1'b0;
       end
     end
-    if (ac_valid) begin
-      t = ac_trk;
-      l = ac_sline;
+    if (ac_valid_r) begin
+      t = ac_trk_r;
+      l = ac_sline_r;
       if (!t_busy[t][l]) begin
         $error("ac for line %0d of tracker %0d that was not claimed", l, t);
         errors++;
@@ -236,8 +259,8 @@ module tb;
         rereads++;
       end
     end
-    if (ak_valid) begin
-      t_outstanding[ak_trk]--;
+    if (ak_valid_r) begin
+      t_outstanding[ak_trk_r]--;
     end
   end
 

@@ -130,3 +130,14 @@ test:
 .PHONY: equivalence
 equivalence: $(LAYOUT)/5_route.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/5_route.v
+
+# full sign-off from a clean checkout: layout to GDS, the sign-off command and the
+# project's own checks of what it does not measure
+.PHONY: signoff
+signoff: finish picture
+	$(MAKE) check-floorplan
+	$(MAKE) check-clock-tree
+	$(MAKE) check-vt-share
+	$(MAKE) check-scan
+	$(MAKE) check-xprop
+	signoff run signoff/$(TOP).toml -j 4

@@ -19,7 +19,12 @@ set_case_analysis 1 [get_pins {u_clock_ctrl_a.u_test_sel2/QN u_clock_ctrl_b.u_te
 # from carrying an edge.
 set_case_analysis 0 [get_ports {mclk hclk}]
 
-# Every domain runs on tclk in shift, so the crossings are plain tclk paths and keep
-# their hold checks.
 source $sdc_dir/ports.sdc
+
+# Every domain runs on tclk in shift. The paths between the fclk and mclk domains end at
+# synchronizer first stages, which are on no chain, and at handshake registers, which take
+# their scan input in shift. What these paths carry in shift is never used, so they keep
+# the bound of the other modes and drop hold, because the two trees reach their ends up to
+# about 220 ps apart under tclk.
+source $sdc_dir/crossings.sdc
 source $sdc_dir/derates.sdc

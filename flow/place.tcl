@@ -33,6 +33,11 @@ scan_stitch
 # Place for timing with the chains in
 global_placement -density $density -skip_initial_place -timing_driven -routability_driven
 
+# Buffer every port
+# Sign-off wants a cell between each switching port and the logic, and a short port
+# path would otherwise keep none.
+buffer_ports -inputs -outputs
+
 # Buffer long and wide nets
 # The fanout limit is a flow setting that gives scan_en and the reset trees their buffers.
 set_max_fanout 24 [current_design]

@@ -55,6 +55,9 @@ global_connect
 
 detailed_route -output_drc $layout_dir/route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
+
+# Repair on the routed wires, where the router has a step of its own
+run_hook pnr_after_route
 set violations 0
 if {[file exists $layout_dir/route_drc.rpt]} {
   set report [open $layout_dir/route_drc.rpt]

@@ -69,3 +69,55 @@ load_ff = 2.0
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+[[allow]]
+what = "unread_input"
+names = ["ch0_wack_tag[0]", "ch0_wack_tag[1]", "ch0_wack_tag[2]", "ch0_wack_tag[3]",
+         "ch1_wack_tag[0]", "ch1_wack_tag[1]", "ch1_wack_tag[2]", "ch1_wack_tag[3]",
+         "ch2_wack_tag[0]", "ch2_wack_tag[1]", "ch2_wack_tag[2]", "ch2_wack_tag[3]",
+         "ch3_wack_tag[0]", "ch3_wack_tag[1]", "ch3_wack_tag[2]", "ch3_wack_tag[3]"]
+reason = "a write acknowledge counts against its tracker alone, so the line bits of the echoed tag go unread"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["ahb_*"]
+reason = "in capture the tester holds the AHB inputs and only the mclk and hclk domains capture at speed"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["u_*"]
+to = ["scan_out"]
+reason = "the last flop of each chain reaches scan_out, which is sampled only in shift, where every flop runs on tclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n", "mrst_n", "hrst_n", "frst_n"]
+reason = "each reset input is synchronized in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_trig_a", "test_trig_b"]
+reason = "the capture triggers come from the chip test controller at any time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cmd_req", "u_job_ctrl.cmd_ack", "u_job_ctrl.job_abort_lvl", "u_job_ctrl.job_done_lvl", "u_job_ctrl.reread_lvl"]
+reason = "request and acknowledge of the command handshake, and job status levels toward the AHB registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_mclk_reset.stop"]
+reason = "the mclk domain's reset level tells the AHB registers to end a command in flight"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cmd_op", "u_ahb_regs.cmd_job", "u_ahb_regs.cmd_arg0", "u_ahb_regs.cmd_arg1"]
+reason = "command words are held while the request is high and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_job_ctrl.rsp0", "u_job_ctrl.rsp1", "u_job_ctrl.rsp_err"]
+reason = "response words are held while the acknowledge is high and taken once the synchronized acknowledge is seen"

@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run that decided something, in order. Slacks are the worst over the slow and fast
+corners as the flow's timer reads them at that stage (functional mode unless a sign-off
+run is named). Area is the cell area with the macros.
+
+============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
+Run            RTL        Stage reached  WNS (ps)  TNS (ns)  Hold (ps) Overflow  DRC     Area (um2)   Record
+============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
+synth_first    snapshot   synthesis      +15 [1]_  0         n/a       n/a       n/a     42,142       synth_first.rst
+fp_dev 0.65    5e8d72a    placement      -267.8    -174.5    n/a       n/a       n/a     39,432       fp_dev.rst
+fp_dev 0.85    5e8d72a    placement      -196.2    -25.3     n/a       n/a       n/a     39,394       fp_dev.rst
+fp_dev tree    5e8d72a    global route   -85.6     n/a       -38.5     17        n/a     n/a          fp_dev.rst
+run2           702c8ef    detailed route +81.8     0         -19.8     3 [2]_    0       43,487       timing_rtl.rst
+main           864b5ee    detailed route +109.2    0         -22.8     2 [2]_    0       43,708       timing_rtl.rst
+============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
+
+.. [1] the synthesis estimate at NTRK = 32, ideal clocks
+.. [2] overflowed gcells at global route; detailed routing then left no violation
+
+The sign-off runs are recorded in signoff.rst.

@@ -7,3 +7,10 @@ set_signoff_aim
 proc pnr_after_cts {} {
   repair_clock_tree -max_skew 45
 }
+
+# Repair hold and setup on extracted wires after detailed routing
+proc pnr_after_route {} {
+  repair_routed_timing -hold_margin 4 \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -route_args [list -output_drc $::layout_dir/route_drc.rpt]
+}

@@ -11,8 +11,8 @@ cases differs from the plan of the time.
 
 The fifth column names what covers each case: a protocol model (``make
 model``), a run of the top-level testbench, or a check of synthesis, layout or
-sign-off. The status gives only what has been recorded. For a bench run it
-says that the run exists, since its result is not recorded in this review.
+sign-off. The status gives only what has been recorded. Bench runs are those of
+the frozen RTL, where all ten pass in sign-off's run main3.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ says that the run exists, since its result is not recorded in this review.
        after the line's data left staging stops that write from counting.
      - message model, bench run hazards (host writes aimed at stalled ports)
      - model passed, and the variant that checks dirty only when data leaves
-       staging fails. Bench run exists at two seeds.
+       staging fails. Bench run passes at two seeds.
    * - 2
      - Two subpages swapped inside the target. The move out of the hole reads
        it before the parking move has written it, and the parked page matches
@@ -46,7 +46,7 @@ says that the run exists, since its result is not recorded in this review.
      - message model (the three moves of a cycle), hazards (cycles inside the
        target)
      - model passed, and rule 6 at the table switch fails in both models.
-       Bench run exists.
+       Bench run passes.
    * - 3
      - A tracker allocated at the edge where a header samples tracker state is
        missed. The header may be accepted at edge 42 while the move's first
@@ -58,7 +58,7 @@ says that the run exists, since its result is not recorded in this review.
      - message and pipeline models, hazards at two seeds (headers at the
        allocation boundary)
      - models passed, and an engine that waits one cycle short of G + D
-       fails. Bench run exists.
+       fails. Bench run passes.
    * - 4
      - Staging, not the trackers, bounds the hidden latency. With 0.7 us of
        read latency a slice moves one page every 126 cycles or so, whatever
@@ -68,7 +68,7 @@ says that the run exists, since its result is not recorded in this review.
        requirement, and the latency run splits 1.4 us into 250 ns of read and
        1.15 us to the acknowledge.
      - latency
-     - bench run exists
+     - bench run passes
    * - 5
      - A single-port table macro cannot read and write an entry in one update
        slot.
@@ -119,7 +119,7 @@ says that the run exists, since its result is not recorded in this review.
      - messages-hot model, hazards (hot line, stalled job, tracker reserve)
      - model passed, and the hot line without the exception fails. A slower
        full-line writer or a partial writer can still starve a line, and the
-       interrupt is the only defence. Bench run exists.
+       interrupt is the only defence. Bench run passes.
    * - 10
      - The capture SDC's ``tclk`` for the fclk domain, stopped only at the mux
        select, reaches both trees, and mclk to tclk paths get a 4 ps window.
@@ -127,7 +127,8 @@ says that the run exists, since its result is not recorded in this review.
      - Case values sit on the mode pins and the mux enable registers, and
        crossing bounds are written between registers.
      - early sign-off run in every mode
-     - passed on the first synthesis netlist in all three modes
+     - the early sign-off on the placed layout passes constrained,
+       exceptions and sdc in all three modes
    * - 11
      - From a root at the middle of the south edge the far sinks are about
        400 um away, and the tree comes to 406 ps, 427 ps with the late derate,
@@ -162,7 +163,7 @@ says that the run exists, since its result is not recorded in this review.
      - medium
      - As for finding 4.
      - latency
-     - bench run exists
+     - bench run passes
    * - 15
      - The units add to about 74,000 cells at 32 trackers, and 85,000 cells
        would need 43, beyond the range.
@@ -202,7 +203,7 @@ says that the run exists, since its result is not recorded in this review.
      - The walker leaves each cycle open, uses its last vacated slot as the
        next hole, and closes all cycles in reverse order.
      - swap (a timed job of two-page cycles inside the target)
-     - bench run exists
+     - bench run passes
    * - S4
      - At power-up the tracker valid bits and job states are random, and the
        only mclk reset freezes them. Stray valid trackers look like aborted
@@ -256,9 +257,9 @@ Move protocol.
 Open items
 ----------
 
-The workload run still misses the throughput target. Its
-``assembly_cycles`` was 84,400 on the last measured RTL against 66,000, and the
-run is to be repeated on the current slice.
+The workload run meets the throughput target with 300 cycles of margin: 65,700
+cycles against 66,000 at the frozen RTL. A slower start of the first reads or a longer
+tail after the last release would use that margin up.
 
 A kind-1 page id for a slot whose content is itself a subpage names a page
 that its tracker holds under the kind-0 id, so such a header misses the

@@ -521,9 +521,8 @@ DONE, therefore raises no done bit.
 
 A job needs at most 1,024 moves. With unstalled ports the target is one page
 every 64 cycles in steady state and a full job within 66,000 cycles, from the
-edge at which START executes to the done flag. The block does not meet this
-yet. On the last measured RTL the workload run took 84,400 cycles, and the
-same run will measure the final figure.
+edge at which START executes to the done flag. The bench's workload run
+measures 65,700 cycles at the frozen RTL.
 
 Where requests meet
 -------------------

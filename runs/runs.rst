@@ -14,9 +14,12 @@ fp_dev 0.85    5e8d72a    placement      -196.2    -25.3     n/a       n/a      
 fp_dev tree    5e8d72a    global route   -85.6     n/a       -38.5     17        n/a     n/a          fp_dev.rst
 run2           702c8ef    detailed route +81.8     0         -19.8     3 [2]_    0       43,487       timing_rtl.rst
 main           864b5ee    detailed route +109.2    0         -22.8     2 [2]_    0       43,708       timing_rtl.rst
+main3          7f46323    GDS, sign-off  +103.1    0         -32.0     1 [2]_    0       43,775       signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
 .. [2] overflowed gcells at global route; detailed routing then left no violation
 
-The sign-off runs are recorded in signoff.rst.
+The sign-off runs are recorded in signoff.rst. In run main3 sign-off read setup at
++176 ps and hold at -45 ps as the worst over all modes and corners (shift mode, scan
+paths), and +14 ps of hold in functional mode.

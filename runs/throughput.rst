@@ -54,6 +54,5 @@ Not checked
 -----------
 
 The four-state simulator gave a different figure for the same stimulus on an earlier
-RTL (66,120 against 74,415), which points at an ordering race between the gated clocks
-in simulation. Sign-off runs the two-state build, whose figure is the one above. The
-race is listed as open in the README.
+RTL (66,120 against 74,415). The cause was not found. At ``864b5ee`` both simulators give
+65,700, and sign-off runs the two-state build.

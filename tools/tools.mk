@@ -64,9 +64,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	@sed -e '/^module $(TOP) *(/,/);/s/ scan_out,//' \
-	  -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	@python3 scripts/drop_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(TOP) scan_out
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(EQUIV_LIBS)|' \
 	  tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml

@@ -40,7 +40,7 @@ no router violation). Every check that was run passes except slack:
 .. code-block:: text
 
    PASS  size, design, structure, grid, equiv, crossings, lvs, placement, rtl, power,
-         macros, bench, coverage, ir, parasitics, electrical, corners
+         macros, bench, coverage, ir, parasitics, electrical, corners, routing, gatesim
    FAIL  slack        47 of 54 items passed
          fail hold/shift/SS: -0.044518 ns, scan_in[13] to u_tracker_bank.g_trk[5].t_aged[59]/SI
          fail output_hold/shift/FF: -0.035781 ns, u_ahb_regs.error_first to scan_out[15]
@@ -54,7 +54,8 @@ capture                       +176          +52           -8
 shift                         +176          -45           -36
 ============================= ============= ============= =============
 
-The remaining misses are all on scan paths: scan ports and scan inputs, which the flow
+The checks clocks, sdc, constrained, exceptions, drc, mutants, goals, faults and record
+had not finished when these figures were taken. The remaining misses are all on scan paths: scan ports and scan inputs, which the flow
 repairs with the functional constraints only. They are listed in signoff/pending with the
 next step, a hold repair on the routed database under the shift and capture constraints.
 The ir and power figures rest on the typical-only SRAM views and the macro power

@@ -41,13 +41,15 @@ commit.
 | Cells | 85,000 planned | 101,664 synthesized, 133,370 placed with buffers | `make synth`, main3 |
 | Router violations, LVS, routing checks | 0 | 0, pass, pass | main3 |
 | Coverage of lines and branches | 90% | pass | main3 coverage |
+| Bench on the synthesized and final netlists | pass | 20 of 20 runs pass | main3 gatesim |
 
 ## Status
 
 What passes in run main3: functional and capture setup at every corner, functional hold,
 the clock trees, LVS, routing, the grid, static IR drop, power, electrical limits,
 crossings, structure, equivalence of the final netlist with the synthesized one and with
-the RTL, the bench on the RTL, and line and branch coverage. The project checks pass on
+the RTL, the bench on the RTL and on both netlists from random and all-ones starts, and
+line and branch coverage. The project checks pass on
 the same layout: floorplan and scan targets, clock insertion and skew, SLVT share, a scan
 shift through all 16 chains, and the four-state reset check.
 
@@ -59,8 +61,9 @@ Open, each in `signoff/pending`:
 - The equivalence check of the routed netlist against the RTL gives no answer within its
   budget. Sign-off's own comparisons (equiv and rtl) pass.
 
-Not completed in run main3, so not yet judged: mutants, gate-level simulation of the
-netlists, DRC, and the goals, faults and record checks. CI runs lock, design, bench and
+Not completed in run main3 when this was written, so not yet judged: mutants, DRC, the
+clocks, sdc, constrained and exceptions checks of the whole run (the early run on the
+placed layout passes the last three), and the goals, faults and record checks. CI runs lock, design, bench and
 coverage, the flow through detailed routing, the equivalence check (held to the pending
 list) and the early sign-off; mutants are not yet in CI.
 

@@ -49,7 +49,8 @@ synth: $(SYNTH_NETLIST)
 
 # equivalence of a netlist with the RTL
 # The checker refuses paths through a link, so it runs in the real build folder with its
-# inputs one folder below. Scan outputs leave both sides, and scan_en is held at 0.
+# inputs one folder below. Scan outputs leave both sides, and scan_en is held at 0. The job
+# lets an x of the reference take any value, so the recipe prints where the reference holds x.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_LIBS = $(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)))
@@ -62,8 +63,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equiv: writing the reference"
 	@$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@sed -n 's/^x /equiv: the reference holds x at /p' $(EQUIV_DIR)/findings.txt
 	@python3 scripts/drop_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(TOP) scan_out
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(EQUIV_LIBS)|' \

@@ -24,9 +24,10 @@ export NUM_THREADS := $(THREADS)
 FLOW_COMMON := flow/setup.tcl $(sort $(SDC_FILES) $(FLOW_SDC)) $(wildcard $(PNR_HOOKS))
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS := $(LAYOUT)/2_floorplan.sum $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
-CTS_INPUTS := $(LAYOUT)/3_place.sum $(FLOW_COMMON) flow/cts.tcl
+CTS_INPUTS := $(LAYOUT)/3_place.sum $(FLOW_COMMON) flow/modes.tcl flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT)/4_cts.sum $(FLOW_COMMON) flow/route.tcl
-FINISH_INPUTS := $(LAYOUT)/5_route.sum $(FLOW_COMMON) flow/finish.tcl
+HOLD_INPUTS := $(LAYOUT)/5_route.sum $(FLOW_COMMON) flow/modes.tcl flow/hold_eco.tcl
+FINISH_INPUTS := $(LAYOUT)/5_2_hold.sum $(FLOW_COMMON) flow/modes.tcl flow/finish.tcl
 
 # Each stage keeps the hashes of its inputs in a sum file, which is rewritten only when
 # they change. A stage is redone when that content changes, whatever the files' dates.
@@ -65,7 +66,12 @@ $(LAYOUT)/5_route.sum: $(LAYOUT)/4_cts.odb FORCE
 $(LAYOUT)/5_route.odb: $(LAYOUT)/5_route.sum
 	$(call run_stage,5_route,route)
 
-$(LAYOUT)/6_final.sum: $(LAYOUT)/5_route.odb FORCE
+$(LAYOUT)/5_2_hold.sum: $(LAYOUT)/5_route.odb FORCE
+	$(call input_sum,$(HOLD_INPUTS))
+$(LAYOUT)/5_2_hold.odb: $(LAYOUT)/5_2_hold.sum
+	$(call run_stage,5_2_hold,hold_eco)
+
+$(LAYOUT)/6_final.sum: $(LAYOUT)/5_2_hold.odb FORCE
 	$(call input_sum,$(FINISH_INPUTS))
 $(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sum
 	$(call run_stage,6_final,finish)
@@ -78,17 +84,18 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.odb scripts/gds_merge.py
 
 # change on the routed design, from a file of edits
 ECO_NAME ?= eco
-$(LAYOUT)/7_$(ECO_NAME).odb: $(LAYOUT)/6_final.odb $(ECO_EDITS) flow/eco.tcl
+$(LAYOUT)/7_$(ECO_NAME).odb: $(LAYOUT)/6_final.odb $(ECO_EDITS) flow/eco.tcl flow/modes.tcl
 	@test -n "$(ECO_EDITS)" || { echo "layout: name the edits in ECO_EDITS"; exit 1; }
 	@echo "layout: change $(ECO_NAME) from $(ECO_EDITS)"
 	ECO_NAME=$(ECO_NAME) ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/eco.tcl > $(LAYOUT)/7_$(ECO_NAME).log 2>&1 \
 	  || { tail -30 $(LAYOUT)/7_$(ECO_NAME).log; exit 1; }
 
-.PHONY: floorplan place cts route finish eco
+.PHONY: floorplan place cts route hold finish eco
 floorplan: $(LAYOUT)/2_floorplan.odb
 place: $(LAYOUT)/3_place.odb
 cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
+hold: $(LAYOUT)/5_2_hold.odb
 finish: $(LAYOUT)/6_final.gds
 eco: $(LAYOUT)/7_$(ECO_NAME).odb
 
@@ -105,15 +112,15 @@ picture: $(LAYOUT)/$(PICTURE_STAGE).odb
 .PHONY: check-floorplan
 check-floorplan: $(LAYOUT)/3_place.odb
 	CHECK_DEF=$(LAYOUT)/3_place.def CHECK_SETTINGS=$(LAYOUT)/2_floorplan.settings \
-	  CHECK_ROUTED_DEF=$(wildcard $(LAYOUT)/5_route.def) \
+	  CHECK_ROUTED_DEF=$(wildcard $(LAYOUT)/5_2_hold.def) \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^check|Error"
 
 # the flow as CI runs it
 # CI routes in detail even where timing still misses, to go as far as the design allows.
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) route ROUTE_ANYWAY=1
-	@violations=$$(cat $(LAYOUT)/route_drc.rpt 2>/dev/null | grep -c "violation type" || true); \
+	$(MAKE) hold ROUTE_ANYWAY=1
+	@violations=$$(cat $(LAYOUT)/route_drc.rpt $(LAYOUT)/hold_eco_drc.rpt 2>/dev/null | grep -c "violation type" || true); \
 	  echo "layout: $$violations router violations"; test "$$violations" -eq 0
 	$(MAKE) check-floorplan
 
@@ -128,8 +135,8 @@ test:
 
 # equivalence of the last routed netlist with the RTL
 .PHONY: equivalence
-equivalence: $(LAYOUT)/5_route.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/5_route.v
+equivalence: $(LAYOUT)/5_2_hold.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/5_2_hold.v
 
 # full sign-off from a clean checkout: layout to GDS, the sign-off command and the
 # project's own checks of what it does not measure

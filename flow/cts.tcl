@@ -1,6 +1,7 @@
 # Clock trees
 
 source flow/setup.tcl
+source flow/modes.tcl
 read_stage 3_place
 set block [ord::get_db_block]
 
@@ -140,5 +141,11 @@ foreach corner {slow fast} {
   report_clock_latency -scenes $corner -digits 1
 }
 report_design_area
+
+# Report the test modes
+# Repaired in all six scenes here, hold buffers were taken back for setup that routing
+# still has to close, and capture setup missed. The test modes are repaired after routing.
+read_test_modes
+report_modes
 
 write_stage 4_cts

@@ -1,12 +1,14 @@
 # Change on the routed design
 
 source flow/setup.tcl
+source flow/modes.tcl
 set eco_name [env_or ECO_NAME eco]
 set eco_edits [env_or ECO_EDITS ""]
 if {$eco_edits eq "" || ![file readable $eco_edits]} {
   error "eco: give the edits as a readable file in ECO_EDITS"
 }
 read_stage 6_final 1
+read_test_modes
 set block [ord::get_db_block]
 
 # Read the sign-off parasitics where they exist

@@ -1,7 +1,9 @@
 # Finish
 
 source flow/setup.tcl
-read_stage 5_route 1
+source flow/modes.tcl
+read_stage 5_2_hold 1
+read_test_modes
 
 # Close the last gaps in the rows
 filler_placement {FILLER_* FILLERxp5_*}
@@ -24,3 +26,4 @@ foreach corner {slow fast} {
   report_clock_latency -scenes $corner -digits 1
 }
 report_design_area
+report_modes

@@ -1,0 +1,143 @@
+# Test-mode hold repair
+
+source flow/setup.tcl
+source flow/modes.tcl
+read_stage 5_route 1
+read_test_modes
+set block [ord::get_db_block]
+set extract_rules $platform_dir/rcx_patterns.rules
+
+# Hold padding for the scan paths
+# The routed repair in all six scenes takes its rounds back, because capture reads setup on
+# idle AHB outputs as a miss and every round loses a check. The misses left are on scan
+# paths alone: scan ports and scan inputs behind short trees. Each round puts one delay cell
+# before every such endpoint that still misses, where setup leaves room for it.
+set hold_margin [env_or HOLD_ECO_MARGIN 6]
+set setup_room [env_or HOLD_ECO_SETUP_ROOM 150]
+set delay_cell [env_or HOLD_ECO_CELL HB4xp67_ASAP7_75t_R]
+set test_scenes {shift_slow shift_fast capture_slow capture_fast}
+set rounds [env_or HOLD_ECO_ROUNDS 6]
+
+proc worst_slack_at {pin delay scenes} {
+  set worst ""
+  foreach path_end [find_timing_paths -to $pin -path_delay $delay -scenes $scenes -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc scan_endpoint {pin} {
+  set name [get_full_name $pin]
+  return [expr {[string match */SI $name] || [string match scan_out* $name]}]
+}
+
+extract_parasitics -ext_model_file $extract_rules
+set padded 0
+set skipped {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set missing {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $test_scenes -slack_max $hold_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[scan_endpoint $pin] && [lsearch -exact $missing $pin] < 0} {
+      lappend missing $pin
+    }
+  }
+  puts "hold_eco: round $round, [llength $missing] scan endpoints under $hold_margin ps"
+  if {[llength $missing] == 0} {
+    break
+  }
+
+  # Pad each endpoint that setup allows
+  set count 0
+  foreach pin $missing {
+    set name [get_full_name $pin]
+    set setup [worst_slack_at $pin max [sta::scenes]]
+    if {$setup ne "" && $setup < $setup_room} {
+      lappend skipped "$name (setup [format %.1f $setup] ps)"
+      continue
+    }
+    if {[string match scan_out* $name]} {
+      set loads [list [get_ports $name]]
+    } else {
+      set loads [list $pin]
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+      -buffer_name hold_scan -net_name hold_scan_net
+    incr count
+  }
+  puts "hold_eco: round $round, $count delay cells"
+  incr padded $count
+  if {$count == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "hold_eco: $padded delay cells in all"
+foreach entry [lsort -unique $skipped] {
+  puts "hold_eco: left without padding, setup under $setup_room ps: $entry"
+}
+
+# Place the new cells and route their nets
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_scan* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -start_incremental
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {![string match hold_scan* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold_eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+filler_placement {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_* FILLERxp5_*}
+global_connect
+detailed_route -output_drc $layout_dir/hold_eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
+
+# Count router violations
+set violations 0
+if {[file exists $layout_dir/hold_eco_drc.rpt]} {
+  set report [open $layout_dir/hold_eco_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "hold_eco: detailed route with $violations violations"
+
+# Time the result on extracted wires
+extract_parasitics -ext_model_file $extract_rules
+report_worst_slack -max
+report_worst_slack -min
+report_modes
+
+write_stage 5_2_hold
+write_verilog $layout_dir/5_2_hold.v

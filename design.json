@@ -96,7 +96,8 @@
       "+test=mrst +seed=3 +rollback",
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=window +verilator+rand+reset+1"
+      "+test=window +verilator+rand+reset+1",
+      "+test=rewrite +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/interface.rst",

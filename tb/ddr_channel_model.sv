@@ -32,6 +32,7 @@ module ddr_channel_model #(
   int     stall_length;
   int     stall_job;
   bit     stall_armed;
+  bit     hold;
 
   // statistics
   longint reads;
@@ -71,6 +72,7 @@ module ddr_channel_model #(
     stall_length = 0;
     stall_job = -1;
     stall_armed = 0;
+    hold = 0;
     reads = 0;
     writes = 0;
     record_writes = 0;
@@ -191,6 +193,8 @@ module ddr_channel_model #(
       stall_left--;
       ready_now = 0;
     end else if (!checks_on) begin
+      ready_now = 0;
+    end else if (hold && !half_valid) begin
       ready_now = 0;
     end else begin
       ready_now = ready_percent >= 100 ? 1'b1 : stream_percent(STREAM_CHANNEL + CHANNEL, ready_percent);

@@ -57,6 +57,9 @@ module header_driver (
   int        hammer_wait [2];
   longint    hammer_writes [2];
   longint    hammer_since [2];
+  int        hammer_burst [2];
+  int        hammer_count [2];
+  int        hammer_slice [2];
   longint    aimed_writes;
 
   typedef struct {
@@ -138,6 +141,9 @@ module header_driver (
       hammer_wait[h] = 0;
       hammer_writes[h] = 0;
       hammer_since[h] = 0;
+      hammer_burst[h] = 0;
+      hammer_count[h] = 0;
+      hammer_slice[h] = 0;
     end
     aimed_writes = 0;
     next_tag = 1;
@@ -420,7 +426,8 @@ module header_driver (
       if (!hammer_locked[h]) begin
         for (int k = recent_reads.size() - 1; k >= 0; k--) begin
           key = recent_reads[k];
-          if (int'(key[17:16]) == hammer_job[h] && model.page_has_data(key[17:6])) begin
+          if (int'(key[17:16]) == hammer_job[h] && model.page_has_data(key[17:6])
+              && (hammer_burst[h] == 0 || int'(key[3:2]) == hammer_slice[h])) begin
             hammer_page[h] = key[17:6];
             hammer_line[h] = key[5:0];
             hammer_locked[h] = 1;
@@ -436,6 +443,14 @@ module header_driver (
         load(RWD, model.window_address(hammer_page[h], hammer_line[h]), hammer_partial[h], 0, 0);
         hammer_wait[h] = hammer_interval[h];
         hammer_writes[h]++;
+
+        // move on to a fresh line of the next slice after a burst
+        hammer_count[h]++;
+        if (hammer_burst[h] != 0 && hammer_count[h] >= hammer_burst[h]) begin
+          hammer_locked[h] = 0;
+          hammer_count[h] = 0;
+          hammer_slice[h] = (hammer_slice[h] + 1) % 4;
+        end
       end
     end
 

@@ -22,6 +22,7 @@ package sce_ref_pkg;
     int        inner_cycles;
     bit [27:0] located [bit [11:0]];
     bit [27:0] leftover;
+    int        rereads;
     longint    start_cycle;
     longint    done_cycle;
 
@@ -34,6 +35,7 @@ package sce_ref_pkg;
       planned = 0;
       moves = 0;
       inner_cycles = 0;
+      rereads = 0;
       start_cycle = 0;
       done_cycle = 0;
     endfunction

@@ -356,6 +356,14 @@ module sorrento_ce_tb;
     u_channel3.stall_armed = 0;
   endfunction
 
+  // hold every port, apart from the second beat of a write
+  function automatic void hold_ports(bit on);
+    u_channel0.hold = on;
+    u_channel1.hold = on;
+    u_channel2.hold = on;
+    u_channel3.hold = on;
+  endfunction
+
   // set the host traffic
   function automatic void traffic(int req, int rwd, int partial, int outside, int focus, int write_focus, int pair,
                                   bit [3:0] mask);
@@ -396,6 +404,8 @@ module sorrento_ce_tb;
     held = resp0[15:8];
     rereads = resp0[31:16];
     leftover = resp1[27:0];
+    if ((state == ST_FREE || state == ST_LOADING || state == ST_DONE) && held != 0)
+      fail($sformatf("job %0d in state %0d holds %0d trackers", job, state, held));
   endtask
 
   task automatic expect_state(int job, int state);
@@ -554,6 +564,7 @@ module sorrento_ce_tb;
     if (held != 0)
       fail($sformatf("job %0d still holds %0d trackers", j, held));
     job.leftover = leftover;
+    job.rereads = rereads;
     sweep_job(j);
     model.check_layout(j, complete);
 
@@ -582,6 +593,23 @@ module sorrento_ce_tb;
       if (u_header.result_of[tags[t]] != 1)
         fail($sformatf("window header for %s job %0d was not refused", what, j));
     end
+  endtask
+
+  // Refuse an OPEN of a finished job, issued after a command on a free job,
+  // and check that it left the job and its leftover frame alone.
+  task automatic refuse_open(int j, int free_job);
+    int        state;
+    int        held;
+    int        rereads;
+    bit [27:0] leftover;
+    sce_job    job;
+    job = model.jobs[j];
+    expect_state(free_job, ST_FREE);
+    command_refused(OP_OPEN, j, {4'd0, job.target}, {4'd0, job.leftover ^ 28'h000_0401}, "DONE");
+    job_status(j, state, held, rereads, leftover);
+    if (state != ST_DONE || leftover != job.leftover)
+      fail($sformatf("after a refused OPEN job %0d is in state %0d with leftover frame %h, expected %h",
+                     j, state, leftover, job.leftover));
   endtask
 
   task automatic release_job(int j);
@@ -731,6 +759,52 @@ module sorrento_ce_tb;
     end
   endtask
 
+  // Hold every port with the host quiet until no tracker can finish, then
+  // compare each job's count of trackers held with the trackers read one by one.
+  task automatic audit_trackers();
+    int        earlier [4];
+    int        later [4];
+    int        named [4];
+    int        state;
+    int        rereads;
+    int        valid_count;
+    bit [27:0] leftover;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+
+    quiet_headers();
+    hold_ports(1);
+    repeat (2000) @(posedge mclk);
+
+    // read the counts, every tracker, then the counts again
+    for (int j = 0; j < 4; j++) begin
+      job_status(j, state, earlier[j], rereads, leftover);
+      named[j] = 0;
+    end
+    valid_count = 0;
+    for (int t = 0; t < ntrk; t++) begin
+      command_ok(OP_TRACKER_READ, 0, t, 0, resp0, resp1);
+      if (!resp0[0])
+        continue;
+      valid_count++;
+      named[resp0[3:2]]++;
+      if (resp0[27:26] != resp0[3:2])
+        fail($sformatf("tracker %0d holds %s but names job %0d", t, page_name(resp0[27:16]), resp0[3:2]));
+    end
+    for (int j = 0; j < 4; j++) begin
+      job_status(j, state, later[j], rereads, leftover);
+      if (later[j] != earlier[j])
+        fail($sformatf("job %0d held %0d, then %0d trackers with every port held", j, earlier[j], later[j]));
+      else if (later[j] != named[j])
+        fail($sformatf("job %0d reports %0d trackers held, and %0d trackers name it", j, later[j], named[j]));
+    end
+    note($sformatf("%0d trackers held with the ports stopped: %0d, %0d, %0d and %0d by jobs 0 to 3",
+                   valid_count, named[0], named[1], named[2], named[3]));
+
+    hold_ports(0);
+    u_header.enabled = !$test$plusargs("host_off");
+  endtask
+
   // recover an aborted job as firmware does
   typedef struct {
     int        tracker;
@@ -862,6 +936,7 @@ module sorrento_ce_tb;
     if (cycles > 66000)
       fail($sformatf("assembly took %0d mclk cycles, over 66000", cycles));
     check_job(0, 1);
+    refuse_open(0, 1);
     release_job(0);
   endtask
 
@@ -898,6 +973,32 @@ module sorrento_ce_tb;
       $display("FIGURE move_cycles %0d", ((u_channel0.write_cycles[high] - u_channel0.write_cycles[low]) * 16) / (high - low));
     $display("FIGURE latency_job_cycles %0d", cycles);
     note($sformatf("%0d moves in %0d cycles, bound %0d", model.jobs[0].moves, cycles, bound));
+    check_job(0, 1);
+    release_job(0);
+  endtask
+
+  // Write lines of moving pages in full a few times each, slice by slice and
+  // with the trackers scarce, so that full-line writes to dirty lines go to Y.
+  task automatic run_rewrite();
+    arm_watchdog(150.0);
+    set_channels(40, 500, 90);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    model.plan_job(0, 128, 8, '{3}, '{4});
+    model.load_memory(0);
+    traffic(20, 4, 30, 10, 30, 30, 2, 4'b0001);
+    post_job(0);
+    start_job(0);
+    u_header.hammer_job[0] = 0;
+    u_header.hammer_partial[0] = 0;
+    u_header.hammer_interval[0] = 12;
+    u_header.hammer_burst[0] = 8;
+    u_header.hammer_on[0] = 1;
+    wait_jobs(4'b0001, 100000, "rewrite");
+    u_header.hammer_on[0] = 0;
+    note($sformatf("%0d full-line writes to moving lines", u_header.hammer_writes[0]));
     check_job(0, 1);
     release_job(0);
   endtask
@@ -973,6 +1074,7 @@ module sorrento_ce_tb;
     int        total_rereads;
     int        others;
     int        first;
+    int        reopened;
     bit [27:0] leftover;
     bit [31:0] resp0;
     bit [31:0] resp1;
@@ -1022,6 +1124,7 @@ module sorrento_ce_tb;
     join_none
 
     stale_write_case(3);
+    audit_trackers();
 
     // check the tracker reserve while jobs run
     done_mask = 0;
@@ -1074,8 +1177,29 @@ module sorrento_ce_tb;
 
     for (int j = 0; j < 4; j++)
       check_job(j, 1);
-    for (int j = 0; j < 4; j++)
+    release_job(0);
+    for (int j = 1; j < 4; j++)
+      refuse_open(j, 0);
+    for (int j = 1; j < 4; j++)
       release_job(j);
+
+    // check that only OPEN clears a re-read count, not RELEASE or later commands
+    reopened = -1;
+    for (int j = 0; j < 4; j++)
+      for (int k = 0; k < 2; k++) begin
+        job_status(j, state, held, rereads, leftover);
+        if (rereads != model.jobs[j].rereads)
+          fail($sformatf("released job %0d reports %0d re-reads, %0d when it was done", j, rereads,
+                         model.jobs[j].rereads));
+        if (rereads != 0)
+          reopened = j;
+      end
+    if (reopened >= 0) begin
+      open_job(reopened);
+      job_status(reopened, state, held, rereads, leftover);
+      if (state != ST_LOADING || rereads != 0)
+        fail($sformatf("job %0d opened again is in state %0d with %0d re-reads", reopened, state, rereads));
+    end
   endtask
 
   task automatic run_mrst();
@@ -1228,6 +1352,10 @@ module sorrento_ce_tb;
     u_ahb.read(REG_CMD_STATUS, status);
     if (status[0])
       fail("CMD_STATUS busy after the fclk reset");
+    u_ahb.read(REG_RESP0, value);
+    u_ahb.read(REG_RESP1, status);
+    if (value != 0 || status != 0)
+      fail($sformatf("RESP0 %h and RESP1 %h after the fclk reset", value, status));
     job_status(0, state, held, rereads, leftover);
     if (state != ST_ACTIVE && state != ST_DONE)
       fail($sformatf("job 0 in state %0d after the fclk reset", state));
@@ -1277,8 +1405,8 @@ module sorrento_ce_tb;
       bit [31:0] resp0;
       bit [31:0] resp1;
       command_ok(OP_TRACKER_READ, 0, t, 0, resp0, resp1);
-      if (resp0[0])
-        fail($sformatf("tracker %0d valid after the power-on reset", t));
+      if (resp0[1:0] != 0)
+        fail($sformatf("tracker %0d reads valid %0d and aborted %0d after the power-on reset", t, resp0[0], resp0[1]));
     end
     set_window(16'hA5C3, 1);
     expect_refused_window(1, "reset");
@@ -1375,6 +1503,10 @@ module sorrento_ce_tb;
       u_ahb.read(REG_IRQ_STATUS, status);
       if (value != 0 || status != 0)
         fail($sformatf("IRQ_ENABLE %h and IRQ_STATUS %h after a reset of the fclk domain", value, status));
+      u_ahb.read(REG_RESP0, resp0);
+      u_ahb.read(REG_RESP1, resp1);
+      if (resp0 != 0 || resp1 != 0)
+        fail($sformatf("RESP0 %h and RESP1 %h after a reset of the fclk domain", resp0, resp1));
     end
 
     // check that the next command runs normally
@@ -1424,8 +1556,8 @@ module sorrento_ce_tb;
     end
     for (int t = 0; t < ntrk; t++) begin
       command_ok(OP_TRACKER_READ, 0, t, 0, resp0, resp1);
-      if (resp0[0])
-        fail($sformatf("tracker %0d valid after power-on", t));
+      if (resp0[1:0] != 0)
+        fail($sformatf("tracker %0d reads valid %0d and aborted %0d after power-on", t, resp0[0], resp0[1]));
     end
     note("power-on state clean");
 
@@ -1565,13 +1697,14 @@ module sorrento_ce_tb;
       fail("ahb_irq still high after IRQ_STATUS[9] was cleared");
     expect_state(3, ST_FREE);
 
-    // abort the loading job
+    // Abort the loading job with a reset one cycle past the minimum, so that
+    // the runs hold an mclk reset for both an even and an odd cycle count.
     u_ahb.write(REG_IRQ_ENABLE, 32'h40);
     quiet_headers();
     assert_resets(0, 1, 0, 0);
     repeat (5) @(posedge hclk);
     first_headers(2, req_tag, rwd_tag);
-    repeat (64) @(posedge mclk);
+    repeat (65) @(posedge mclk);
     release_resets(0, 1, 0, 0);
     check_first_headers(req_tag, rwd_tag, 1, "mclk reset");
     traffic(40, 30, 40, 30, 0, 0, 5, 4'b1111);
@@ -1587,6 +1720,13 @@ module sorrento_ce_tb;
     if (frame != job.source[3])
       fail($sformatf("subpage entry 3 reads %h after the abort", frame));
     expect_refused_window(2, "aborted");
+
+    // check that the reset marked no tracker aborted, since none was ever taken
+    for (int t = 0; t < ntrk; t++) begin
+      command_ok(OP_TRACKER_READ, 0, t, 0, resp0, resp1);
+      if (resp0[1:0] != 0)
+        fail($sformatf("tracker %0d reads valid %0d and aborted %0d after the mclk reset", t, resp0[0], resp0[1]));
+    end
     release_job(2);
     expect_state(2, ST_FREE);
 
@@ -1689,6 +1829,7 @@ module sorrento_ce_tb;
       "workload": run_workload();
       "latency":  run_latency();
       "swap":     run_swap();
+      "rewrite":  run_rewrite();
       "hazards":  run_hazards();
       "mrst":     run_mrst();
       "resets":   run_resets();

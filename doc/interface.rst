@@ -738,8 +738,10 @@ The block relies on the following from its neighbours.
      - Accepts a rewritten host access within G = 32 mclk cycles of the hclk
        edge at which the block answers it.
    * - DDR channel controller
-     - Returns read data within about 300 ns for full rate. A longer latency
-       lowers the rate in proportion and does not affect correctness.
+     - Returns read data within about 100 mclk cycles (70 ns) for full rate.
+       A longer latency lowers the rate and does not affect correctness: a
+       trial bench run measured 73 cycles a move at 200 cycles of latency and
+       81 at 420 cycles (300 ns).
    * - DDR channel controller
      - Returns the two beats of a read together, beat 0 first, without
        interleaving reads, and echoes every tag unchanged.

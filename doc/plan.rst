@@ -384,9 +384,12 @@ read is issued only into reserved staging space, which is free again when the
 write data leaves. At one move every 64 cycles, the eight blocks of a slice
 cover 512 cycles, and a block is held for about 64 cycles of its own traffic
 plus the read latency. Full rate therefore needs a read latency of at most
-about 448 cycles (320 ns), and the interface sets the bound at about 300 ns to
-leave room for queueing. The rest of the latency goes on the write
-acknowledge, where only trackers are held.
+about 448 cycles (320 ns), and the interface first set the bound at about
+300 ns to leave room for queueing. The rest of the latency goes on the write
+acknowledge, where only trackers are held. The built design holds full rate only
+up to about 100 cycles of read latency, and takes 81 cycles a move at 420 cycles
+(*Workload assembly time*, section Read latency and full rate). The cause has not
+been traced, so the interface now gives the measured bound.
 
 A tracker is held for 35 to 70 cycles before its first read, then the read
 latency, about 64 cycles of transfer and the acknowledge latency. With the

@@ -56,3 +56,26 @@ Not checked
 The four-state simulator gave a different figure for the same stimulus on an earlier
 RTL (66,120 against 74,415). The cause was not found. At ``864b5ee`` both simulators give
 65,700, and sign-off runs the two-state build.
+
+Read latency and full rate
+--------------------------
+
+The specification expects full rate (64 cycles a move) with read data back within
+about 300 ns, and the interface states that bound to the integrator. A trial run of the
+bench at ``885b80d`` (one job of 320 moves, write acknowledge after 16 cycles, not kept
+in the bench) measured the steady rate against the read latency:
+
+================= ================
+Read latency      Cycles a move
+================= ================
+100 cycles        64
+200 cycles        73
+280 cycles        75
+350 cycles        76
+420 cycles        81
+================= ================
+
+At 420 cycles (300 ns) the rate is 27% below full rate, so the design falls short of
+the bound that the interface gives, although the plan derives up to 448 cycles from the
+staging size. The cause has not been traced; it is listed as open in the README. No
+bench run bounds it, so no run fails on it today.

@@ -146,5 +146,6 @@ signoff: finish picture
 	$(MAKE) check-clock-tree
 	$(MAKE) check-vt-share
 	$(MAKE) check-scan
+	$(MAKE) check-clock-ctrl-netlist
 	$(MAKE) check-xprop
 	signoff run signoff/$(TOP).toml -j 4

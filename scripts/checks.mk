@@ -17,7 +17,7 @@ CLOCK_SKEW_MAX_PS := 60
 SLVT_MAX_PERCENT := 28
 SCAN_CHAIN_COUNT := 16
 
-.PHONY: FORCE check-clock-tree check-vt-share check-scan check-xprop
+.PHONY: FORCE check-clock-tree check-vt-share check-scan check-clock-ctrl-netlist check-xprop
 
 # Clock trees
 # Each corner and mode is timed in a session of its own, as sign-off does. The script also
@@ -70,6 +70,15 @@ check-scan:
 	  --chains $(SCAN_CHAIN_COUNT) --cell-models $(PLATFORM_DIR)/verilog/stdcell --skip-models dff.v \
 	  --models $(SRAM_MACROS:%=tb/models/%.v) --simulator "$(SCAN_SIMULATOR)" \
 	  --entry-clocks mclk hclk --high-inputs por_n mrst_n hrst_n frst_n
+
+# Clock controllers on the routed netlist
+CLOCK_CTRL_NETLIST ?= $(LAYOUT)/6_final.v
+
+check-clock-ctrl-netlist:
+	@$(PYTHON) scripts/clock_ctrl_netlist_sim.py --netlist $(CLOCK_CTRL_NETLIST) --top $(TOP) \
+	  --work $(CHECK_DIR)/clock_ctrl_netlist --testbench tests/clock_ctrl_netlist_tb.sv \
+	  --cell-models $(PLATFORM_DIR)/verilog/stdcell --skip-models dff.v \
+	  --models $(SRAM_MACROS:%=tb/models/%.v) --simulator "$(CLOCK_CTRL_SIMULATOR)"
 
 # Unknown control outputs after reset
 check-xprop:

@@ -83,7 +83,7 @@ review or a failing test, named in its commit.
 | `make floorplan place cts route finish` | the layout flow, one database a stage in `build/layout/` |
 | `make ci-flow` | the flow through detailed routing, failing on a router violation, then the floorplan and scan check |
 | `make equivalence` | proves the routed netlist equal to the RTL |
-| `make check-clock-tree check-vt-share check-scan check-xprop` | the project's own checks of what sign-off does not measure |
+| `make check-clock-tree check-vt-share check-scan check-clock-ctrl-netlist check-xprop` | the project's own checks of what sign-off does not measure |
 | `make model`, `make model-faults` | the protocol models, and their deliberately broken variants (outside CI) |
 | `make picture` | the layout picture (`PICTURE_WIDTH=440` made doc/sorrento_ce.png, a generated file) |
 | `make signoff` | rebuilds everything from a clean checkout and runs sign-off and the project checks |

@@ -15,11 +15,20 @@ fp_dev tree    5e8d72a    global route   -85.6     n/a       -38.5     17       
 run2           702c8ef    detailed route +81.8     0         -19.8     3 [2]_    0       43,487       timing_rtl.rst
 main           864b5ee    detailed route +109.2    0         -22.8     2 [2]_    0       43,708       timing_rtl.rst
 main3          7f46323    GDS, sign-off  +103.1    0         -32.0     1 [2]_    0       43,775       signoff.rst
+main4          10f8e12    GDS, sign-off  +100.3    0         -32.0     1 [2]_    0       43,787       signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
 .. [2] overflowed gcells at global route; detailed routing then left no violation
 
-The sign-off runs are recorded in signoff.rst. In run main3 sign-off read setup at
-+176 ps and hold at -45 ps as the worst over all modes and corners (shift mode, scan
-paths), and +14 ps of hold in functional mode.
+The sign-off runs are recorded in *Sign-off runs*. In run main3 sign-off read hold at
+-45 ps as the worst over all modes and corners (shift mode, scan paths), and +14 ps of
+hold in functional mode. Its worst setup was first given here as +176 ps; the slack-only run
+new_slack on an identical layout reads +77 ps over all paths, from the input port
+``ch2_cmd_ready`` in capture at SS.
+
+Run main4 is the layout of main3 with the hold stage after routing, which padded 123 scan
+endpoints with delay cells; the stages before it repeated main3 exactly at eight threads
+(the placed DEF was identical). Sign-off read setup at +76 ps and hold at +12.2 ps as the
+worst over all modes and corners. The flow's timer reads hold 32 ps short at an SRAM's
+enable pin in both runs, where sign-off reads every SRAM pin met.

@@ -2,6 +2,9 @@
 include = "signoff/sorrento_ce.limits.toml"
 design = "design.json"
 related_clocks = [["mclk", "hclk"]]
+# The constraint audit of the routed block ran past the 60-minute time-out in capture mode
+# (run main4; the functional one took 64 minutes), so every time-out is tripled.
+patience = 3
 
 [vars]
 build = "build"

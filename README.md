@@ -17,59 +17,85 @@ with its figure and cause, and summarized under Status below.
 
 ## Targets and results
 
-Figures are from the sign-off run **main3** (`signoff run signoff/sorrento_ce.toml`
-on the layout that `make finish` built from commit `7f46323`, excerpts in
-runs/signoff.rst), the project checks on the same layout, and the bench at the same
-commit.
+Figures are from the sign-off run **main4** (`signoff run signoff/sorrento_ce.toml
+--record` at commit `0dcc959`, on the layout that `make finish` built with the flow of
+commit `10f8e12`, excerpts in *Sign-off runs*), the project checks on the same layout,
+and the bench at the same commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func / capture / shift | 0 ps | +357 / +176 / +176 ps | main3 slack |
-| Hold at SS and FF, func | 0 ps | +50 / +14 ps | main3 slack |
-| Hold at SS and FF, capture | 0 ps | +52 / **-8 ps** (one scan input) | main3 slack, open |
-| Hold at SS and FF, shift | 0 ps | **-45 / -36 ps** (scan ports to chain ends) | main3 slack, open |
-| mclk insertion from the port, func and capture, SS | 380 ps | 283 to 347 ps | `make check-clock-tree` on main3 |
+| Setup, SS 0.63 V 100 C, 5% OCV, func / capture / shift | 0 ps | +78 / +76 / +176 ps | main4 slack |
+| Hold at SS and FF, func | 0 ps | +33 / +12.5 ps | main4 slack |
+| Hold at SS and FF, capture | 0 ps | +33 / +12.2 ps | main4 slack |
+| Hold at SS and FF, shift | 0 ps | +33 / +12.5 ps | main4 slack |
+| mclk insertion from the port, func and capture, SS | 380 ps | 282 to 347 ps | `make check-clock-tree` on main4 |
 | mclk skew, func and capture, SS / FF | 60 ps | 44.4 / 33.2 ps | `make check-clock-tree` |
 | hclk insertion and skew, SS | 380 / 60 ps | 236 to 267 ps, 8.4 ps | `make check-clock-tree` |
-| Static IR drop per rail | 2.5% | passes | main3 ir |
-| SLVT share of cells | 28% | 13.4% | `make check-vt-share` on main3 |
+| Static IR drop per rail | 2.5% | passes | main4 ir |
+| SLVT share of cells | 28% | 13.4% | `make check-vt-share` on main4 |
 | Starting utilization | 63% | 63% (placed 65.3% of the L) | `make check-floorplan` |
 | Header rewrite | 6 hclk cycles | 5 hclk cycles | bench, every run |
 | 2 MB assembly, unstalled ports | 66,000 mclk cycles | 65,700 | bench `+test=workload` |
 | j XOR 1 permutation (768 moves) | 66,000 mclk cycles | 50,760 | bench `+test=swap` |
-| Trackers | 12 to 40 | 14 | first synthesis (runs/synth_first.rst) |
-| Cells | 85,000 planned | 101,664 synthesized, 133,370 placed with buffers | `make synth`, main3 |
-| Router violations, LVS, routing checks | 0 | 0, pass, pass | main3 |
-| Coverage of lines and branches | 90% | pass | main3 coverage |
-| Bench on the synthesized and final netlists | pass | 20 of 20 runs pass | main3 gatesim |
+| Trackers | 12 to 40 | 14 | *First synthesis at full size* |
+| Cells | 85,000 planned | 101,664 synthesized, 133,493 in the final layout with buffers | `make synth`, main4 |
+| Router violations, LVS, routing checks | 0 | 0, pass, pass | main4 |
+| Coverage of lines and branches | 90% | pass | main4 coverage |
+| Bench on the synthesized and final netlists | pass | 22 of 22 runs pass | main4 gatesim |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | main4 mutants |
+| Equivalence of the routed netlist with the RTL | proved | proved in 21 s | `make equivalence` on main4 |
 
 ## Status
 
-What passes in run main3: functional and capture setup at every corner, functional hold,
-the clock trees, LVS, routing, the grid, static IR drop, power, electrical limits,
-crossings, structure, equivalence of the final netlist with the synthesized one and with
-the RTL, the bench on the RTL and on both netlists from random and all-ones starts, and
-line and branch coverage. The project checks pass on
-the same layout: floorplan and scan targets, clock insertion and skew, SLVT share, a scan
-shift through all 16 chains, and the four-state reset check.
+Every check of the whole run main4 that ended passes: size, design, structure,
+equivalence of the final netlist with the synthesized one and with the RTL, placement,
+the grid, LVS, crossings, parasitics, electrical limits, slack in all three modes at SS,
+TT and FF, corners, power, static IR drop, macros, routing, DRC (on 180 of the die's 900
+windows, as the command draws them), the bench, coverage, the bench on both netlists from
+random and all-ones starts, mutants, and the assembly goal. The clocks, sdc, constrained
+and exceptions checks were not judged: their audit of the routed block in capture mode
+ran past the command's 60-minute time-out and ended as ERROR, after the functional one
+took 64 minutes. The configuration now triples every time-out (patience), and these four
+checks are listed in `signoff/pending` until a run judges them. The early run on the
+placed layout, which CI makes, passes sdc, constrained and exceptions (run main4_early).
 
-Open, each in `signoff/pending`:
+The project checks pass on the same layout: floorplan and scan targets, clock insertion
+and skew, SLVT share, a scan shift through all 16 chains, the clock controllers'
+testbench on the routed netlist, and the four-state reset check.
 
-- Hold on scan paths in shift (up to 45 ps) and on one scan input in capture (8 ps). The
-  flow repairs hold under the functional constraints only. The next step is a scripted hold
-  repair on the routed database under the shift and capture constraints.
-- The equivalence check of the routed netlist against the RTL gives no answer within its
-  budget. Sign-off's own comparisons (equiv and rtl) pass.
+The scan paths' hold in shift and capture, open after run main3, is closed by the flow's
+hold stage after routing (123 delay cells). The equivalence check of the routed netlist
+with the RTL now decides, because it lets an x of the RTL take any value (*Tools*,
+section Equivalence).
 
-Not completed in run main3 when this was written, so not yet judged: mutants, DRC, the
-clocks, sdc, constrained and exceptions checks of the whole run (the early run on the
-placed layout passes the last three), and the goals, faults and record checks. CI runs lock, design, bench and
-coverage, the flow through detailed routing, the equivalence check (held to the pending
-list) and the early sign-off; mutants are not yet in CI.
+Known weaknesses, none of them a failing check:
 
-The testbench's assembly figure has 300 cycles of margin. An earlier RTL gave different
-assembly figures in the two-state and four-state simulators for the same stimulus. The
-cause was not found, and at the frozen RTL both give 65,700.
+- Two mutants survive (the bars are met). One slows slice 0's polling of a waiting block
+  by 35 cycles a job, which no bound from the specification detects; the other changes the
+  re-read count only past 65,535 re-reads in one job (*Mutant runs*).
+- Full rate holds only up to about 100 cycles of read latency, and a move takes 81 cycles
+  at 300 ns, against the plan's derivation of up to 448 cycles. The interface now states
+  the measured bound; the cause has not been traced (*Workload assembly time*, section
+  Read latency and full rate).
+- The testbench's assembly figure has 300 cycles of margin (65,700 of 66,000).
+- The equivalence check takes the RTL's x on trust: `tq_head` reads past the 14 entries of
+  `trk_queue` when its pointer is 14 or 15. The pointer is reset to 0 and wraps at 13,
+  so it should never get there, but that was read from the RTL, not proved.
+  Glitches and clock crossings are not checked there, and `scan_en` is held at 0.
+- Sign-off's rtl check rests 2 of 86,613 compare points on 20,000 random cycles
+  (`u_tracker_bank.job_count[1]` and `[25]`) rather than a proof.
+- An earlier RTL gave different assembly figures in the two-state and four-state
+  simulators for the same stimulus. The cause was not found; at the frozen RTL both give
+  65,700.
+- The clock controllers' gate-level testbench runs without cell delays, so glitches from
+  real delays are not looked for.
+
+CI runs, on a clean checkout: sign-off's lock, design, bench, coverage and mutants checks;
+the README's test command; the flow at full size through detailed routing and the hold
+stage, failing on a router violation, then the floorplan and scan check; the equivalence
+check of the routed netlist; sign-off's slack, macros, grid, routing and placement checks
+on the routed layout; and the early run (sdc, constrained, exceptions, taps) on the
+placed layout.
 
 RTL freeze: commit `864b5ee`. After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -80,17 +106,17 @@ review or a failing test, named in its commit.
 |---|---|
 | `make test` | unit tests, clock controller testbench, four-state reset check and the testbench in four states (the test command that CI runs) |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
-| `make floorplan place cts route finish` | the layout flow, one database a stage in `build/layout/` |
-| `make ci-flow` | the flow through detailed routing, failing on a router violation, then the floorplan and scan check |
+| `make floorplan place cts route hold finish` | the layout flow, one database a stage in `build/layout/`; `hold` pads the scan paths that miss hold in shift or capture |
+| `make ci-flow` | the flow through the hold stage, failing on a router violation, then the floorplan and scan check |
 | `make equivalence` | proves the routed netlist equal to the RTL |
 | `make check-clock-tree check-vt-share check-scan check-clock-ctrl-netlist check-xprop` | the project's own checks of what sign-off does not measure |
 | `make model`, `make model-faults` | the protocol models, and their deliberately broken variants (outside CI) |
 | `make picture` | the layout picture (`PICTURE_WIDTH=440` made doc/sorrento_ce.png, a generated file) |
 | `make signoff` | rebuilds everything from a clean checkout and runs sign-off and the project checks |
 
-The design is described in doc/: *Sorrento-CE specification* (plan.rst), *Sorrento-CE
-interface* (interface.rst), the design review table and the integration notes. Run
-records are in runs/.
+The design is described in doc/: the *Sorrento-CE specification*, the *Sorrento-CE
+interface*, the *Sorrento-CE design review* and the *Sorrento-CE integration notes*. Run
+records are in runs/, indexed in *Runs*.
 
 ## Tools
 

@@ -4,7 +4,8 @@
 # Scan inputs and outputs are timed only in shift, where every domain runs on tclk, and
 # capture clocks mclk and hclk through the controllers' test side. Repairs that see only
 # the functional mode leave hold misses on those paths, so each test mode gets a scene at
-# each corner, and every later repair and report covers all six scenes.
+# each corner. Reports from the clock tree on and the hold stage after routing cover all
+# six scenes; the repairs before that stage see the functional mode alone.
 set test_modes {shift capture}
 
 # Name the functional mode before its constraints are read

@@ -137,3 +137,12 @@ audit ran one mode at a time: shift took 5 minutes and func 64, and capture pass
 60-minute time-out. Both long modes warn that mclk has no common period with fclk (func)
 or tclk (capture); the cause of their length was not traced further. The configuration now sets ``patience = 3``, and a
 rerun of the four checks on the same layout (main4_audit) was started.
+
+The early run on the same placed layout (main4_early, ``--early build/layout/3_place.def``,
+as CI runs it) judges the constraints with ideal clocks and no parasitics:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 1033 s
+   PASS  constrained  26 of 26 items passed, 1034 s
+   PASS  sdc          32 of 32 items passed, 1035 s

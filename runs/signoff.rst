@@ -135,8 +135,8 @@ The worst setup paths start at the channels' command-ready inputs (``ch2_cmd_rea
 ``u_slice2.rq_count[2]``), whose budget counts from the mean clock arrival. The constraint
 audit ran one mode at a time: shift took 5 minutes and func 64, and capture passed the
 60-minute time-out. Both long modes warn that mclk has no common period with fclk (func)
-or tclk (capture); the cause of their length was not traced further. The configuration now sets ``patience = 3``, and a
-rerun of the four checks on the same layout (main4_audit) was started.
+or tclk (capture); the cause of their length was not traced further. The configuration now sets ``patience = 3``. A rerun of the four checks on the same
+layout (main4_audit) was stopped unfinished, so they remain unjudged on the routed block.
 
 The early run on the same placed layout (main4_early, ``--early build/layout/3_place.def``,
 as CI runs it) judges the constraints with ideal clocks and no parasitics:

@@ -34,9 +34,9 @@ worst over all modes and corners. The flow's timer reads hold 32 ps short at an 
 enable pin in both runs, where sign-off reads every SRAM pin met.
 
 Run hold_reading timed the layout of main4 in the router's timer on sign-off's fast-corner
-parasitics, functional mode. With the sign-off aim that the flow sets, it read -56.9 ps of
-hold at ``u_job_ctrl.g_table[2].u_tab_req.u_ram/addr_in[1]``; with that aim off, +39.9 ps
-there and +12.4 ps as the worst hold, against sign-off's +40.0 and +12.5 ps. The aim lets
-coupling hasten early edges, which sign-off does not model, so the flow's short hold
-readings at the SRAM pins are its own margin (*Tools*, section Timer readings against
+parasitics, functional mode. With the timer's margins that the flow's hooks turn on, it
+read -56.9 ps of hold at ``u_job_ctrl.g_table[2].u_tab_req.u_ram/addr_in[1]``. With those
+margins off it read +39.9 ps there and +12.4 ps as the worst hold, against sign-off's +40.0
+and +12.5 ps. The margins let coupling hasten early edges, which sign-off does not model,
+so the flow's short hold readings at the SRAM pins are its own margin (*Tools*, section Timer readings against
 sign-off).

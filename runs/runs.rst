@@ -38,5 +38,5 @@ parasitics, functional mode. With the timer's margins that the flow's hooks turn
 read -56.9 ps of hold at ``u_job_ctrl.g_table[2].u_tab_req.u_ram/addr_in[1]``. With those
 margins off it read +39.9 ps there and +12.4 ps as the worst hold, against sign-off's +40.0
 and +12.5 ps. The margins let coupling hasten early edges, which sign-off does not model,
-so the flow's short hold readings at the SRAM pins are its own margin (*Tools*, section Timer readings against
-sign-off).
+so the flow's short hold readings at the SRAM pins are its own margin (*Tools*, section
+Timer readings against sign-off).

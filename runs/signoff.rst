@@ -76,7 +76,7 @@ The stage that now follows routing pads only scan endpoints (scan inputs and sca
 outputs) that miss hold in a test mode, with one delay cell per endpoint and round, where
 setup at that endpoint keeps 150 ps. On the routed layout of main3 it added 123 cells in
 three rounds (115, then 8, then none), routed their 244 nets with no router violation,
-and left ``scan_out[15]`` alone (81.8 ps of setup, by the router's reading). Sign-off's
+and gave ``scan_out[15]`` no third cell (81.8 ps of setup left, by the router's reading). Sign-off's
 slack check on the result (``--only slack``):
 
 .. code-block:: text
@@ -88,8 +88,11 @@ slack check on the result (``--only slack``):
    figures: period_ns=0.714 setup_slack_ns=0.076117 hold_slack_ns=0.012184
 
 Every slack item passed, and the three rows left signoff/pending. The output hold of
-``scan_out[15]`` (36 ps short in main3) passed without a delay cell of its own; the
-stage's reroute changed its path, and the check does not explain more than that.
+``scan_out[15]`` (36 ps short in main3) passed with the two delay cells of the first two
+rounds (``hold_scan59875`` and ``hold_scan59987`` in the final netlist). In main4 sign-off
+reads +40.1 ps of output hold there in shift at FF (``timing/shift/FF/sta.tsv``), the
+least of the 16 scan outputs. An earlier version of this record said that the port had
+no delay cell of its own, which the netlist does not bear out.
 
 main4
 -----

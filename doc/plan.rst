@@ -388,8 +388,12 @@ about 448 cycles (320 ns), and the interface first set the bound at about
 300 ns to leave room for queueing. The rest of the latency goes on the write
 acknowledge, where only trackers are held. The built design holds full rate only
 up to about 100 cycles of read latency, and takes 81 cycles a move at 420 cycles
-(*Workload assembly time*, section Read latency and full rate). The cause has not
-been traced, so the interface now gives the measured bound.
+(*Workload assembly time*, section Read latency and full rate). The slice's read
+pacing leaves the staging pair idle: while staged lines wait for their destinations,
+reads fall behind the writes and then catch up in a burst whose data returns after the
+pair has drained. The interface gives the measured bound. A change to the pacing that
+keeps full rate up to 350 cycles in the bench is described in that record, and is not
+applied to the frozen RTL.
 
 A tracker is held for 35 to 70 cycles before its first read, then the read
 latency, about 64 cycles of transfer and the acknowledge latency. With the

@@ -76,6 +76,78 @@ Read latency      Cycles a move
 ================= ================
 
 At 420 cycles (300 ns) the rate is 27% below full rate, so the design falls short of
-the bound that the interface gives, although the plan derives up to 448 cycles from the
-staging size. The cause has not been traced; it is listed as open in the README. No
-bench run bounds it, so no run fails on it today.
+the bound that the interface first gave, although the plan derives up to 448 cycles from
+the staging size. The interface states the measured bound. No bench run bounds it, so no
+run fails on it today.
+
+Cause
+^^^^^
+
+Run ratelat is a bench run outside the run list (``runs/rate_latency_bench.diff``): one
+job of 160 outside subpages (320 moves), the workload's host traffic, write acknowledge
+after 16 cycles, and the steady rate taken from channel 0's writes between the first and
+third quarter of the job. On the RTL of ``864b5ee`` it gives 64.0, 73.0, 75.7 and 82.2
+cycles a move at 100, 200, 280 and 420 cycles of read latency, which repeats the trial.
+Probes bound into slice 0, the tracker bank and the walker (a scratch build, not kept)
+showed where the time goes:
+
+================= ================ ================ ======================= ==========
+Read latency      Staging busy     Idle, no write   Block held, bind to     Held / 8
+                                   ready            last write (cycles)
+================= ================ ================ ======================= ==========
+100 cycles        100%             0%               506                     63.3
+200 cycles        87.7%            8.6%             580                     72.5
+420 cycles        77.8%            19.6%            653                     81.7
+================= ================ ================ ======================= ==========
+
+The staging pair is the limit, not the trackers. Each move needs 32 read-data beats in and
+32 write beats out of the single-ported pair, so full rate keeps it busy every cycle, and
+the rate is the time a slice holds one of its 8 staging blocks divided by 8. All 14
+trackers are held nearly all the time at every latency, 100 cycles included, where the
+rate is full.
+
+The slice's read pacing makes the idle cycles. While staged lines wait for their
+destinations, a ready write always goes first and a read is forced only after 15 cycles
+without one, so only 4 to 9 reads go in 32 cycles (full rate needs 8). Once the pair has
+drained, the pacing flag drops and reads go unpaced, but their data is a read latency
+away and the pair sits idle for 14 to 18 cycles in 32. The burst then returns, holds off
+the writes, and the cycle repeats every 1,000 cycles or so at 200 cycles of latency. From
+a block's binding to its first read issue, a block waited 120 cycles on average at 200
+cycles of latency, against 26 at 100. A pacing counter that restarts at each read also
+gives only one read in about 4.2 cycles while writes stream, because a read that falls due
+during a write's second beat waits a cycle.
+
+Candidate change
+^^^^^^^^^^^^^^^^
+
+``runs/read_credit_rtl.diff`` changes about 30 lines of the channel slice. A read goes
+ahead of a ready write whenever its credit is due, reads are paced while writes are
+pending whatever the staging holds, and read credit is kept at four cycles a read, up to
+two reads, with the due bit registered. Leaving out any one of the three parts lost rate
+at 280 cycles or more in trial builds. Run ratelat, seeds 1, 2 and 3 with host traffic
+and then with the host traffic off:
+
+================= ================================ ================================
+Read latency      ``864b5ee``                      With the change
+================= ================================ ================================
+100 cycles        64.00 64.01 64.00 / 64.00        64.00 63.98 64.00 / 64.00
+200 cycles        73.03 73.04 72.86 / 73.03        64.00 64.64 64.00 / 64.00
+280 cycles        75.69 75.26 75.09 / 75.69        64.00 65.56 63.98 / 64.00
+350 cycles        78.45 78.31 78.06 / 76.62        64.00 65.89 64.96 / 64.00
+420 cycles        82.17 83.64 80.71 / 81.14        68.57 66.81 64.64 / 64.64
+================= ================================ ================================
+
+With the change, the workload run still gives 65,700 cycles and the swap run 50,760, and
+the latency run's job takes 50,448 cycles (50,553 before). All 11 runs of the bench's list
+pass with the change in both simulators. A synthesis of the channel slice alone at SS and
+714 ps met timing by 4 ps by synthesis's own estimate (3 ps before), with the paths from
+the new credit registers at least 144 ps inside the period.
+
+At 420 cycles a block is held for 508 to 514 of the 512 cycles that 8 blocks allow, so
+nothing is left for a host re-read, which costs about one read latency. In seed 1 one
+re-read held a line 440 cycles late, and because the moves form one chain, the next 54
+moves averaged 76.3 cycles. Full rate at 300 ns with host traffic would need more staging
+or an earlier release of a block.
+
+The change is not applied. The RTL stays frozen at ``864b5ee``, and the change needs synthesis of the whole block, a new layout, the equivalence check and a
+whole sign-off run, none of which has been run with it.

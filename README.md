@@ -74,9 +74,11 @@ Known weaknesses, none of them a failing check:
   by 35 cycles a job, which no bound from the specification detects; the other changes the
   re-read count only past 65,535 re-reads in one job (*Mutant runs*).
 - Full rate holds only up to about 100 cycles of read latency, and a move takes 81 cycles
-  at 300 ns, against the plan's derivation of up to 448 cycles. The interface now states
-  the measured bound; the cause has not been traced (*Workload assembly time*, section
-  Read latency and full rate).
+  at 300 ns, against the plan's derivation of up to 448 cycles. The interface states the
+  measured bound. The cause is the channel slice's read pacing, which leaves the staging
+  pair idle while reads catch up with the writes; a 30-line change to the pacing kept full
+  rate up to 350 cycles in trial bench runs and is not applied to the frozen RTL
+  (*Workload assembly time*, section Read latency and full rate).
 - The testbench's assembly figure has 300 cycles of margin (65,700 of 66,000).
 - The equivalence check takes the RTL's x on trust: `tq_head` reads past the 14 entries of
   `trk_queue` when its pointer is 14 or 15. The pointer is reset to 0 and wraps at 13,

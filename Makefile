@@ -115,6 +115,16 @@ check-floorplan: $(LAYOUT)/3_place.odb
 	  CHECK_ROUTED_DEF=$(wildcard $(LAYOUT)/5_2_hold.def) \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^check|Error"
 
+# shift-mode hold exceptions on the routed design
+# SHIFT_EXCEPTIONS_SDC=tests/bad_input/shift_hold_exception.sdc shows the check failing.
+SHIFT_EXCEPTIONS_SDC ?= constraints/crossings.sdc
+.PHONY: check-shift-exceptions
+check-shift-exceptions: $(LAYOUT)/6_final.odb
+	CHECK_DEF=$(LAYOUT)/6_final.def CHECK_SDC=$(SHIFT_EXCEPTIONS_SDC) \
+	  $(OPENROAD) -exit scripts/check_shift_exceptions.tcl 2>&1 | grep -E "^shift_exceptions|Error" \
+	  | tee $(LAYOUT)/shift_exceptions.log
+	grep -q "^shift_exceptions: PASS" $(LAYOUT)/shift_exceptions.log
+
 # the flow as CI runs it
 # CI routes in detail even where timing still misses, to go as far as the design allows.
 .PHONY: ci-flow

@@ -132,7 +132,7 @@ ci-flow:
 	$(MAKE) hold ROUTE_ANYWAY=1
 	@violations=$$(cat $(LAYOUT)/route_drc.rpt $(LAYOUT)/hold_eco_drc.rpt 2>/dev/null | grep -c "violation type" || true); \
 	  echo "layout: $$violations router violations"; test "$$violations" -eq 0
-	$(MAKE) check-floorplan
+	scripts/listed_miss.sh check-floorplan $(MAKE) check-floorplan
 
 .PHONY: clean-layout
 clean-layout:
@@ -152,10 +152,11 @@ equivalence: $(LAYOUT)/5_2_hold.odb
 # project's own checks of what it does not measure
 .PHONY: signoff
 signoff: finish picture
-	$(MAKE) check-floorplan
+	scripts/listed_miss.sh check-floorplan $(MAKE) check-floorplan
 	$(MAKE) check-clock-tree
 	$(MAKE) check-vt-share
 	$(MAKE) check-scan
 	$(MAKE) check-clock-ctrl-netlist
 	$(MAKE) check-xprop
+	$(MAKE) check-shift-exceptions
 	signoff run signoff/$(TOP).toml -j 4

@@ -8,7 +8,8 @@ set chain_count 16
 set top_signal_layer 7
 set corner_reach 10.0
 set pair_slack 2.0
-set scan_skip_patterns {{^u_clock_ctrl_[ab][./]} {[./]meta(\$|_reg|\[|$)}}
+set sync_first_pattern {[./]meta(\$|_reg|\[|$)}
+set scan_skip_patterns [list {^u_clock_ctrl_[ab][./]} $sync_first_pattern]
 
 set failures 0
 proc fail {message} {
@@ -337,6 +338,10 @@ if {[dict size $channel_layers] != 2 || $vertical != 2} {
 }
 
 # Trace the scan chains
+# Match instance names without the DEF's escapes, as the RTL writes them
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
 proc scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
@@ -431,7 +436,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
     dict set chained [$flop getName] $index
     dict set roots [clock_root [$flop findITerm CLK]] 1
     incr length
+    set last $flop
     set net [[$flop findITerm QN] getNet]
+  }
+  if {$length > 0 && [regexp $sync_first_pattern [plain_name $last]]} {
+    fail "chain $index ends on synchronizer first stage [plain_name $last]"
   }
   if {$ending eq "" || $length == 0} {
     fail "scan_in\[$index\] reaches no scan output through $length flops"
@@ -463,14 +472,15 @@ foreach inst $cells {
       incr unscanned
     }
     foreach pattern $scan_skip_patterns {
-      if {[regexp $pattern [$inst getName]]} {
-        fail "[$inst getName] should stay out of the chains"
+      if {[regexp $pattern [plain_name $inst]]} {
+        fail "[plain_name $inst] should stay out of the chains"
+        incr unscanned
       }
     }
   } elseif {[regexp {^DFF} $master]} {
     set allowed 0
     foreach pattern $scan_skip_patterns {
-      if {[regexp $pattern [$inst getName]]} {
+      if {[regexp $pattern [plain_name $inst]]} {
         set allowed 1
       }
     }
@@ -482,6 +492,8 @@ foreach inst $cells {
 }
 if {$unscanned == 0} {
   pass "$scan_total scan flops, all chained; only controller flops and synchronizer first stages left out"
+} else {
+  fail "$unscanned flops break the scan plan"
 }
 
 # Check routed wires, where a routed design is given

@@ -434,7 +434,10 @@ mclk and hclk are related (2:1, same phase) and are timed together in
 ``func`` and ``capture``. Paths between fclk and either of them pass through
 two-flop synchronizers or the four-phase command handshake. They are bounded
 with ``set_max_delay`` and ``set_false_path -hold`` written between registers,
-each with its reason.
+each with its reason. In ``shift`` every domain runs on tclk, so the dropped
+hold checks lie inside one clock. They are safe because every endpoint then
+loads its scan input, or is a synchronizer first stage that feeds only such
+endpoints, which ``make check-shift-exceptions`` checks on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -769,5 +772,5 @@ and the hold uncertainty is 8 ps. The project's own scripts
 measure what the sign-off command does not: the utilization of the L, the
 insertion delay and skew of mclk and hclk, the SLVT share (at most 28% of
 cells), pin sides and macro orientation, the scan chains and routing layers,
-and the controllers' pulses. Until the block signs off, every miss stands in
+the shift-mode hold exceptions, and the controllers' pulses. Until the block signs off, every miss stands in
 ``signoff/pending`` with its figure.

@@ -16,6 +16,7 @@ run2           702c8ef    detailed route +81.8     0         -19.8     3 [2]_   
 main           864b5ee    detailed route +109.2    0         -22.8     2 [2]_    0       43,708       timing_rtl.rst
 main3          7f46323    GDS, sign-off  +103.1    0         -32.0     1 [2]_    0       43,775       signoff.rst
 main4          10f8e12    GDS, sign-off  +100.3    0         -32.0     1 [2]_    0       43,787       signoff.rst
+main7          b06281d    GDS, sign-off  +100.3    0         -32.0     1 [2]_    0       43,787       signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -40,3 +41,7 @@ margins off it read +39.9 ps there and +12.4 ps as the worst hold, against sign-
 and +12.5 ps. The margins let coupling hasten early edges, which sign-off does not model,
 so the flow's short hold readings at the SRAM pins are its own margin (*Tools*, section
 Timer readings against sign-off).
+
+Run main7 rebuilt the layout from an empty build folder on a new machine at commit
+``b06281d`` and repeated main4 in every figure read. Its whole sign-off run gives SIGNOFF
+PASS, with the four constraint audits judged for the first time on the routed block.

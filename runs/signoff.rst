@@ -1,8 +1,8 @@
 Sign-off runs
 =============
 
-Three whole runs of the sign-off command were made, each with four cores, and partial
-runs (``--only``) between layouts.
+Four whole runs of the sign-off command were made to the end, each with four cores, and
+partial runs (``--only``) between layouts.
 
 run2
 ----
@@ -149,3 +149,77 @@ as CI runs it) judges the constraints with ideal clocks and no parasitics:
    PASS  exceptions   3 of 3 items passed, 1033 s
    PASS  constrained  26 of 26 items passed, 1034 s
    PASS  sdc          32 of 32 items passed, 1035 s
+
+main7
+-----
+
+The layout that ``make finish`` built at commit ``b06281d`` from an empty build folder,
+on a new machine. It repeats main4 in every figure read: 101,664 synthesized cells, the
+same 123 delay cells of the hold stage, no router violation, the flow's final reading
+(+100.3 ps setup, -32.0 ps hold at an SRAM pin, 43,787 um2), the clock tree check and
+sign-off's slack figures. An earlier whole run on main4's layout (main5) was stopped with
+its machine before its drc, mutants and constraint checks ended; every check that had
+ended then passed. The run was made at ``b06281d`` with ``--record`` (runs/signoff.csv is
+its output) and an empty ``signoff/pending``. It took 11,636 s.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, crossings, lvs, grid, placement,
+         parasitics, electrical, slack, corners, rtl, macros, power, bench, coverage,
+         ir, routing, gatesim, drc, mutants, goals
+   PASS  slack        54 of 54 items passed, 2872 s
+   PASS  drc          3 of 3 items passed, 8519 s
+   PASS  mutants      2 of 2 items passed, 8743 s
+   PASS  exceptions   3 of 3 items passed, 11630 s
+         note: not proved here, and so in need of the project's proof or assertion: the
+         multicycle paths, or false paths inside one clock, at constraints/crossings.sdc:11,
+         constraints/crossings.sdc:18, constraints/crossings.sdc:24, constraints/crossings.sdc:32
+   PASS  clocks       24 of 24 items passed, 11631 s
+   PASS  constrained  26 of 26 items passed, 11632 s
+   PASS  sdc          32 of 32 items passed, 11636 s
+         note: [[timing.port]] ch?_* matches no port
+   SIGNOFF PASS sorrento_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack over all paths by mode and corner (``worst`` rows of timing/MODE/CORNER/sta.tsv):
+
+============== ============= ============= ============= ============= ============= =============
+Mode           Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold SS (ps)  Hold TT (ps)  Hold FF (ps)
+============== ============= ============= ============= ============= ============= =============
+func           +78.4         +164.6        +208.4        +33.2         +22.2         +12.5
+capture        +76.1         +162.3        +207.3        +33.2         +22.2         +12.2
+shift          +175.9        +355.5        +454.9        +33.2         +22.2         +12.5
+============== ============= ============= ============= ============= ============= =============
+
+The constraint audits finished within the tripled time-outs: func in 72 minutes, capture
+in 75 and shift in 91, each beside other checks. The audit walks every data pin
+and port of the routed block one by one (136,128 rows in the functional audit's table),
+which is what takes the time.
+
+The four lines that the exceptions check names drop hold between the fclk and mclk
+domains. In shift every domain runs on tclk, so they lie inside one clock. The new check
+``make check-shift-exceptions`` reads those lines from the constraints and holds the
+routed layout to their reason: every endpoint loads its scan input while ``scan_en`` is
+high, or is a synchronizer first stage that reaches only such endpoints.
+
+.. code-block:: text
+
+   shift_exceptions: 4 hold false paths, 470 endpoints: 467 load their scan input in shift, 3 are first stages that feed only those
+   shift_exceptions: PASS
+
+Given ``tests/bad_input/shift_hold_exception.sdc``, a hold false path into a clock
+controller's flops, it fails on 11 endpoints as it should.
+
+The same reading showed that 18 synchronizer first stages are scan flops on chains,
+every one with a vector name (``u_ahb_regs.u_status_sync.meta[0]`` to ``[8]``,
+``meta[0]`` and ``[1]`` of the three reset synchronizers of fclk, hclk and mclk, and
+``u_redirect.u_pins_sync.meta[0]`` to ``[2]``). The flow means every first stage to stay a
+plain flop, but its name pattern expects a bracket right after ``meta``, where the layout
+writes an escaped one. The floorplan and scan check shared the pattern and passed. It now
+matches names without their escapes, tests that no chain ends on a first stage (none
+does), and fails on the 18, which stand in signoff/pending. The fix to the flow's pattern
+changes the layout, so it waits for the next layout and its whole run.
+
+Project checks on the same layout (``make check-floorplan check-clock-tree check-vt-share
+check-scan check-clock-ctrl-netlist check-xprop equivalence check-shift-exceptions``):
+all pass but the floorplan and scan check's item above. mclk reads 282.4 to 326.8 ps of
+insertion with 44.4 ps of skew in func at SS, and 33.2 ps of skew at FF, as in main4.

@@ -54,8 +54,8 @@ module job_ctrl
   output logic [TRKW-1:0] trk_rd_idx,
   output logic [2:0]      trk_rd_field,
   input  logic [31:0]     trk_rd_data,
-  input  logic            reread_pulse,
-  input  logic [1:0]      reread_job,
+  input  logic [3:0]      reread_pulse,
+  input  logic [3:0][1:0] reread_job,
 
   // walker
   input  logic            wk_req_valid,
@@ -161,11 +161,15 @@ module job_ctrl
   logic [3:0]      fin_settled;
   logic [15:0]     reread_count [4];
   logic [15:0]     reread_limit;
-  logic [15:0]     reread_next;
-  logic            rr_valid;
-  logic [1:0]      rr_job;
-  logic            rr_check;
-  logic [15:0]     rr_count;
+  logic [3:0]      rr_valid;
+  logic [3:0][1:0] rr_job;
+  logic [3:0][2:0] rr_add;
+  logic [16:0]     rr_sum [4];
+  logic [3:0]      rr_check;
+  logic [3:0]      rr_over;
+  logic            rr_hit;
+  logic            rr_hold;
+  logic            rr_wait;
 
   // table unit
   tu_state_t       tu_state;
@@ -492,18 +496,34 @@ module job_ctrl
     end
   end
 
-  // register the re-read report
+  // register the re-read reports, one a channel
   always_ff @(posedge clk) begin
     if (clear) begin
-      rr_valid <= 1'b0;
+      rr_valid <= '0;
     end else begin
       rr_valid <= reread_pulse;
     end
     rr_job <= reread_job;
   end
 
-  // Count re-reads, then compare the new count with the limit a cycle later.
-  assign reread_next = reread_count[rr_job] + 1'b1;
+  // Add each job's reports of the cycle to its count, which stops at 65,535. The new count
+  // is compared with the limit a cycle later, so a re-read at the stopped count is compared too.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      rr_add[j] = '0;
+      for (int c = 0; c < 4; c++) begin
+        rr_add[j] = rr_add[j] + {2'd0, rr_valid[c] && rr_job[c] == j[1:0]};
+      end
+      rr_sum[j] = {1'b0, reread_count[j]} + {14'd0, rr_add[j]};
+      rr_over[j] = reread_count[j] >= reread_limit;
+    end
+    rr_hit = reread_limit != '0 && |(rr_check & rr_over);
+  end
+
+  // REREAD_LIMIT holds the level low until the AHB side has taken its acknowledge, which
+  // crosses after the low level, so that the AHB side sees the level fall and rise again
+  // however soon the next re-read comes. A re-read at the limit meanwhile raises it after.
+  assign rr_hold = op == OP_REREAD_LIMIT && cx_state != CX_IDLE && cx_state != CX_DECODE;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -511,22 +531,28 @@ module job_ctrl
         reread_count[j] <= '0;
       end else if (cx_state == CX_EXEC && op == OP_OPEN && job == j[1:0] && cur_state == JOB_FREE) begin
         reread_count[j] <= '0;
-      end else if (rr_valid && rr_job == j[1:0] && reread_next != '0) begin
-        reread_count[j] <= reread_next;
+      end else if (rr_add[j] != '0) begin
+        reread_count[j] <= rr_sum[j][16] ? 16'hffff : rr_sum[j][15:0];
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (clear) begin
+        rr_check[j] <= 1'b0;
+      end else begin
+        rr_check[j] <= rr_add[j] != '0;
       end
     end
     if (clear) begin
-      rr_check <= 1'b0;
-    end else begin
-      rr_check <= rr_valid;
-    end
-    rr_count <= reread_next;
-    if (clear) begin
       reread_lvl <= 1'b0;
+      rr_wait <= 1'b0;
     end else if (cx_state == CX_EXEC && op == OP_REREAD_LIMIT) begin
       reread_lvl <= 1'b0;
-    end else if (rr_check && reread_limit != '0 && rr_count >= reread_limit) begin
+      rr_wait <= 1'b0;
+    end else if (rr_hold) begin
+      rr_wait <= rr_wait | rr_hit;
+    end else if (rr_hit || rr_wait) begin
       reread_lvl <= 1'b1;
+      rr_wait <= 1'b0;
     end
   end
 

@@ -189,8 +189,8 @@ module sorrento_ce
   logic [TRKW-1:0]      trk_rd_idx;
   logic [2:0]           trk_rd_field;
   logic [31:0]          trk_rd_data;
-  logic                 reread_pulse;
-  logic [1:0]           reread_job;
+  logic [3:0]           reread_pulse;
+  logic [3:0][1:0]      reread_job;
 
   // walker
   logic                 wk_start;

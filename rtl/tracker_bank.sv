@@ -76,8 +76,8 @@ module tracker_bank
   input  logic [TRKW-1:0]      trk_rd_idx,
   input  logic [2:0]           trk_rd_field,
   output logic [31:0]          trk_rd_data,
-  output logic                 reread_pulse,
-  output logic [1:0]           reread_job
+  output logic [3:0]           reread_pulse,
+  output logic [3:0][1:0]      reread_job
 );
 
   logic [31:0] trk_rd_next;
@@ -261,9 +261,8 @@ module tracker_bank
   logic [3:0]                 rr_event;
   logic [3:0][1:0]            ac_job;
   logic [3:0][1:0]            ac_job_q;
-  logic [3:0]                 rr_pend;
-  logic [3:0][1:0]            rr_job;
-  logic [3:0]                 rr_serve;
+  logic [3:0]                 rr_stage;
+  logic [3:0][1:0]            rr_stage_job;
 
   // The engine stop and power-on reset are far away and fan out to the whole block, so the
   // bank acts on a registered copy. It stops and freezes one cycle later than the slices.
@@ -930,12 +929,12 @@ module tracker_bank
     end
   end
 
-  // queue re-read reports, one a cycle
+  // Report re-reads, one a channel a cycle. Each channel has its own report line, so reports
+  // from several channels in one cycle all reach the count.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       rr_event[c] = ac_seen_q[c] && !ac_ok[c];
     end
-    rr_serve = rr_pend & (~rr_pend + 1'b1);
   end
 
   always_ff @(posedge clk) begin
@@ -949,22 +948,14 @@ module tracker_bank
 
   always_ff @(posedge clk) begin
     if (stop_q) begin
-      rr_pend <= '0;
-      reread_pulse <= 1'b0;
+      rr_stage <= '0;
+      reread_pulse <= '0;
     end else begin
-      rr_pend <= (rr_pend & ~rr_serve) | rr_event;
-      reread_pulse <= |rr_pend;
+      rr_stage <= rr_event;
+      reread_pulse <= rr_stage;
     end
-    for (int c = 0; c < 4; c++) begin
-      if (rr_event[c]) begin
-        rr_job[c] <= ac_job_q[c];
-      end
-    end
-    for (int c = 0; c < 4; c++) begin
-      if (rr_serve[c]) begin
-        reread_job <= rr_job[c];
-      end
-    end
+    rr_stage_job <= ac_job_q;
+    reread_job <= rr_stage_job;
   end
 
   // select the queried trackers

@@ -60,8 +60,8 @@ module tb;
   logic [TRKW-1:0]      trk_rd_idx = '0;
   logic [2:0]           trk_rd_field = '0;
   logic [31:0]          trk_rd_data;
-  logic                 reread_pulse;
-  logic [1:0]           reread_job;
+  logic [3:0]           reread_pulse;
+  logic [3:0][1:0]      reread_job;
 
   tracker_bank #(.NTRK(NTRK)) dut (.*);
 
@@ -73,8 +73,8 @@ module tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (reread_pulse) begin
-      rereads <= rereads + 1;
+    if (|reread_pulse) begin
+      rereads <= rereads + $countones(reread_pulse);
     end
   end
 

@@ -11,6 +11,8 @@ module clock_ctrl (
 );
 
   logic scan_en_sync;
+  logic test_mode_sync;
+  logic test_mode_late;
   logic trigger_sync;
   logic trigger_last;
   logic capture;
@@ -32,17 +34,24 @@ module clock_ctrl (
   logic func_gated;
   logic test_gated;
 
-  // bring trigger and scan enable into the functional clock
+  // bring trigger, scan enable and test mode into the functional clock
   sync_2ff #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_trigger_sync (
     .clk (func_clk),
-    .d   ({scan_en, trigger}),
-    .q   ({scan_en_sync, trigger_sync})
+    .d   ({test_mode, scan_en, trigger}),
+    .q   ({test_mode_sync, scan_en_sync, trigger_sync})
   );
 
+  // Capture starts a cycle after the synchronized test mode, so that test_mode and scan_en
+  // rising together never read as capture, whichever way their first stages resolve. It ends
+  // as soon as test_mode falls.
+  always_ff @(posedge func_clk) begin
+    test_mode_late <= test_mode_sync;
+  end
+
   // start a pulse pair on a trigger edge in capture
-  assign capture = test_mode & ~scan_en_sync;
+  assign capture = test_mode & test_mode_late & ~scan_en_sync;
   assign start = capture & trigger_sync & ~trigger_last & ~gate_open;
 
   // open the gate for two cycles

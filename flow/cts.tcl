@@ -119,6 +119,49 @@ global_connect
 detailed_placement
 run_hook pnr_after_cts
 
+# Put each controller's clock inverter on the net of its AND gate
+# The tree builder balances the falling-edge mux-enable flops against the registers, with a
+# chain of buffers ahead of the inverter, and an enable then changes near the next rising edge
+# at the AND. The inverter takes its clock from the AND's own net, and the chain goes, after
+# every step here that evens out the tree. The builder also grew the inverter for the chain's
+# end, and on the AND's net its 6 fF input would slow the whole tree, so it is made small again.
+set inverter_cell [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
+set moved 0
+foreach controller {u_clock_ctrl_a u_clock_ctrl_b} {
+  foreach {inverter gate} {u_func_inv u_func_and u_test_inv u_test_and} {
+    set input [$block findITerm $controller.$inverter/A]
+    set clock_pin [$block findITerm $controller.$gate/A]
+    if {$input eq "NULL" || $clock_pin eq "NULL"} {
+      error "cts: $controller.$inverter or $controller.$gate not found"
+    }
+    [$input getInst] swapMaster $inverter_cell
+    set clock [$clock_pin getNet]
+    set net [$input getNet]
+    if {$net eq $clock} {
+      continue
+    }
+    $input disconnect
+    $input connect $clock
+    incr moved
+
+    # Remove the buffers that now drive nothing
+    set removed 0
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upstream
+      incr removed
+    }
+    puts "cts: $controller.$inverter on [$clock getName] with $gate, $removed buffers removed"
+  }
+}
+puts "cts: $moved controller inverters moved, each now [$inverter_cell getName]"
+
 # Time behind the tree
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again.
 read_constraints 1

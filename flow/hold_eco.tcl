@@ -18,6 +18,12 @@ set delay_cell [env_or HOLD_ECO_CELL HB4xp67_ASAP7_75t_R]
 set test_scenes {shift_slow shift_fast capture_slow capture_fast}
 set rounds [env_or HOLD_ECO_ROUNDS 6]
 
+# Hold padding for the SRAM inputs
+# At the SRAMs' inputs sign-off read hold up to 6.4 ps worse than the router's timer after
+# the hold repair, which aims at zero slack (trial ctrl_inv, ce_in of a table SRAM at FF), so
+# these endpoints keep a margin of their own in every scene.
+set sram_margin [env_or HOLD_ECO_SRAM_MARGIN 10]
+
 proc worst_slack_at {pin delay scenes} {
   set worst ""
   foreach path_end [find_timing_paths -to $pin -path_delay $delay -scenes $scenes -group_path_count 1] {
@@ -34,6 +40,14 @@ proc scan_endpoint {pin} {
   return [expr {[string match */SI $name] || [string match scan_out* $name]}]
 }
 
+proc sram_endpoint {pin} {
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  return [string match fakeram* [get_property $cell ref_name]]
+}
+
 extract_parasitics -ext_model_file $extract_rules
 set padded 0
 set skipped {}
@@ -46,7 +60,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend missing $pin
     }
   }
-  puts "hold_eco: round $round, [llength $missing] scan endpoints under $hold_margin ps"
+  set scan_count [llength $missing]
+  foreach path_end [find_timing_paths -path_delay min -scenes [sta::scenes] -slack_max $sram_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[sram_endpoint $pin] && [lsearch -exact $missing $pin] < 0} {
+      lappend missing $pin
+    }
+  }
+  puts "hold_eco: round $round, $scan_count scan endpoints under $hold_margin ps,\
+    [expr {[llength $missing] - $scan_count}] SRAM inputs under $sram_margin ps"
   if {[llength $missing] == 0} {
     break
   }
@@ -65,8 +88,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     } else {
       set loads [list $pin]
     }
+    if {[sram_endpoint $pin]} {
+      set prefix hold_sram
+    } else {
+      set prefix hold_scan
+    }
     insert_buffer -buffer_cell $delay_cell -load_pins $loads \
-      -buffer_name hold_scan -net_name hold_scan_net
+      -buffer_name $prefix -net_name ${prefix}_net
     incr count
   }
   puts "hold_eco: round $round, $count delay cells"
@@ -85,7 +113,7 @@ foreach entry [lsort -unique $skipped] {
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_scan* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^hold_(scan|sram)} [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -97,7 +125,7 @@ foreach inst $locked {
 global_route -start_incremental
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {![string match hold_scan* [$inst getName]]} {
+  if {![regexp {^hold_(scan|sram)} [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -24,7 +24,7 @@ KINDS = [
     ("rebuilt logic", r"^(remap|clone)\d+$", r".", "timing repair"),
     ("clock tree", r"^(clkbuf_\S+|clone_\d+_\S+|clkgate_enable\d+)$", r".", "clock tree"),
     ("hold repair", r"^hold\d+$", r"^(HB|BUF)", "hold repair"),
-    ("hold padding", r"^hold_scan\d+$", r"^HB", "hold stage (scan endpoints)"),
+    ("hold padding", r"^hold_(scan|sram)\d+$", r"^HB", "hold stage (scan endpoints and SRAM inputs)"),
     ("filler", r"^FILLER_", r"^(FILLER|DECAP)", "routing and finish"),
 ]
 COMPILED = [(kind, re.compile(name), re.compile(master)) for kind, name, master, _ in KINDS]

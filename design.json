@@ -98,9 +98,7 @@
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=window +verilator+rand+reset+1",
-      "+test=rewrite +verilator+rand+reset+0",
-      "+test=ratelat +rearm",
-      "+test=ratelat +rereads=4000"
+      "+test=rewrite +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1129,6 +1129,10 @@ module sorrento_ce_tb;
       if (rereads > repeat_reads[j] + 64)
         fail($sformatf("job %0d counts %0d re-reads, and its lines were read again %0d times", j, rereads,
                        repeat_reads[j]));
+      // below the end value the count follows the lines read again, less those still on their way
+      if (rereads < REREAD_END && repeat_reads[j] > rereads + 64)
+        fail($sformatf("job %0d counts only %0d re-reads, and its lines were read again %0d times", j, rereads,
+                       repeat_reads[j]));
       last_rereads = rereads;
       if (mcycle > report) begin
         note($sformatf("%0d re-reads counted, lines read again %0d times", rereads, repeat_reads[j]));
@@ -1151,7 +1155,7 @@ module sorrento_ce_tb;
           fail($sformatf("no re-read interrupt with the count at the limit of %0d", REREAD_END));
 
         // set the limit again, so that the next re-read at the held count raises it again
-        if ($test$plusargs("rearm")) begin
+        if (!$test$plusargs("no_rearm")) begin
           u_ahb.write(REG_IRQ_STATUS, 32'h100);
           command_ok(OP_REREAD_LIMIT, 0, REREAD_END, 0, resp0, resp1);
           rearm_reads = repeat_reads[j];

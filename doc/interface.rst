@@ -520,10 +520,13 @@ DONE, therefore raises no done bit.
 
 A job's re-read count (STATUS, RESP0[31:16]) is the number of times the engine
 has read a line of the job again because a host write made its copy stale. The
-count stops at 65,535 and does not wrap, and only OPEN clears it. The mclk side
+count stops at 65,535 and does not wrap, and only OPEN clears it. Every
+re-read counts, including those of several channels in one cycle. The mclk side
 raises the re-read level 3 cycles after every re-read that leaves a job's count
 at or above a limit other than 0, a re-read at the stopped count of 65,535
-included, and REREAD_LIMIT lowers the level. IRQ_STATUS[8] is set when the
+included, and REREAD_LIMIT lowers the level. The level stays low until
+REREAD_LIMIT's acknowledge has been taken by the AHB side, and a re-read at or
+above the limit in that time raises it just after. IRQ_STATUS[8] is set when the
 level rises, so after you clear it you give REREAD_LIMIT again to hear of
 later re-reads.
 

@@ -484,13 +484,20 @@ In ``capture``, a rising edge on the controller's trigger (``test_trig_a`` for
 mclk, ``test_trig_b`` for hclk, asynchronous) is synchronized into its own
 clock and opens the pulse gate for exactly two pulses, one to launch and one
 to capture. Triggers in ``shift`` are ignored, and the two domains capture in
-separate patterns. Each mode's SDC makes one path through each root live by
+separate patterns. Capture, in which a trigger counts, is ``test_mode`` high,
+``test_mode`` synchronized and delayed one more cycle high, and ``scan_en``
+synchronized low, so that ``test_mode`` and ``scan_en`` rising together never
+read as capture whichever way their first stages resolve, and capture ends as
+soon as ``test_mode`` falls. Each mode's SDC makes one path through each root live by
 case analysis on the mode pins and on the mux's enable registers.
 
 The mux enables are non-scan flip-flops with asynchronous reset
 (``DFFASRHQNx1``), the only asynchronous resets in the block. They run on the
 falling edge of their clock, through the inverters ``u_func_inv`` and
-``u_test_inv``. In ``func`` the mux's test input is constantly low, so a
+``u_test_inv``. After the tree is built, each inverter takes its clock from the
+same net as the AND gate that its enable drives, so that the enable changes
+while that gate's clock is low; the tree builder had balanced them against the
+registers with a chain of buffers, which let a runt pulse through at test entry. In ``func`` the mux's test input is constantly low, so a
 test-side enable that powers up at 1 would get no edge to clear it and would
 keep the functional clock off for good. The test-side enable is therefore
 cleared asynchronously whenever ``test_mode`` is low and either ``por_n`` or

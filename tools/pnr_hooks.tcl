@@ -1,7 +1,11 @@
 # Layout tool hooks
 
 # Aim timing and repair at sign-off's reading of the layout
-set_signoff_aim
+# The port budgets are the specification's fixed delays, not shares of the period, so the
+# steps keep them as given (-ports 0) instead of growing them with a missed clock. Grown by
+# up to 30%, they had the tree stage's repair chase the slices' cmd_ready paths into their
+# output clock gates while internal paths were left at -78 ps.
+set_signoff_aim -ports 0
 
 # Even out the trees once the SRAM leaves are on them
 proc pnr_after_cts {} {

@@ -103,12 +103,22 @@ $(VIEWS_WORK)/%.boundary.sdc: $(VIEWS_WORK)/%.picks scripts/views/flatten_sdc.tc
 	$(TCLSH) scripts/views/flatten_sdc.tcl constraints/$(TOP)_$*.sdc $< boundary $@
 
 # timing models, one mode and corner a session
-$(VIEWS_DIR)/lib/$(TOP)_%.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/$(TOP).spef $(VIEWS_WORK)/liberty.done \
-  $(VIEWS_MODES:%=$(VIEWS_WORK)/%.model.sdc) scripts/views/timing_model.tcl scripts/views/libraries.tcl $(VIEWS_HOOKS)
-	@mkdir -p $(@D)
+VIEWS_RAW_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(VIEWS_WORK)/$(mode)_$(corner).model.lib $(VIEWS_WORK)/$(mode)_$(corner).figures.tsv))
+.SECONDARY: $(VIEWS_RAW_MODELS)
+$(VIEWS_WORK)/%.model.lib $(VIEWS_WORK)/%.figures.tsv: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/$(TOP).spef \
+  $(VIEWS_WORK)/liberty.done $(VIEWS_MODES:%=$(VIEWS_WORK)/%.model.sdc) scripts/views/timing_model.tcl \
+  scripts/views/output_arcs.tcl scripts/views/libraries.tcl $(VIEWS_HOOKS)
 	$(call views_step,model_$*,$(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
-	  VIEWS_SDC=$(VIEWS_WORK)/$(word 1,$(subst _, ,$*)).model.sdc VIEWS_LIBERTY=$@ VIEWS_HOOKS=$(VIEWS_HOOKS) \
-	  $(PNR_RUN) scripts/views/timing_model.tcl)
+	  VIEWS_SDC=$(VIEWS_WORK)/$(word 1,$(subst _, ,$*)).model.sdc VIEWS_LIBERTY=$(VIEWS_WORK)/$*.model.lib \
+	  VIEWS_FIGURES=$(VIEWS_WORK)/$*.figures.tsv VIEWS_HOOKS=$(VIEWS_HOOKS) $(PNR_RUN) scripts/views/timing_model.tcl)
+
+# Pad each model where paths through output-started arcs make the block worse
+$(VIEWS_DIR)/lib/$(TOP)_%.lib: $(VIEWS_WORK)/%.model.lib $(VIEWS_WORK)/%.figures.tsv scripts/views/pad_model.py
+	@mkdir -p $(@D)
+	$(call views_step,pad_$*,$(PYTHON) scripts/views/pad_model.py --model $< --figures $(VIEWS_WORK)/$*.figures.tsv \
+	  --cell $(TOP) --out $@ --shifts $(VIEWS_DIR)/lib/$(TOP)_$*.shifts.tsv)
+	@tail -1 $(VIEWS_WORK)/pad_$*.log
 
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	cd $(VIEWS_DIR) && sha256sum $(patsubst $(VIEWS_DIR)/%,%,$(VIEWS_FILES)) > manifest.txt
@@ -212,5 +222,8 @@ views-bad-inputs: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
 	@sed -f $(VIEWS_BAD)/views_abstract.sed $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD_WORK)/$(TOP).lef
 	$(call views_must_fail,abstract,$(PYTHON) scripts/views/check_lef.py --lef $(VIEWS_BAD_WORK)/$(TOP).lef \
 	  --def $(VIEWS_LAYOUT)/6_final.def --sources $(VIEWS_LAYOUT)/power_sources.toml --top $(TOP))
+	$(call views_must_fail,pad,$(PYTHON) scripts/views/pad_model.py --model $(VIEWS_BAD)/views_pad/model.lib \
+	  --figures $(VIEWS_BAD)/views_pad/figures.tsv --cell $(TOP) --out $(VIEWS_BAD_WORK)/pad.lib \
+	  --shifts $(VIEWS_BAD_WORK)/pad_shifts.tsv)
 	$(call views_must_fail,gds,$(PYTHON) scripts/views/check_gds.py --gds $(VIEWS_DIR)/$(TOP).gds \
 	  --def $(VIEWS_BAD)/views_gds.def --top $(TOP))

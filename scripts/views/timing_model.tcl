@@ -1,6 +1,7 @@
 # Liberty model of one mode at one corner
 
 source scripts/views/libraries.tcl
+source scripts/views/output_arcs.tcl
 set design $::env(VIEWS_TOP)
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
@@ -22,6 +23,11 @@ read_sdc $::env(VIEWS_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_clock_latency -digits 1
+
+# Record the ports with and without the output-started arcs
+# The padding step adds the larger difference of the two input slews to the model. The
+# last slew, 0 ps, is the one the SDC leaves at the inputs, so the model is written as before.
+record_output_arc_figures $::env(VIEWS_FIGURES) {160 0}
 
 # Write the model
 # The SDC has no driving cell, so the input transition indexes every arc and the clock

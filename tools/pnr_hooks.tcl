@@ -7,6 +7,13 @@
 # output clock gates while internal paths were left at -78 ps.
 set_signoff_aim -ports 0
 
+# The die is fixed with room to spare (about 14,000 um2 free at global route), so speed is
+# priced higher than the default 1.2% of area for 1% of period, and the repair goes on to
+# the other missing ends once the worst stops moving. With the defaults, runs r1 and r2
+# ended the tree and global-route repairs after a few rounds at -87 and -111 ps, on SRAM
+# address paths whose shared nets were left unbuffered.
+set_opt_config -area_per_period 10 -close_reachable 1
+
 # Even out the trees once the SRAM leaves are on them
 proc pnr_after_cts {} {
   repair_clock_tree -max_skew 45

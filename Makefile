@@ -187,8 +187,11 @@ test:
 equivalence: $(LAYOUT)/5_2_hold.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/5_2_hold.v
 
-# full sign-off from a clean checkout: layout to GDS, the sign-off command and the
-# project's own checks of what it does not measure
+# Everything that sign-off reads, from a clean checkout: layout to GDS and the pictures,
+# then the project's own checks of what the sign-off command does not measure, the
+# controllers' trigger sequence, and the hand-off views with their read-back. The sign-off
+# command itself runs after it (signoff run signoff/sorrento_ce.toml, with --release for a
+# release), since a whole run takes hours and a release run must be the one recorded.
 .PHONY: signoff
 signoff: finish picture
 	scripts/listed_miss.sh check-floorplan $(MAKE) check-floorplan
@@ -200,4 +203,16 @@ signoff: finish picture
 	$(MAKE) check-shift-exceptions
 	$(MAKE) check-power-sources
 	$(MAKE) equivalence
-	signoff run signoff/$(TOP).toml -j 4
+	$(MAKE) trigger-sequence
+	$(MAKE) views
+	$(MAKE) -j3 views-check
+	$(MAKE) pin-table
+	@echo "signoff: layout, project checks and views done; next: signoff run signoff/$(TOP).toml"
+
+# Pin table of the integration notes, from the abstract of make views. The notes include
+# doc/integration_pins.rst, written with PIN_TABLE=doc/integration_pins.rst.
+PIN_TABLE ?= $(VIEWS_DIR)/pin_table.rst
+.PHONY: pin-table
+pin-table: $(VIEWS_DIR)/$(TOP).lef
+	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/$(TOP).lef --notch-x 148.608 --notch-y 146.88 \
+	  --source "make views, layout of commit $$(git rev-parse --short HEAD)" --out $(PIN_TABLE)

@@ -92,8 +92,9 @@ def check_cells(instances, models):
         if not loads:
             raise TraceError(f"the root net {root_net} of {controller} reaches no cell")
         stages = sorted(name for name in masters if first_stage(name) and name.startswith(controller + "."))
-        if len(stages) != 4:
-            raise TraceError(f"{controller}: {len(stages)} first stages found, expected 4: {stages}")
+        # the two mux enables' first flops and the synchronizer's three (test_mode, scan_en, trigger)
+        if len(stages) != 5:
+            raise TraceError(f"{controller}: {len(stages)} first stages found, expected 5: {stages}")
         gate = f"{controller}.{PULSE_GATE}"
         if not masters.get(gate, "").startswith("ICG"):
             raise TraceError(f"no clock gate {gate} in the netlist")

@@ -168,3 +168,46 @@ setup +63.6 ps and hold +9.6 ps as the worst over all modes and corners, the sta
 outline goal. Every project check passes on the same layout, and ``signoff/pending`` is
 empty. The changed RTL closed on the second attempt of the flow (rc2), and rc3 and main8
 only improved on it, so the frozen RTL was not needed.
+
+Re-read count and controller fixes: runs r1 to r3
+-------------------------------------------------
+
+Three post-freeze RTL changes, each for a failing test or check, went to a new layout:
+the re-read count (commit ``c1d3236``: one report line a channel, a count that stops at
+65,535 and is still compared, REREAD_LIMIT holding the level low until acknowledged), the
+controllers' capture start from the synchronized ``test_mode`` (``af9dd76``), and with
+them two flow changes: each controller's enable inverter on its AND gate's net after the
+tree, and hold padding at the SRAM inputs in the hold stage (``c14413a``). Each run
+starts from an empty layout folder at eight threads.
+
+===== ====================================== ============ ============ ========= =========
+Run   Flow                                   Place        Tree         Global    Overflow
+                                             (worst)      (worst)      route     (gcells)
+===== ====================================== ============ ============ ========= =========
+r1    main8 with the two flow changes        -57.9 ps     -78.2 ps     -87.1 ps  9
+r2    r1, port delays kept as given          -153.5 ps    -164.5 ps    -111.0 ps 12
+r3    r2, speed priced at 10% of area for    -3.3 ps      -184.9 ps    -3.5 ps   11
+      1% of period, reachable ends closed
+===== ====================================== ============ ============ ========= =========
+
+r1 stopped before detailed routing. Its tree repair ended at -78 ps on an hclk to mclk
+path from the redirect's ``p_addr`` registers into a Req table's ``ce_in``, and the global
+route repair gave up after a sizing round at -87 ps (``u_job_ctrl.arg0`` into the tracker
+bank's read mux). The repair's own messages gave two causes. It grew the port delays by up
+to 30% as the period that a missed clock would need (RSZ-9966), so the tree repair chased
+the slices' ``cmd_ready`` paths into their output clock gates, which are fixed budgets
+of the specification, not shares of the period. And it priced 1% of period at 1.2% of
+area and stopped where "further steps gained less than they cost" (RSZ-9933), with about
+14,000 um2 of the fixed die free.
+
+r2 kept the port delays as given. The path report at the tree showed the Req tables'
+address paths with three hold delay cells (285 ps at SS) ahead of one inverter that drives
+the same address pin of all four tables over a 166 ps wire; the placement had spread
+that net further than in rc3 (56 ps). r3 priced speed at 10% of area and let the repair
+close the reachable ends. The tree stage's hold repair still took setup to -185 ps, since
+the rows by the SRAM pins were full (RSZ-9481, 4,013 hold fixes wanting cells there), but
+the global-route repair, now buffering in six rounds, reached -3.5 ps. The 11 overflowed
+gcell edges, each one track over with free tracks on other layers, lie over the tracker
+bank, where the detailed router had cleared every overflow so far; the flow's limit went
+from 4 to 12 for it, and detailed routing left 0 violations.
+

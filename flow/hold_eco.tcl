@@ -23,6 +23,10 @@ set rounds [env_or HOLD_ECO_ROUNDS 6]
 # the hold repair, which aims at zero slack (trial ctrl_inv, ce_in of a table SRAM at FF), so
 # these endpoints keep a margin of their own in every scene.
 set sram_margin [env_or HOLD_ECO_SRAM_MARGIN 10]
+# An SRAM input lacks a few ps, so it gets the smallest delay cell. The scan cell, HB4,
+# took 179 ps at SS into an SRAM address pin with room for 150 and missed setup by 41 ps
+# in sign-off (run r3b).
+set sram_delay_cell [env_or HOLD_ECO_SRAM_CELL HB1xp67_ASAP7_75t_R]
 
 proc worst_slack_at {pin delay scenes} {
   set worst ""
@@ -90,10 +94,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     if {[sram_endpoint $pin]} {
       set prefix hold_sram
+      set cell $sram_delay_cell
     } else {
       set prefix hold_scan
+      set cell $delay_cell
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+    insert_buffer -buffer_cell $cell -load_pins $loads \
       -buffer_name $prefix -net_name ${prefix}_net
     incr count
   }

@@ -332,7 +332,29 @@ boundary comparison, which fails twice:
    compare: FAIL, 2 findings
 
 Every other port of every mode and corner reads within -8.6 to +1.2 ps of flat timing.
-``ch1_cmd_ready`` drives the enables of slice 1's clock gates, the block's tightest input
-paths, and there the model's setup arc reads more than the 3 ps better than flat timing
-that the check allows. The cause has not been traced, so the views of main8 are not yet
-fit to hand off.
+The cause, traced on the views of main8 in sessions of their own: the worst flat setup
+path of ``ch1_cmd_ready`` (falling, into ``u_slice1.rq_count[0]``) runs through a full
+adder's CON to SN arc, an arc that starts at a cell's output pin. The router's model
+writer leaves out every path through such an arc, so the model kept the next worst path,
+into ``u_slice1.rq_count[2]``, 4.76 ps shorter: 3.27 ps of data delay and 1.50 ps of
+library setup, with 0.03 ps of table interpolation. With ``set_disable_timing -from CON
+-to SN`` on all 215 full adders, flat timing moved this one value and no other, to the
+model's. A one-adder netlist gave a model with no arc at all for the adder's input.
+
+Models padded for output-started arcs
+-------------------------------------
+
+Each model session now records every port's setup and hold slack (inputs) and early and
+late arrival (outputs), rise and fall, at input slews of 160 and 0 ps, once as timed and
+once with every arc that starts at an output pin disabled (found in the loaded Liberty:
+CON to SN of ``FAx1`` and ``HAxp5``). It enables them again and writes the model, which
+comes out byte for byte as without the step. ``scripts/views/pad_model.py`` then adds the
+larger of the two differences to the port's tables of that check, where the full timing
+is worse, writes ``lib/sorrento_ce_MODE_CORNER.shifts.tsv``, and fails where a timed port
+has no arc (new bad input ``views_pad/``). On main8's data the shifts were 4.76 ps on
+``ch1_cmd_ready`` setup and 0.86 to 0.90 ps on ``ch3_cmd_ready`` at SS in func, capture and
+shift, and the wrapper then read func SS setup within -0.5 to +0.2 ps of flat timing. On
+main7 ``make views``, ``make -j3 views-check`` and ``make views-bad-inputs`` passed with
+the padding (shifts up to 4.91 ps, on the fall side of ``ch1_cmd_ready`` hold at SS, which
+the port-level comparison had not shown). A port with arcs to several clocks gets one
+shift on every arc of the check.

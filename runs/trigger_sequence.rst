@@ -8,6 +8,9 @@ simulates both controllers on the routed netlist of run main7 with the layout's 
 SS and FF. It counts the pulses at the root pins ``u_clock_ctrl_a.u_root_or/Y`` and
 ``u_clock_ctrl_b.u_root_or/Y`` and at the tree input that each of them drives.
 
+The last run, trigger_main9 (last section), passes at both corners on the layout of run
+main9, with both defects below fixed. The sections up to it describe main7 and main8.
+
 The pairs are right at every trigger phase, back to back and around ``scan_en``, at both
 corners. The run still fails at both corners, for two reasons that the check without
 delays (``make check-clock-ctrl-netlist``) cannot see. At SS controller A passes a runt
@@ -311,3 +314,73 @@ tree, and the second misses hold by 6.4 ps at FF on ``u_redirect.u_req.p_addr[14
 reads short in every build. The step, recorded in ``runs/controller_inverter_cts.diff``,
 is the candidate fix for the next layout, together
 with closing that path.
+
+Run trigger_main9
+-----------------
+
+``make trigger-sequence`` within ``make signoff`` on the layout of run main9 (a clean
+checkout of ``0623f60``, 74 s at SS and about as long at FF) passes at both corners with 0
+failures, and ``tests/run_trigger_seq.sh`` on the same layout (run r3b's, whose
+controllers the hold stage of main9 left as they were) refused its four bad inputs. Two
+changes closed the two defects of main7 and main8:
+
+* After the tree, each controller's enable inverters take their clock from the net of the
+  AND gate that their enable drives, and the buffers left driving nothing are removed
+  (2 and 10 for controller A, 2 and 8 for B). At SS controller A's enables now change
+  while the AND gate's clock is low, and every window of test entry and exit passes; the
+  runt and late-pulse items are gone.
+* Capture counts a trigger only a cycle after the synchronized ``test_mode``, so
+  ``test_mode`` and ``scan_en`` rising together never read as capture. The 12 windows of
+  triggers from one cycle before to four after ``test_mode`` rises (rule switch) pass at
+  both corners for both controllers.
+
+================================= =========== =========== =========== ===========
+Figure                            A, SS       B, SS       A, FF       B, FF
+================================= =========== =========== =========== ===========
+port to root, functional (ps)     111         108         60          59
+same path summed in the SDF (ps)  112.1       108.6       61.1        59.2
+tclk to root in shift (ps)        296         291         142         140
+pair period (ps)                  714         1,428       714         1,428
+high, low, high (ps)              365/349/365 725/703/725 360/354/360 716/712/716
+trigger to first pulse (ps)       2,088-2,797 4,302-5,725 2,081-2,790 4,265-5,688
+pair windows passed               161 of 161  304 of 304  161 of 161  304 of 304
+failures                          0           0           0           0
+================================= =========== =========== =========== ===========
+
+Outside the procedure, recorded only: ``scan_en`` rising within six cycles of a trigger
+still merges the pair with the first tclk pulse (pulses of 5.3 to 5.4 ns for B), and
+``test_mode`` falling 3 to 4 cycles after a trigger of B cuts a pulse to 144 or 216 ps at
+SS. *Sorrento-CE integration notes*, section Test, asks for six cycles after the last
+trigger before either.
+
+Controller A at SS, trigger on the clock edge, one column every 89 ps:
+
+.. code-block:: text
+
+   mclk       #####____####____####____####____####____####____####____####____####___
+   trig_a     _________################################_______________________________
+   gate_a     _________________________________####____####___________________________
+   root_a     __________________________________####____####__________________________
+   tree_a     __________________________________####____####__________________________
+
+       332367  trig_a   1
+       334640  root_a   1
+       335005  root_a   0
+       335354  root_a   1
+       335719  root_a   0
+
+Controller B at SS, trigger on the clock edge, one column every 178 ps:
+
+.. code-block:: text
+
+   hclk       #####____####____####____####____####____####____####____####____####___
+   trig_b     _________################################_______________________________
+   gate_b     _________________________________####____####___________________________
+   root_b     _________________________________####____####___________________________
+   tree_b     _________________________________####____####___________________________
+
+      1660050  trig_b   1
+      1664467  root_b   1
+      1665192  root_b   0
+      1665895  root_b   1
+      1666620  root_b   0

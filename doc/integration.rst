@@ -7,15 +7,27 @@ edge and the AHB-Lite fabric on the north edge of its west arm. Its northeast
 quarter is left as a notch for the media-management processor. What the block
 expects from each neighbour at the protocol level is listed in *Sorrento-CE
 interface*, section Integration requirements. These notes cover the rest of
-what you need to place it in the chip.
+what you need to place the block in the chip and to test it there. Chip
+integration takes the block from its hand-off views alone (section Hand-off
+views).
 
-Placement and pins
-------------------
+Every figure below names the run that made it. Run main9 is ``make signoff``
+(layout, project checks, trigger sequence, views) and the whole sign-off run
+from a clean checkout of commit ``0623f60``. It is recorded in *Sign-off runs*,
+*Block views for chip integration* and *Capture trigger sequence with layout
+delays*, and its layout's closure in *Closure of the read-credit RTL*.
+
+Outline and pins
+----------------
 
 The outline is an L with the notch in the northeast quarter. Its box is
 297.216 by 293.76 um, fixed at RTL freeze, and the notch is the quarter of the
 box north of y = 146.88 um and east of x = 148.608 um. The L covers 65,483 um2
-and the die area of the box is 87,310 um2. Pins are on these edges only.
+and the die area of the box is 87,310 um2. The abstract gives the L by
+obstructions on M1 to M7 over the L, with the notch open on every layer, and
+its ``SIZE`` is the box.
+
+Signal pins sit on these edges only:
 
 .. list-table::
    :header-rows: 1
@@ -25,17 +37,24 @@ and the die area of the box is 87,310 um2. Pins are on these edges only.
      - Pins
    * - South
      - ``ch0_`` to ``ch3_`` from west to east, in the controller's channel
-       order, each under its staging pair (about 13.6 pins a micron on M5 and
-       M7)
+       order, each under its staging pair, on M3 and M5
    * - West
      - ``hdr_req_`` on the west arm, ``hdr_rwd_`` and ``hdr_ready`` on the
-       south arm
+       south arm, on M4 and M6
    * - North of the west arm
      - ``ahb_``, ``test_mode``, ``test_trig_a``, ``test_trig_b``,
        ``scan_en``, ``scan_in``, ``scan_out``, ``fclk``, ``tclk``,
-       ``frst_n``
-   * - Notch's west edge, at the inner corner
-     - ``mclk``, ``hclk``, ``por_n``, ``mrst_n``, ``hrst_n``
+       ``frst_n``, on M3 and M5
+   * - Notch's vertical edge, at the inner corner
+     - ``mclk``, ``hclk``, ``por_n``, ``mrst_n``, ``hrst_n`` on M4, standing
+       0.1 um back from the edge, so the chip's wire runs 0.1 um into the box
+       to reach them
+
+The table below is written by ``make pin-table`` from the abstract of the
+views of run main9, one row for each port and edge, with the span of its pins
+along that edge.
+
+.. include:: integration_pins.rst
 
 Signal routing inside the block uses M1 to M7. M8 and M9 carry the block's
 power straps, so chip routing over the block must stay off them.
@@ -43,15 +62,49 @@ power straps, so chip routing over the block must stay off them.
 Clocks
 ------
 
-mclk (1.4 GHz) and hclk (700 MHz) must come from the same PLL with their rising
-edges aligned at the block's ports. The block's trees reach their sinks within
-380 ps of the port with at most 60 ps of skew, and the Liberty view gives the
-mean insertion delay. The port budgets (290 ps on the channel ports, 640 ps on
-the header ports, 1.25 ns on AHB-Lite) are taken from that mean arrival, so the
-chip's clock to the channel controllers and the CXL controller must be balanced
-to it. fclk (400 MHz) is asynchronous to both and all its crossings are inside
-the block. tclk (100 MHz) comes from the chip test controller and is used only
-in ``shift``, and on the fclk domain in ``capture``.
+mclk (1.4 GHz) and hclk (700 MHz) must come from the same PLL with their
+rising edges aligned at the block's ports. fclk (400 MHz) is asynchronous to
+both and all its crossings are inside the block. tclk (100 MHz) comes from the
+chip test controller and clocks every domain in ``shift`` and the fclk domain
+in ``capture``.
+
+Each clock's tree starts at its port. Balance the chip's clocks to the
+channel controllers and the CXL controller against these insertion delays from
+the port to the block's registers and SRAMs (``make check-clock-tree``, run
+main9, func mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS, earliest to latest
+     - FF, earliest to latest
+     - Limit
+   * - mclk
+     - 304.9 to 337.7 ps
+     - 191.2 to 212.1 ps
+     - 380 ps insertion, 60 ps skew
+   * - hclk
+     - 247.5 to 256.5 ps
+     - 156.1 to 166.1 ps
+     - 380 ps insertion, 60 ps skew
+
+The Liberty models carry each tree's insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on the clock pin, for each mode and corner, and the
+chip must time them with propagated clocks.
+
+Port budgets
+------------
+
+The budgets are the specification's, counted from the mean clock arrival at
+the block's registers, not from the port: 290 ps each way on the channel
+ports, 640 ps on the header ports, 1.25 ns on AHB-Lite in ``func``, and 4.0 ns
+on ``scan_in`` and ``scan_out`` in ``shift``. The hand-off SDC of each mode
+(section Hand-off views) names, for each clock, the register whose clock
+arrival stands for the mean, so a chip-level timer reads the budgets as the
+block's own sign-off does. The chip side of each port must fit in the period
+less the budget.
 
 Resets
 ------
@@ -66,39 +119,110 @@ mclk reset in mid-job needs the firmware recovery given in *Sorrento-CE
 interface*, section Recovery after an mclk reset. A channel controller that
 stays out of reset must still accept the second beat of a write whose first
 beat it took before the block's mclk reset. The alias window survives
-``mrst_n`` and ``frst_n``, so you set it again only after ``por_n``.
-
-Test
-----
-
-``test_mode`` is static, 0 in ``func`` and 1 in ``shift`` and ``capture``. The
-test controller may change ``scan_en`` only while tclk is low. The block has 16
-scan chains on ``scan_in`` and ``scan_out``. Each chain stays in one clock
-domain and is stitched by location in layout, so the order of the cells in a
-chain is known only from the final netlist. The scan ports are budgeted
-4.0 ns each way in ``shift``, 40% of the tclk period. In ``capture``, a rising edge on ``test_trig_a``
-gives one launch and
-one capture pulse of mclk, and one on ``test_trig_b`` does the same for hclk.
-The triggers are asynchronous, are ignored in ``shift``, and the two domains
-capture in separate patterns. The fclk domain captures on tclk.
+``mrst_n`` and ``frst_n``, so you set it again only after ``por_n``. What each
+reset clears and keeps is tabled in *Sorrento-CE interface*, section Resets.
 
 Power
 -----
 
-The grid is fed at 16 um bump footprints, 48 um apart both ways on each rail,
-each centred between two M9 straps of its net (27 for VDD and 27 for VSS; the
-feed points are in ``signoff/power_sources.toml``). The block's static drop
-limit of 2.5% a rail is measured from those footprints (run main8: VDD 2.45%,
-VSS 1.46%), so the package and bump drop must be budgeted at chip level on top
-of it. Sign-off reads 202.4 mW at TT in the workload test (run main8), of which
-the SRAMs are 138.9 mW: 78.9 mW from their typical-only models and 60 mW of the
-specification's per-SRAM estimates added on top, so the SRAM figures are
-estimates.
+VDD and VSS come in on the block's M9 straps at bump footprints 16 um square,
+48 um apart both ways on each rail, each centred between two M9 straps of its
+net: 27 bumps a rail, 162 feed points a rail in ``power_sources.toml`` of the
+views. The abstract gives the M8 and M9 straps as one power pin each and every
+feed point as a pin of its own. The block's static drop limit of 2.5% a rail
+is measured from those feed points, with ideal supplies there. The chip's
+package and bump drop comes on top of it, so the chip budget must leave the
+block its 2.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop, VDD, at the feed points
+     - see the README's targets table
+     - sign-off, run main9
+   * - Static drop, VSS, at the feed points
+     - see the README's targets table
+     - sign-off, run main9
+   * - Power at TT, workload test
+     - see the README's targets table
+     - sign-off, run main9
+
+The SRAM figures in the power are estimates: the SRAMs' typical-only models and
+the specification's per-SRAM estimates added on top of them (*Sorrento-CE
+specification*, section Power).
+
+Test
+----
+
+``test_mode`` is static: 0 in ``func``, 1 in ``shift`` and ``capture``.
+``scan_en`` is 1 in ``shift`` and 0 in ``capture``, and the test controller
+changes it only while tclk is low. The block has 16 scan chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``, each in one clock domain, stitched
+by location in layout (run main9, ``make check-scan`` shifted all 16):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Domain
+     - Flops a chain
+     - Note
+   * - 0 to 12
+     - mclk
+     - 1,916
+     -
+   * - 13
+     - mclk
+     - 1,909
+     - inverting
+   * - 14
+     - hclk
+     - 508
+     -
+   * - 15
+     - fclk
+     - 259
+     - inverting
+
+A load or unload takes 1,916 tclk cycles (19.2 us at 100 MHz). An inverting
+chain gives out the complement of what was shifted in. The order of the cells
+in a chain is known only from the final netlist of the views.
+
+Each pattern captures in one domain:
+
+- mclk: shift in with ``scan_en`` = 1, lower ``scan_en`` while tclk is low,
+  raise ``test_trig_a`` once. Controller A gives exactly two mclk pulses, one
+  to launch and one to capture, 2.1 to 2.8 ns after the trigger at SS (run
+  main9). Wait at least six mclk cycles after the trigger, then raise
+  ``scan_en`` and shift out.
+- hclk: as for mclk with ``test_trig_b``; its pair of hclk pulses comes 4.3 to
+  5.7 ns after the trigger, and the wait is six hclk cycles.
+- fclk: the fclk domain captures on a tclk pulse with ``scan_en`` = 0, through
+  its scan clock mux.
+
+The mclk and hclk domains capture in separate patterns. Triggers are
+asynchronous and ignored in ``shift``. Keep a trigger low for at least three
+cycles of its controller's clock after a rising edge, since a trigger that
+arrives while the pair is still going is lost. ``test_mode`` and ``scan_en``
+may rise together at test entry: capture counts only a cycle after the
+synchronized ``test_mode``, so no pair comes at entry (run main9, trigger
+sequence). Leave test mode from ``shift``, at least six cycles of each
+controller's clock after its last trigger: ``test_mode`` falling while a pair
+is under way cuts a pulse short (run main9, trigger sequence, recorded outside
+the procedure), and ``scan_en`` rising within six cycles of a trigger merges
+the pair with the first tclk pulse.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from a clean checkout.
+``make views`` builds the views from the routed layout into one folder, and
+``make views-check`` reads each of them back (*Block views for chip
+integration*).
 
 .. list-table::
    :header-rows: 1
@@ -107,17 +231,43 @@ The Makefile builds the hand-off views from a clean checkout.
    * - View
      - Contents
    * - GDS
-     - routed block with fill, merged with the standard-cell layouts
+     - routed block with fill, merged with the standard-cell layouts; the
+       SRAMs stay abstract cells, since the kit has no layout for them
    * - LEF
-     - abstract with pins, obstructions and power pins
+     - abstract: the L by obstructions on M1 to M7, pins on their edges and
+       layers, the M8 and M9 straps and the bump feed points as power pins
    * - Liberty
-     - timing model of the block at the slow and fast corners
+     - timing models for ``func``, ``shift`` and ``capture`` at SS, TT and FF,
+       with each tree's insertion delay, padded where the model writer leaves
+       out paths through the full adders' output-started arcs
    * - Netlist
-     - final Verilog netlist with scan chains
+     - routed netlist with and without supply pins
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics of the routed block; one file serves every corner, since the
+       kit has one set of extraction rules
    * - SDC
-     - constraints for ``func``, ``shift`` and ``capture``
+     - one self-contained file for each mode, read by a chip-level timer
+       without this repository
+   * - Power sources
+     - the bump feed points that sign-off took as the supplies
 
-The README gives the sign-off state of the views. Until the block signs off,
-the misses are listed with their figures in ``signoff/pending``.
+Read the models with propagated clocks, derate the block's instance as its SDC
+derates every cell (0.95 early, 1.05 late), and bound or false-path the ports
+that a mode does not run as the block's SDC does: ``scan_out`` in ``func``,
+every functional port in ``shift``, and the AHB ports and ``scan_out`` in
+``capture``.
+
+What was not checked
+--------------------
+
+- No chip top has been built with the views: pin access is checked only by the
+  clear lane from each pin to the edge, and the chip-level timing only by the
+  wrapper that registers every port.
+- The TT timing models are written but not compared with flat timing; SS and
+  FF are.
+- The SRAMs have typical-only timing and no layout; their timing, power and
+  drop are estimates.
+- The drop is static only, with ideal supplies at the feed points.
+- The trigger sequence is simulated with the layout's delays, not in silicon,
+  and without the chip's test controller.
+- The scan chains were shifted in simulation; no ATPG patterns were written.

@@ -685,8 +685,9 @@ Macro pin edges face logic, channels between facing pin edges are at least
      -
 
 A staging pair is 43.4 um wide, so a channel's 589 pins come to about 13.6 a
-micron. They use the two vertical pin layers M5 and M7, whose tracks give
-about 36 a micron.
+micron. As built, the south and north pins stand on M3 and M5 and the west and
+notch pins on M4 and M6 (the abstract of the views; *Sorrento-CE integration
+notes*, section Outline and pins).
 
 Clock trees
 -----------
@@ -721,6 +722,15 @@ and the trunks run on M5 to M7 with double spacing. The SRAM clock pins hang
 on the register tree rather than on a separate macro tree, which would spread
 them from the registers by much more than the skew limit. The macro pins'
 share of the tree rests on the typical-only SRAM model and is an estimate.
+
+As built, the tree step detaches the 20 SRAM clock pins, builds both trees of
+SLVT buffers (BUFx4 to BUFx12f, a BUFx16f root) to a 45 ps skew target, and then
+gives each SRAM a leaf buffer of its own beside its clock pin, a copy of the
+nearest register leaf driven from the same branch. Each controller's enable
+inverters then take their clock from the net of the AND gate that their enable
+drives (section Clock controllers). In run main9 (``make check-clock-tree``,
+func) mclk reaches its sinks in 304.9 to 337.7 ps at SS and 191.2 to 212.1 ps at
+FF, and hclk in 247.5 to 256.5 ps and 156.1 to 166.1 ps.
 
 Power
 -----

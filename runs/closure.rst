@@ -211,3 +211,27 @@ gcell edges, each one track over with free tracks on other layers, lie over the 
 bank, where the detailed router had cleared every overflow so far; the flow's limit went
 from 4 to 12 for it, and detailed routing left 0 violations.
 
+r3b and the SRAM padding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r3b is r3 with the overflow limit raised: detailed routing left 0 violations, the hold
+stage padded 307 endpoints (172 scan inputs and ports, 150 SRAM inputs by its count of
+load pins, 135 SRAM inputs in its first round), and the flow read +58.3 ps of setup at the
+end. Sign-off's slack and electrical checks (``--only slack,electrical -j 6``, 819 s)
+missed setup by 40.8 ps in func and capture at SS, at four SRAM address pins of slice 1's
+staging pair, from ``u_slice1.rx_tag[7]``:
+
+.. code-block:: text
+
+   hold63383/Y (BUFx3_ASAP7_75t_SL)            0.0486   0.8225 v
+   hold_sram87154/Y (HB4xp67_ASAP7_75t_R)     0.1794   1.0020 v
+   u_slice1.u_stage_hi.u_ram/addr_in[6]                 1.0027 v
+   -0.0408   slack (VIOLATED)
+
+The hold stage had put its scan delay cell, an HB4, on the SRAM pin, which took 179 ps at
+SS into the pin's 5.2 fF with setup room of 150 ps by the router's reading. An SRAM input
+lacks a few ps of hold, so the stage now gives SRAM inputs the smallest delay cell, HB1
+(commit ``0623f60``). Rerun from the routed database of r3b (run r4, the hold stage only),
+sign-off's slack and electrical checks passed (936 s): setup +40.8 ps and hold +9.8 ps as
+the worst over all modes and corners. The same commit built from an empty folder gave the
+same DEF at global route and after routing, and is the layout of run main9.

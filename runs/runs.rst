@@ -23,6 +23,11 @@ rc2            a16f537    GDS            +93.0     0         -2.6      3 [2]_   
 fz2            b06281d    global route   -102.1    -10.04    -42.5     4         n/a     n/a          closure.rst
 rc3            a16f537    GDS            +72.0     0         -20.0     2 [2]_    0       43,687       closure.rst
 main8          f6b597a    GDS, sign-off  +72.0     0         -20.0     2 [2]_    0       43,687       closure.rst, signoff.rst
+r1             af9dd76    global route   -87.1     -9.21     -58.5     9         n/a     n/a          closure.rst
+r2             af9dd76    global route   -111.0    n/a       -21.8     12        n/a     n/a          closure.rst
+r3             af9dd76    global route   -3.5      -4.52     -40.8     11        n/a     n/a          closure.rst
+r3b            dcdb22a    GDS            +58.3     0         -0.8      11 [2]_   0       n/a          closure.rst
+main9          0623f60    GDS, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       closure.rst, signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -51,3 +56,12 @@ Timer readings against sign-off).
 Run main7 rebuilt the layout from an empty build folder on a new machine at commit
 ``b06281d`` and repeated main4 in every figure read. Its whole sign-off run gives SIGNOFF
 PASS, with the four constraint audits judged for the first time on the routed block.
+
+Runs r1 to r3 took the re-read and controller fixes to layout (*Closure of the read-credit
+RTL*, section Re-read count and controller fixes). Run r3b is r3 routed with the overflow
+limit raised; sign-off's slack check on it missed setup by 40.8 ps at four SRAM address
+pins, each behind an HB4 that the hold stage had added. With the smallest delay cell
+there, the hold stage of the same routed layout gave main9's layout (built first as
+r4 from r3b's routed database, then from an empty build folder at ``0623f60``, with the
+same DEF at every stage).
+

@@ -18,12 +18,13 @@ fz1              ``b06281d``  as main7        3         -40.7 ps  -72.5 ps  stop
 rc2              ``a16f537``  channels closed 3         -5.2 ps   -66.5 ps  0 DRC    +93.0 / -2.6 ps
                               to the placer,
                               ports timed
-                              against the tree
+                              against the
+                              tree
 fz2              ``b06281d``  as rc2          4         -102.1 ps -42.5 ps  stopped  n/a
-rc3              ``a16f537``  rc2, hold      2         +0.2 ps   -58.6 ps  0 DRC    +72.0 / -20.0 ps
+rc3              ``a16f537``  rc2, hold       2         +0.2 ps   -58.6 ps  0 DRC    +72.0 / -20.0 ps
                               repaired to
                               zero slack
-main8            ``f6b597a``  rc3, bumps on  2         +0.2 ps   -58.6 ps  0 DRC    +72.0 / -20.0 ps
+main8            ``f6b597a``  rc3, bumps on   2         +0.2 ps   -58.6 ps  0 DRC    +72.0 / -20.0 ps
                               the strap grid
 ================ ============ =============== ========= ========= ========= ======== ===============
 

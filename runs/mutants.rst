@@ -6,14 +6,14 @@ and needs the bench to catch 26 and 14 of them. Both runs below were made with
 ``signoff run signoff/sorrento_ce.toml --only bench,mutants -j 4`` (the first with
 ``--only mutants``) on the frozen RTL.
 
-========= ========== =================== =================== ========= ==========
-Run       Bench at   All modules         Control logic       Survivors Time
-========= ========== =================== =================== ========= ==========
-mut       ``4219a54`` 26 caught of 30    15 caught of 20     9         1,049 s
-mut2      ``885b80d`` 29 caught of 30    19 caught of 20     2         875 s
-mut3a     see mut3   30 caught of 30     19 caught of 20     1         1,591 s
-mut3      see mut3   30 caught of 30     20 caught of 20     0         1,813 s
-========= ========== =================== =================== ========= ==========
+========= =========== =================== =================== ========= ==========
+Run       Bench at    All modules         Control logic       Survivors Time
+========= =========== =================== =================== ========= ==========
+mut       ``4219a54`` 26 caught of 30     15 caught of 20     9         1,049 s
+mut2      ``885b80d`` 29 caught of 30     19 caught of 20     2         875 s
+mut3a     see mut3    30 caught of 30     19 caught of 20     1         1,591 s
+mut3      see mut3    30 caught of 30     20 caught of 20     0         1,813 s
+========= =========== =================== =================== ========= ==========
 
 All pass the bars. Ten draws of each run were set aside by the command's own rule (a
 change only to a RAM's idle pins, unused reads, word order or scan mode) and drawn

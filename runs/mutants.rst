@@ -13,6 +13,7 @@ mut       ``4219a54`` 26 caught of 30     15 caught of 20     9         1,049 s
 mut2      ``885b80d`` 29 caught of 30     19 caught of 20     2         875 s
 mut3a     see mut3    30 caught of 30     19 caught of 20     1         1,591 s
 mut3      see mut3    30 caught of 30     20 caught of 20     0         1,813 s
+mut4      ``1e5f863`` 30 caught of 30     19 caught of 20     1         1,288 s
 ========= =========== =================== =================== ========= ==========
 
 All pass the bars. Ten draws of each run were set aside by the command's own rule (a
@@ -133,3 +134,39 @@ Two checks fail on the design. ``tests/run_bench.sh`` runs them after the list f
   that comes while the channel's last one still waits is lost. A probe bound into the
   bank in a scratch build counted 49 lost reports in a run with 49 missing re-reads
   (job 0, before the run moved to job 3).
+
+mut4
+----
+
+Run mut4 is ``signoff run signoff/sorrento_ce.toml --only lock,design,bench,coverage,mutants
+-j 5`` (CI's function run) in a clean checkout of ``1e5f863``: the RTL of run main9 (the
+re-read count of ``c1d3236`` and the capture start of ``af9dd76``), the bench of
+``0951327`` and the set-reset flop model of ``1e5f863``. Bench, coverage and mutants pass:
+30 of 30 and 19 of 20, one draw of each group set aside by rule and one control draw
+proved equivalent.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 416 s
+   PASS  coverage     3 of 3 items passed, 445 s
+   PASS  mutants      2 of 2 items passed, 1288 s
+         note: survivor 110 (control): rtl/job_ctrl.sv:534: 'rr_add[j] != '0' stuck at 0, in the logic of u_job_ctrl.reread_count
+
+The survivor stops one job's re-read count. The bench compares the count with the lines
+read again only for the flooded job of ``+test=ratelat``; for the other jobs no run checks
+the count. A check of every job's count against the lines that the channels saw read
+again since START was tried and dropped: a swap or a rewrite reads a line twice without a
+re-read (the swap run's job 0 read 16,385 lines again and counted one re-read), so the
+bench needs the reference model to predict re-reads. That better test is open.
+
+Before the model fix, the whole run main9 (*Sign-off runs*) stopped its mutants check with
+an error: with no mutant on, ``+test=sweep +verilator+rand+reset+2 +verilator+seed+7``
+failed on the RTL as sign-off's synthesis front end reads it, with channels sending reads
+for 15 mclk cycles into the power-on reset. The bench's model of ``DFFASRHQNx1`` acted on
+the edges of its set and reset only, so a controller's test-side enable that powered up at
+1 under a set held low from time 0 stayed at 1 and kept mclk off. The cell acts on the
+level; the model now applies a held set or reset 1 ps in (commit ``1e5f863``). Rebuilt with
+the fixed model, the same harness passes seed 7. Seeds 1 to 40 in that harness leave one
+failure, seed 32: two channels hold a command one mclk cycle past the six that the bench
+allows into the power-on reset. Not traced; listed in the README.
+

@@ -142,14 +142,14 @@ block its 2.5%.
      - Value
      - Run
    * - Static drop, VDD, at the feed points
-     - see the README's targets table
-     - sign-off, run main9
+     - 2.26% (15.8 mV of 0.7 V)
+     - sign-off ir, main9
    * - Static drop, VSS, at the feed points
-     - see the README's targets table
-     - sign-off, run main9
+     - 1.40% (9.8 mV)
+     - sign-off ir, main9
    * - Power at TT, workload test
-     - see the README's targets table
-     - sign-off, run main9
+     - 202.4 mW on main8's layout
+     - sign-off power, main8 (*Power of the routed block*)
 
 The SRAM figures in the power are estimates: the SRAMs' typical-only models and
 the specification's per-SRAM estimates added on top of them (*Sorrento-CE

@@ -1,8 +1,8 @@
 Sign-off runs
 =============
 
-Five whole runs of the sign-off command were made to the end, with four or five cores,
-and partial runs (``--only``) between layouts.
+Six whole runs of the sign-off command were made, with four to six cores, and partial runs
+(``--only``) between layouts.
 
 run2
 ----
@@ -299,3 +299,86 @@ pass too. Outside ``make signoff``, the trigger sequence with the layout's delay
 (*Capture trigger sequence with layout delays*, run trigger_main8) and the boundary
 comparison of the block's views fails by 4.8 ps (*Block views for chip integration*, run
 views_main8).
+
+main9
+-----
+
+The layout of the RTL with the re-read count and capture-start changes (``c1d3236``,
+``af9dd76``) and the flow of *Closure of the read-credit RTL*, section Re-read count and
+controller fixes, built by ``make signoff`` in a clean checkout of ``0623f60`` with an
+empty build folder: the layout to GDS (the same DEF as run r4 at every stage), the
+pictures, every project check, the trigger sequence and the views with their read-back,
+which all pass (``MAKE_SIGNOFF_EXIT 0``). The whole run was then made in the same
+checkout with ``signoff run signoff/sorrento_ce.toml --record -j 6``, beside the views.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  structure    7 of 7 items passed, 103 s
+   PASS  grid         7 of 7 items passed, 179 s
+   PASS  equiv        6 of 6 items passed, 751 s
+   PASS  lvs          7 of 7 items passed, 1176 s
+   PASS  crossings    12 of 12 items passed, 1316 s
+   PASS  rtl          6 of 6 items passed, 1756 s
+   PASS  bench        18 of 18 items passed, 2032 s
+   ERROR mutants      0 of 1 items passed, 2222 s
+           error run: with no mutant on, run test=sweep,verilator+rand+reset+2,verilator+seed+7 of sorrento_ce_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR at mclk cycle 6: cha...
+   PASS  macros       11 of 11 items passed, 2222 s
+   PASS  parasitics   3 of 3 items passed, 2621 s
+   PASS  electrical   19 of 19 items passed, 2622 s
+   PASS  slack        54 of 54 items passed, 2639 s
+   PASS  corners      14 of 14 items passed, 2640 s
+   PASS  power        5 of 5 items passed, 3035 s
+   PASS  coverage     3 of 3 items passed, 3485 s
+   PASS  ir           2 of 2 items passed, 4413 s
+           note: static, with ideal supplies: VDD at the 162 points of power.sources; VSS at the 162 points of power.sources
+   PASS  gatesim      24 of 24 items passed, 4514 s
+   PASS  routing      6 of 6 items passed, 4572 s
+   PASS  drc          3 of 3 items passed, 5352 s
+   (the constraint audits clocks, sdc, constrained and exceptions were still running here)
+
+Worst slack over all paths by mode and corner (``worst`` rows of timing/MODE/CORNER/sta.tsv):
+
+============== ============= ============= ============= ============= ============= =============
+Mode           Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold SS (ps)  Hold TT (ps)  Hold FF (ps)
+============== ============= ============= ============= ============= ============= =============
+func           +40.8         +152.8        +200.3        +23.2         +15.3         +9.8
+capture        +40.8         +149.9        +198.7        +23.2         +15.3         +9.8
+shift          +69.8         +287.6        +406.9        +23.2         +15.3         +9.8
+============== ============= ============= ============= ============= ============= =============
+
+Against main8, setup lost 22.8 ps at SS in func and capture, at the SRAM address paths
+that the hold padding and the Req tables' shared address nets set (*Closure of the
+read-credit RTL*), and hold held at +9.8 ps. The static drop at the bump feed points is
+2.26% on VDD and 1.40% on VSS (main8: 2.45% and 1.46%).
+
+The mutants check stopped with an error before drawing a mutant: with no mutant on, the
+bench run ``+test=sweep +verilator+rand+reset+2 +verilator+seed+7`` failed on the RTL as
+the check reads it, from a fault of the bench's model of the set-reset flop at power-up
+(*Mutant runs*, section mut4). With the model fixed (``1e5f863``), run mut4 passes bench,
+coverage and mutants on the same RTL: 30 of 30 and 19 of 20.
+
+The project checks in ``make signoff`` of the same checkout:
+
+.. code-block:: text
+
+   check: ok   starting utilization 62.6% (target 63%, within 2 points)
+   check: ok   placed utilization of the L 65.1% (cells 18737 um2, macros 23876 um2, L 65483 um2)
+   clock_tree: func slow: mclk: latest sink u_job_ctrl.g_table[1].u_tab_rwd.u_ram/clk at 337.7 ps, earliest u_slice0.wq_meta[2][21]$_DFFE_PP_/CLK at 304.9 ps
+   clock_tree: func fast: mclk: latest sink u_tracker_bank.release_q$_DFF_P_/CLK at 212.1 ps, earliest u_slice0.wq_meta[2][21]$_DFFE_PP_/CLK at 191.2 ps
+   check-clock-tree: PASS
+   vt: PASS SLVT share 16.9%, limit 28%
+   SCAN_SHIFT PASS: 16 chains shift
+   CLOCK_CTRL_NETLIST PASS
+   XCHECK PASS: no control output unknown in 200 mclk cycles after reset
+   shift_exceptions: 4 hold false paths, 470 endpoints: 458 load their scan input in shift, 12 are first stages that feed only those
+   power_sources: PASS 324 feed points agree with the layout
+   equiv: build/layout/5_2_hold.v equals the RTL
+   trigger-sequence: PASS at slow fast
+   views-check: PASS

@@ -358,3 +358,47 @@ main7 ``make views``, ``make -j3 views-check`` and ``make views-bad-inputs`` pas
 the padding (shifts up to 4.91 ps, on the fall side of ``ch1_cmd_ready`` hold at SS, which
 the port-level comparison had not shown). A port with arcs to several clocks gets one
 shift on every arc of the check.
+
+
+Run views_main9
+---------------
+
+``make views`` and ``make -j3 views-check`` within ``make signoff`` in the clean checkout
+of ``0623f60`` (the layout of run main9) built every view and passed every read-back: the
+GDS and abstract checks, the boundary comparison, and the endpoints under the flattened
+and the sign-off SDC. The models needed no padding on this layout (0 shifts in all nine).
+The same views built from run r4's identical layout gave the same abstract byte for byte.
+The boundary comparison, signed as above (positive: the model reads better):
+
+======= ====== ====================== ===== ===== ========================== ==========================
+Mode    Corner Check                  Ports Mean  Lowest (port)              Highest (port)
+======= ====== ====================== ===== ===== ========================== ==========================
+func    SS     input setup            1,249 +0.0  -1.5 (ch2_cmd_ready)       +0.6 (ch3_rdata[247])
+func    SS     input hold             1,249 +0.6  -4.7 (ch1_cmd_ready)       +1.5 (ahb_hwdata[2])
+func    SS     clock to output, late  1,340 +0.5  -0.3 (ahb_hrdata[5])       +1.3 (ahb_hreadyout)
+func    SS     clock to output, early 1,340 -0.9  -13.4 (ahb_hrdata[8])      -0.1 (ch0_cmd_addr[23])
+func    FF     input setup            1,249 +0.0  -2.8 (ch1_cmd_ready)       +0.5 (ch3_rdata[123])
+func    FF     input hold             1,249 +0.2  -3.1 (ch0_cmd_ready)       +0.4 (ahb_hwdata[5])
+func    FF     clock to output, late  1,340 -0.1  -0.3 (ch3_wdata[6])        +0.2 (ahb_hresp)
+func    FF     clock to output, early 1,340 -0.4  -7.1 (ahb_hrdata[8])       +0.0 (ch1_cmd_addr[6])
+shift   SS     input setup            16    +0.2  -0.1 (scan_in[10])         +0.6 (scan_in[6])
+shift   SS     input hold             16    +1.1  +0.7 (scan_in[6])          +1.2 (scan_in[9])
+shift   SS     clock to output, late  16    +0.8  +0.3 (scan_out[1])         +1.1 (scan_out[15])
+shift   SS     clock to output, early 16    -0.7  -1.2 (scan_out[14])        -0.1 (scan_out[3])
+shift   FF     input setup            16    +0.1  +0.0 (scan_in[2])          +0.6 (scan_in[6])
+shift   FF     input hold             16    +0.2  -0.1 (scan_in[6])          +0.4 (scan_in[15])
+shift   FF     clock to output, late  16    -0.1  -0.3 (scan_out[1])         +0.2 (scan_out[15])
+shift   FF     clock to output, early 16    -0.2  -0.4 (scan_out[10])        +0.0 (scan_out[0])
+capture SS     input setup            1,203 +0.0  -1.5 (ch2_cmd_ready)       +0.6 (ch3_rdata[247])
+capture SS     input hold             1,203 +0.5  -4.8 (ch1_cmd_ready)       +0.7 (ch2_rdata[253])
+capture SS     clock to output, late  1,305 +0.4  -0.1 (ch1_cmd_addr[25])    +0.6 (ch3_wdata[6])
+capture SS     clock to output, early 1,305 -0.9  -1.2 (ch3_wdata[47])       -0.1 (ch0_cmd_addr[6])
+capture FF     input setup            1,203 +0.0  -2.8 (ch1_cmd_ready)       +0.5 (ch3_rdata[123])
+capture FF     input hold             1,203 +0.1  -3.2 (ch0_cmd_ready)       +0.2 (ch3_rdata[202])
+capture FF     clock to output, late  1,305 -0.1  -0.4 (ch3_wdata[6])        +0.0 (ch0_wdata[254])
+capture FF     clock to output, early 1,305 -0.4  -0.5 (ch2_wdata[41])       +0.0 (ch1_cmd_addr[6])
+======= ====== ====================== ===== ===== ========================== ==========================
+
+The largest differences are again the early clock-to-output of the AHB read data in func,
+which the model reads early (safe for hold at the top), and ``ch1_cmd_ready`` hold at SS,
+which it reads 4.7 ps worse than flat.

@@ -20,9 +20,13 @@ count (commit ``c1d3236``) and the clock controllers' capture start
 net (``c14413a``). ``make signoff`` built the layout and ran every project
 check, the trigger sequence (*Capture trigger sequence with layout delays*,
 section Run trigger_main9) and the views with their read-back (*Block views for
-chip integration*) on it. Sign-off's bench, coverage, mutants and gatesim
-checks in main9 run the twelve bench runs with the stricter run ratelat (commit
-``0951327``). Setup and hold slacks come from run r4, a slack-only run on an
+chip integration*) on it. Sign-off's bench, coverage and gatesim checks in
+main9 run the twelve bench runs with the stricter run ratelat (commit
+``0951327``). Its mutants check stopped with an error on the bench's model of
+the set-reset flop; run mut4 (*Mutant runs*, section mut4) ran bench, coverage
+and mutants on the same RTL with the model fixed (commit ``1e5f863``) and
+passed, with one control survivor in the re-read count, so where a status
+below says that a bench run passes in main9, mut4 passed it too. Setup and hold slacks come from run r4, a slack-only run on an
 identical layout (*Closure of the read-credit RTL*, section r3b and the SRAM
 padding). Figures of earlier runs (main8 and mut3, both of the read-credit RTL)
 are kept where no later record gives them. The unit tests under ``tests/unit``

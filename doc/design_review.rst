@@ -387,6 +387,11 @@ Move protocol.
 Open items
 ----------
 
+Control mutant 110 of run mut4 survives: it stops the re-read count of one job, and the
+bench holds the count to the lines read again only for the job that ``+test=ratelat``
+floods. A check of every job's count needs the reference model to predict re-reads,
+since a swap or a rewrite reads a line twice without one (*Mutant runs*, section mut4).
+
 The workload run took 65,700 cycles on the read-credit RTL against the target
 of 66,000 in the goals check of main8, so 300 cycles of margin remained, and
 the goals check passes in main9. A slower start of the first reads or a longer

@@ -214,8 +214,9 @@ record gives their results.
        routed block in func, shift and capture. ``make
        check-shift-exceptions``: every endpoint of the shift-mode hold false
        paths loads its scan input in shift.
-     - All four checks pass in main9 in every mode (*Sign-off runs*, section
-       main9). ``make check-shift-exceptions`` passes on main9 with 470
+     - All four checks passed in main8 in every mode; in main9 they were still
+       running when this was written (*Sign-off runs*, section main9). ``make
+       check-shift-exceptions`` passes on main9 with 470
        endpoints, 458 scan inputs and 12 synchronizer first stages.
    * - 11
      - From a root at the middle of the south edge the far sinks are about
@@ -246,9 +247,9 @@ record gives their results.
        macros checks, and its goal of at most 87,320 um2 of die area.
      - ``make check-floorplan`` passes on main9, with 62.6% starting and
        65.1% placed utilization of the fixed 297.216 by 293.76 um outline,
-       20 macros upright or mirrored and 10.0 um channels. Placement, macros
-       and goals pass in main9 (*Sign-off runs*, section main9). The outline
-       gave 87,310 um2 of die area in main8.
+       20 macros upright or mirrored and 10.0 um channels. Placement and macros
+       pass in main9 (*Sign-off runs*, section main9); the goals check passed
+       in main8, with 87,310 um2 of die area for the same outline.
    * - 13
      - About 95 mW on 0.057 mm2 fed at single points 50 um apart reads about
        2.7% static drop against 2.5%.
@@ -394,7 +395,7 @@ since a swap or a rewrite reads a line twice without one (*Mutant runs*, section
 
 The workload run took 65,700 cycles on the read-credit RTL against the target
 of 66,000 in the goals check of main8, so 300 cycles of margin remained, and
-the goals check passes in main9. A slower start of the first reads or a longer
+main9's bench gave the same 65,700 cycles. A slower start of the first reads or a longer
 tail after the last release would use that margin up. The run ratelat gave
 64.59 cycles a move on the read-credit RTL at 420 cycles of read latency
 against its bound of 65 (*Workload assembly time*, section Bench run ratelat).

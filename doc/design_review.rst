@@ -395,7 +395,7 @@ since a swap or a rewrite reads a line twice without one (*Mutant runs*, section
 
 The workload run took 65,700 cycles on the read-credit RTL against the target
 of 66,000 in the goals check of main8, so 300 cycles of margin remained, and
-main9's bench gave the same 65,700 cycles. A slower start of the first reads or a longer
+the bench of run mut4 on main9's RTL gave the same 65,700 cycles. A slower start of the first reads or a longer
 tail after the last release would use that margin up. The run ratelat gave
 64.59 cycles a move on the read-credit RTL at 420 cycles of read latency
 against its bound of 65 (*Workload assembly time*, section Bench run ratelat).

@@ -25,7 +25,9 @@ a controller's enable power up wrong in one random power-up state (*Mutant runs*
 mut4). With the model fixed (commit `1e5f863`), run mut4 passes bench, coverage and
 mutants on the same RTL. The block is therefore not signed off by a whole run yet. The release run (`make signoff`, then `signoff run
 signoff/sorrento_ce.toml --release` from a clean checkout) is the next step; it compares
-its figures with `runs/signoff.csv`, which main9 renewed.
+its figures with `runs/signoff.csv`, whose size, placement, routing, slack and bench
+figures a run with `--record` renewed on main9's layout (power, timed endpoints and
+exceptions still hold main8's).
 
 ## Targets and results
 
@@ -69,8 +71,7 @@ the routed netlist with the RTL, the controllers' trigger sequence with the layo
 delays at SS and FF (0 failures; *Capture trigger sequence with layout delays*, run
 trigger_main9), and the hand-off views with every read-back (*Block views for chip
 integration*, run views_main9). `signoff/pending` is empty. The whole sign-off run is
-described above and in *Sign-off runs*, section main9; `runs/signoff.csv` holds the
-figures that sign-off recorded for this layout.
+described above and in *Sign-off runs*, section main9.
 
 Since main8 the RTL has three post-freeze changes, each for a failing test or check and
 named in its commit: the re-read count (`c1d3236`: every channel's report counts, the

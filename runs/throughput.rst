@@ -172,14 +172,14 @@ names a copy of that slice in place of ``rtl/chan_slice.sv``:
 
 .. code-block:: text
 
-   DESIGN_JSON=design_frozen.json BUILD=/var/cache/helper_bench/frozen BENCH_OPEN=/dev/null \
+   DESIGN_JSON=design_frozen.json BUILD=build/frozen BENCH_OPEN=/dev/null \
      RUNS=ratelat tests/run_bench.sh
    bench: verilator test=ratelat   FAIL  9.6 s ratelat_move_cycles 80.29 ratelat_job_cycles 216390
        ERROR at mclk cycle 45568: 80.29 cycles a move at 420 cycles of read latency, over 65.0
    bench: fourstate test=ratelat   FAIL  5.4 s ratelat_move_cycles 80.29 ratelat_job_cycles 183522
        ERROR at mclk cycle 45568: 80.29 cycles a move at 420 cycles of read latency, over 65.0
 
-   BUILD=/var/cache/helper_bench tests/run_bench.sh
+   BUILD=build tests/run_bench.sh
    bench: verilator test=ratelat   PASS 10.9 s ratelat_move_cycles 64.59 ratelat_job_cycles 191537
    bench: fourstate test=ratelat   PASS  4.1 s ratelat_move_cycles 64.59 ratelat_job_cycles 181215
 

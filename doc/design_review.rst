@@ -214,8 +214,8 @@ record gives their results.
        routed block in func, shift and capture. ``make
        check-shift-exceptions``: every endpoint of the shift-mode hold false
        paths loads its scan input in shift.
-     - All four checks passed in main8 in every mode; in main9 they were still
-       running when this was written (*Sign-off runs*, section main9). ``make
+     - All four checks passed in main8 in every mode; in main9 the run was stopped
+       before they reported (*Sign-off runs*, section main9). ``make
        check-shift-exceptions`` passes on main9 with 470
        endpoints, 458 scan inputs and 12 synchronizer first stages.
    * - 11

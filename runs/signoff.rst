@@ -310,6 +310,10 @@ empty build folder: the layout to GDS (the same DEF as run r4 at every stage), t
 pictures, every project check, the trigger sequence and the views with their read-back,
 which all pass (``MAKE_SIGNOFF_EXIT 0``). The whole run was then made in the same
 checkout with ``signoff run signoff/sorrento_ce.toml --record -j 6``, beside the views.
+It was stopped at the end of the session while the capture-mode constraint audit was
+still running, so its constraint checks, goals and record did not report; the figures of
+its size, placement, routing, slack and bench checks were recorded by a second run with
+``--only size,placement,routing,slack,bench --record`` in the same checkout.
 
 .. code-block:: text
 
@@ -341,7 +345,8 @@ checkout with ``signoff run signoff/sorrento_ce.toml --record -j 6``, beside the
    PASS  gatesim      24 of 24 items passed, 4514 s
    PASS  routing      6 of 6 items passed, 4572 s
    PASS  drc          3 of 3 items passed, 5352 s
-   (the constraint audits clocks, sdc, constrained and exceptions were still running here)
+   (stopped after 3 h 3 min, during the capture audit: clocks, sdc, constrained,
+   exceptions, levels, goals and faults did not report)
 
 Worst slack over all paths by mode and corner (``worst`` rows of timing/MODE/CORNER/sta.tsv):
 

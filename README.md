@@ -17,13 +17,15 @@ needed.
 `0623f60`, built from a clean checkout with an empty build folder): `make signoff` passes
 on it, with every project check, the controllers' trigger sequence with the layout's
 delays and the hand-off views with their read-back. The whole sign-off run main9 on it
-passed every check that had finished when this was written (lock, design, size,
+passed every check that finished before it was stopped at the end of the session, during
+the capture-mode constraint audit (lock, design, size,
 structure, placement, grid, equiv, lvs, crossings, rtl, bench, coverage, gatesim, macros,
 parasitics, electrical, slack, corners, power, ir, routing, drc), except mutants, which
 stopped with an error before drawing a mutant: the bench's model of the set-reset flop let
 a controller's enable power up wrong in one random power-up state (*Mutant runs*, section
 mut4). With the model fixed (commit `1e5f863`), run mut4 passes bench, coverage and
-mutants on the same RTL. The block is therefore not signed off by a whole run yet. The release run (`make signoff`, then `signoff run
+mutants on the same RTL. The clocks, sdc, constrained, exceptions and goals checks did not
+report. The block is therefore not signed off by a whole run yet. The release run (`make signoff`, then `signoff run
 signoff/sorrento_ce.toml --release` from a clean checkout) is the next step; it compares
 its figures with `runs/signoff.csv`, whose size, placement, routing, slack and bench
 figures a run with `--record` renewed on main9's layout (power, timed endpoints and

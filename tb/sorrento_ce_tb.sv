@@ -225,6 +225,10 @@ module sorrento_ce_tb;
   // end value of a job's re-read count
   localparam int REREAD_END = 65535;
 
+  // short flood on each of the other jobs, and the size of their jobs
+  localparam int SHORT_REREADS = 200;
+  localparam int SHORT_OUTSIDE = 16;
+
   int     none [$];
   real    mclk_half;
   bit     tclk_run;
@@ -1069,6 +1073,30 @@ module sorrento_ce_tb;
                        model.jobs[RATE_JOB].rereads, repeat_reads[RATE_JOB]));
     end
     release_job(RATE_JOB);
+
+    // count the re-reads of every other job too, after the figures
+    if (!$test$plusargs("rate_only"))
+      for (int j = 0; j < 4; j++)
+        if (j != RATE_JOB)
+          flood_short_job(j);
+  endtask
+
+  // Flood a small job to a short count. With no other host write and no swap, every
+  // line read again is a re-read, so the job's count must equal the lines read again.
+  task automatic flood_short_job(int j);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1 << j);
+    model.plan_job(j, SHORT_OUTSIDE, 0, none, none);
+    model.load_memory(j);
+    traffic(0, 0, 0, 0, 0, 0, 0, 4'(1 << j));
+    post_job(j);
+    start_job(j);
+    flood_rereads(j, SHORT_REREADS);
+    wait_jobs(4'(1 << j), 100000, "short flood");
+    check_job(j, 1);
+    if (model.jobs[j].rereads != repeat_reads[j] || repeat_reads[j] < SHORT_REREADS)
+      fail($sformatf("job %0d reports %0d re-reads after a flood of %0d, and its lines were read again %0d times", j,
+                     model.jobs[j].rereads, SHORT_REREADS, repeat_reads[j]));
+    release_job(j);
   endtask
 
   task automatic wait_channel0_writes(longint count, longint bound);

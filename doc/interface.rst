@@ -734,8 +734,9 @@ for their union. The alias window set by WINDOW is cleared only by
      - every register of every domain, so no tracker is valid, every job is
        FREE and every register has its reset value
      - SRAM contents, which are undefined after power-up
-     - ``hdr_ready`` low, no channel command, AHB as for ``frst_n``. You must
-       assert it at power-up before anything else is used.
+     - ``hdr_ready`` low, no channel command after the bound below, AHB as
+       for ``frst_n``. You must assert it at power-up before anything else is
+       used.
    * - ``mrst_n``
      - walker, slices (staging, queues), redirect core, command handshake,
        and the epoch toggles
@@ -765,6 +766,13 @@ header taken then is answered normally. After an mclk reset a channel slice
 still sends the second beat of a write whose first beat was taken before the
 reset, and the controller must accept it. The slice then sends nothing until
 the domain leaves reset.
+
+At power-up the functional mclk enable has no defined state and can start off, so
+the gated mclk can reach the logic two mclk cycles late. A channel slice that powers up
+holding a command can then present it for up to 7 mclk cycles after ``por_n`` is
+asserted, against 5 for every later assertion of ``por_n`` or ``mrst_n`` with the
+clock running. The DDR controllers must therefore ignore the command ports while they
+are held in their own power-up reset.
 
 For the AHB-Lite port, a reset ends at the third rising edge of fclk after
 ``frst_n`` (or ``por_n``) rises, and a transfer whose address phase comes at or

@@ -157,7 +157,17 @@ read again only for the flooded job of ``+test=ratelat``; for the other jobs no 
 the count. A check of every job's count against the lines that the channels saw read
 again since START was tried and dropped: a swap or a rewrite reads a line twice without a
 re-read (the swap run's job 0 read 16,385 lines again and counted one re-read), so the
-bench needs the reference model to predict re-reads. That better test is open.
+bench needs the reference model to predict re-reads.
+
+The better test (commit ``10184d8``) extends ``+test=ratelat`` after its figures: jobs 0,
+1 and 2 each run a small plain job (16 outside pages, no swap) flooded to 200 re-reads, and
+each job's count must equal the lines that the channels read again, which holds exactly
+because nothing else reads a line twice there. Sign-off drew the mutant on job 2 (the
+sum added to ``reread_count[2]`` in the mutated netlist). The same change was made by hand
+in a copy of the RTL for each job in turn and built as sign-off builds its bench: ratelat
+fails for every job (for job 2: "job 2 counts only 0 re-reads, and its lines were read
+again 759 times"), and passes with no job stuck. Every listed run passes on the RTL with
+the same figures. A mutants check of sign-off on this bench is the release run's.
 
 Before the model fix, the whole run main9 (*Sign-off runs*) stopped its mutants check with
 an error: with no mutant on, ``+test=sweep +verilator+rand+reset+2 +verilator+seed+7``
@@ -168,5 +178,20 @@ the edges of its set and reset only, so a controller's test-side enable that pow
 level; the model now applies a held set or reset 1 ps in (commit ``1e5f863``). Rebuilt with
 the fixed model, the same harness passes seed 7. Seeds 1 to 40 in that harness leave one
 failure, seed 32: two channels hold a command one mclk cycle past the six that the bench
-allows into the power-on reset. Not traced; listed in the README.
+allows into the power-on reset.
+
+Seed 32 was traced in a rebuild of that harness with waveforms. It is the design's
+behaviour, and the cells would act the same way. The functional enable of the mclk
+controller (``u_func_sel1`` and ``u_func_sel2``) has no reset, so it can power up off and
+keep the gated mclk stopped for the first two mclk cycles. ``por_n`` then reaches
+``cmd_valid`` through five registers on that clock (two synchronizer stages, the domain's
+clear, the slice's own clear and the command register), and a slice that powered up
+holding the last beat of a write, with ``cmd_ready`` low, drops ``cmd_valid`` at the
+seventh mclk edge. With the enable on from time 0, the same state clears at the fifth
+edge. Only power-up is affected, by one cycle. The seed's power-up state follows the
+register names, so the bench's own build (RTL names) passes seed 32, and the harness's
+netlist fails only at that seed. The interface specification now states the power-up
+bound (*Sorrento-CE interface*, section Resets). Starting the functional enable on while
+``por_n`` and ``test_mode`` are low would bring it back to five cycles; that is an RTL
+change left for a later release.
 

@@ -92,10 +92,12 @@ Open and known weaknesses:
 - Setup margin is +40.8 ps at SS, against +63.6 ps on main8: the four Req tables' shared
   address paths and the SRAM inputs' hold padding set it, and the placement moves it by
   tens of ps from run to run (*Closure of the read-credit RTL*).
-- Under a random power-up state (`+test=sweep +verilator+rand+reset+2 +verilator+seed+32`,
-  sign-off's harness of the RTL), two channels hold a command one mclk cycle past the six
-  that the bench allows into the power-on reset. The listed seed 7 passes. Found by a
-  probe of seeds 1 to 40, not yet traced.
+- At power-up the functional mclk enable has no reset and can start off, so a channel
+  slice that powers up holding a command can present it for up to 7 mclk cycles after
+  `por_n` is asserted (5 for a later reset). Found by a probe of random power-up states
+  (seed 32 of `+test=sweep +verilator+rand+reset+2` in sign-off's netlist harness), traced,
+  and stated in *Sorrento-CE interface*, section Resets. An RTL change that starts the
+  enable on during `por_n` is left for a later release (*Mutant runs*, section mut4).
 - The scan enable's tree holds about 2,000 cells; the repair builds it for slew and
   capacitance (*Layout review of run main7*).
 - The bench's 12 runs take about 58 s in sign-off, over the 40 s above which it notes

@@ -12,24 +12,25 @@ cases differs from the plan of the time.
 The fifth column names what covers each case: a protocol model run of ``make
 model`` or ``make model-faults``, a run of the top-level testbench by its
 plusargs, a project check of the Makefile, or a check of the sign-off command.
-The status gives only what a run record holds. Run main9 (*Sign-off runs*,
-section main9) is ``make signoff`` and the whole sign-off run from a clean
-checkout of commit ``0623f60``. Its RTL is the read-credit RTL with the re-read
-count (commit ``c1d3236``) and the clock controllers' capture start
-(``af9dd76``), and its flow puts the controllers' inverters on their AND gate's
-net (``c14413a``). ``make signoff`` built the layout and ran every project
-check, the trigger sequence (*Capture trigger sequence with layout delays*,
-section Run trigger_main9) and the views with their read-back (*Block views for
-chip integration*) on it. Sign-off's bench, coverage and gatesim checks in
-main9 run the twelve bench runs with the stricter run ratelat (commit
-``0951327``). Its mutants check stopped with an error on the bench's model of
-the set-reset flop; run mut4 (*Mutant runs*, section mut4) ran bench, coverage
-and mutants on the same RTL with the model fixed (commit ``1e5f863``) and
-passed, with one control survivor in the re-read count, so where a status
-below says that a bench run passes in main9, mut4 passed it too. Setup and hold slacks come from run r4, a slack-only run on an
-identical layout (*Closure of the read-credit RTL*, section r3b and the SRAM
-padding). Figures of earlier runs (main8 and mut3, both of the read-credit RTL)
-are kept where no later record gives them. The unit tests under ``tests/unit``
+The status gives only what a run record holds. Run rel1 (*Sign-off runs*,
+section rel1) is release 1.0: ``make signoff`` and ``signoff run --release``
+from a clean checkout of commit ``e428ba6``, and every check passed. Its layout
+is run main9's at every stage (main9 was built from a clean checkout of
+``0623f60``, with the same RTL and flow), and its project checks, trigger
+sequence and view tables came out equal to main9's, so where a status below
+names main9 or mut4, rel1 repeated it. Sign-off's bench, coverage, gatesim and
+mutants checks in rel1 ran the twelve bench runs of ``e428ba6``, whose ratelat
+also floods jobs 0 to 2 and compares their re-read counts (commit
+``10184d8``); its mutants check caught 30 of 30 and 20 of 20. The RTL is the
+read-credit RTL with the re-read count (commit ``c1d3236``) and the clock
+controllers' capture start (``af9dd76``), and the flow puts the controllers'
+inverters on their AND gate's net (``c14413a``). The bench's model of the
+set-reset flop was fixed in ``1e5f863`` after main9's mutants check stopped on
+it (*Mutant runs*, section mut4). Setup and hold slacks come from run r4, a
+slack-only run on an identical layout, and rel1 read the same (*Closure of the
+read-credit RTL*, section r3b and the SRAM padding). Figures of earlier runs
+(main8 and mut3, both of the read-credit RTL) are kept where no later record
+gives them. The unit tests under ``tests/unit``
 and the clock controller testbench on the RTL run in ``make test``, and no run
 record gives their results.
 
@@ -196,14 +197,17 @@ record gives their results.
        ``+test=ratelat``: partial writes take job 3's count to 65,535, and
        the count must never fall, stay within 64 of the lines read again
        below 65,535, hold there, raise the interrupt at a limit of 65,535, and raise it
-       again when the limit is given at the stopped count.
+       again when the limit is given at the stopped count. Jobs 0 to 2 then
+       each run a small plain job flooded to 200 re-reads, and each count
+       must equal the lines read again.
      - messages-hot passes, and both variants fail (section Model results).
        A slower full-line writer or a partial writer can still starve a
        line, and the interrupt is the only defence. The three bench runs pass
        in the bench and gatesim checks of main9, whose RTL has the re-read
        count of ``c1d3236``. The run ratelat of ``0951327`` failed on the
        read-credit RTL in four states, with 1,453 re-reads counted against
-       1,524 (commit ``0951327``).
+       1,524 (commit ``0951327``). The floods of jobs 0 to 2 (``10184d8``)
+       pass in the bench, gatesim and mutants checks of rel1.
    * - 10
      - The capture SDC's ``tclk`` for the fclk domain, stopped only at the mux
        select, reaches both trees, and mclk to tclk paths get a 4 ps window.
@@ -388,10 +392,16 @@ Move protocol.
 Open items
 ----------
 
-Control mutant 110 of run mut4 survives: it stops the re-read count of one job, and the
-bench holds the count to the lines read again only for the job that ``+test=ratelat``
-floods. A check of every job's count needs the reference model to predict re-reads,
-since a swap or a rewrite reads a line twice without one (*Mutant runs*, section mut4).
+Control mutant 110 of run mut4 stopped the re-read count of job 2, and the bench then
+held the count to the lines read again only for the job that ``+test=ratelat`` floods.
+Run ratelat now floods each of the other jobs in a small plain job, where every line read
+again is a re-read, and compares the count exactly. The mutants check of rel1 drew
+mutant 110 again and caught it (*Mutant runs*, section rel1).
+
+A channel command can be presented for up to 7 mclk cycles after ``por_n`` is asserted
+at power-up, since the functional mclk enable has no reset (*Sorrento-CE interface*,
+section Resets; *Mutant runs*, section mut4). An RTL change that starts the enable on
+during ``por_n`` is left for a later release.
 
 The workload run took 65,700 cycles on the read-credit RTL against the target
 of 66,000 in the goals check of main8, so 300 cycles of margin remained, and

@@ -15,7 +15,10 @@ Every figure below names the run that made it. Run main9 is ``make signoff``
 (layout, project checks, trigger sequence, views) and the whole sign-off run
 from a clean checkout of commit ``0623f60``. It is recorded in *Sign-off runs*,
 *Block views for chip integration* and *Capture trigger sequence with layout
-delays*, and its layout's closure in *Closure of the read-credit RTL*.
+delays*, and its layout's closure in *Closure of the read-credit RTL*. Run
+rel1, the release run of 1.0 from a clean checkout of commit ``e428ba6``,
+rebuilt the same layout, repeated every figure of main9 given here, and passed
+every sign-off check with ``--release`` (*Sign-off runs*, section rel1).
 
 Outline and pins
 ----------------
@@ -148,8 +151,8 @@ block its 2.5%.
      - 1.40% (9.8 mV)
      - sign-off ir, main9
    * - Power at TT, workload test
-     - 202.4 mW on main8's layout
-     - sign-off power, main8 (*Power of the routed block*)
+     - 202.1 mW, of which the SRAMs 138.9 mW and the clock 16.2 mW
+     - sign-off power, rel1 (*Sign-off runs*, section rel1)
 
 The SRAM figures in the power are estimates: the SRAMs' typical-only models and
 the specification's per-SRAM estimates added on top of them (*Sorrento-CE

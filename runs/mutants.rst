@@ -2,9 +2,9 @@ Mutant runs
 ===========
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic,
-and needs the bench to catch 26 and 14 of them. Both runs below were made with
+and needs the bench to catch 26 and 14 of them. Runs mut and mut2 were made with
 ``signoff run signoff/sorrento_ce.toml --only bench,mutants -j 4`` (the first with
-``--only mutants``) on the frozen RTL.
+``--only mutants``) on the frozen RTL; the later runs are described in their sections.
 
 ========= =========== =================== =================== ========= ==========
 Run       Bench at    All modules         Control logic       Survivors Time
@@ -14,11 +14,12 @@ mut2      ``885b80d`` 29 caught of 30     19 caught of 20     2         875 s
 mut3a     see mut3    30 caught of 30     19 caught of 20     1         1,591 s
 mut3      see mut3    30 caught of 30     20 caught of 20     0         1,813 s
 mut4      ``1e5f863`` 30 caught of 30     19 caught of 20     1         1,288 s
+rel1      ``e428ba6`` 30 caught of 30     20 caught of 20     0         whole run
 ========= =========== =================== =================== ========= ==========
 
-All pass the bars. Ten draws of each run were set aside by the command's own rule (a
-change only to a RAM's idle pins, unused reads, word order or scan mode) and drawn
-again.
+All pass the bars. In each run, a draw that changes only a RAM's idle pins, unused reads,
+word order or scan mode was set aside by the command's own rule and drawn again (the
+check's note names it by number, 10 in rel1).
 
 mut
 ---
@@ -167,7 +168,7 @@ sum added to ``reread_count[2]`` in the mutated netlist). The same change was ma
 in a copy of the RTL for each job in turn and built as sign-off builds its bench: ratelat
 fails for every job (for job 2: "job 2 counts only 0 re-reads, and its lines were read
 again 759 times"), and passes with no job stuck. Every listed run passes on the RTL with
-the same figures. A mutants check of sign-off on this bench is the release run's.
+the same figures. Sign-off's mutants check on this bench is the release run's (section rel1), which caught it.
 
 Before the model fix, the whole run main9 (*Sign-off runs*) stopped its mutants check with
 an error: with no mutant on, ``+test=sweep +verilator+rand+reset+2 +verilator+seed+7``
@@ -195,3 +196,20 @@ bound (*Sorrento-CE interface*, section Resets). Starting the functional enable 
 ``por_n`` and ``test_mode`` are low would bring it back to five cycles; that is an RTL
 change left for a later release.
 
+rel1
+----
+
+The mutants check of the release run (*Sign-off runs*, section rel1) on commit
+``e428ba6``, with the bench's re-read floods of jobs 0 to 2 (``10184d8``). It caught every
+draw. Mutant 110, the survivor of mut4, was drawn again and caught by the new floods:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5093 s
+         note: all: set aside by rule, without proof, and redrawn: 10. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+   110,control,caught,test=ratelat,"rtl/job_ctrl.sv:534: 'rr_add[j] != '0' stuck at 0, in the logic of u_job_ctrl.reread_count"
+
+One control draw (94, ``u_tracker_bank.sq_xfull[48]`` stuck at 1) was found equivalent and
+redrawn. The time is the check's end within the whole run, which ran its checks side by
+side.

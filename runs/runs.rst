@@ -28,6 +28,7 @@ r2             af9dd76    global route   -111.0    n/a       -21.8     12       
 r3             af9dd76    global route   -3.5      -4.52     -40.8     11        n/a     n/a          closure.rst
 r3b            dcdb22a    GDS            +58.3     0         -0.8      11 [2]_   0       n/a          closure.rst
 main9          0623f60    GDS, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       closure.rst, signoff.rst
+rel1           e428ba6    GDS, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -65,3 +66,8 @@ there, the hold stage of the same routed layout gave main9's layout (built first
 r4 from r3b's routed database, then from an empty build folder at ``0623f60``, with the
 same DEF at every stage).
 
+
+Run rel1 is release 1.0: ``make signoff`` and ``signoff run signoff/sorrento_ce.toml
+--release`` from a clean checkout of ``e428ba6`` with an empty build folder. The layout
+came out with main9's DEF, and the release run passed every check (*Sign-off runs*,
+section rel1).

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Six whole runs of the sign-off command were made, with four to six cores, and partial runs
+Seven whole runs of the sign-off command were made, with four to eight cores, and partial runs
 (``--only``) between layouts.
 
 run2
@@ -387,3 +387,106 @@ The project checks in ``make signoff`` of the same checkout:
    equiv: build/layout/5_2_hold.v equals the RTL
    trigger-sequence: PASS at slow fast
    views-check: PASS
+
+rel1: release 1.0
+-----------------
+
+The release run, from a clean checkout with an empty build folder. ``make signoff``
+started in a checkout of ``e38fb3d``; while it was routing, the checkout was moved to
+``e428ba6``, which adds the bench's re-read floods of jobs 0 to 2 (``10184d8``) and
+documents, and no file that a target of ``make signoff`` reads. ``make signoff`` ended
+with exit 0: the layout to GDS (the same DEF as main9), the pictures, every project check,
+the trigger sequence (0 failures at SS and FF, the same reports as trigger_main9) and the
+views with their read-back (the same boundary and endpoint tables as views_main9). Once
+the layout was written, ``signoff run signoff/sorrento_ce.toml --release -j 8`` ran in the
+same checkout, beside the project checks and the views, in 2 h 15 min (22:29 to 00:44 by the machine's clock).
+
+.. code-block:: text
+
+   signoff 1.6d: sorrento_ce (block, asap7); logs in /var/cache/rel1_build/signoff/sorrento_ce
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 87 s
+           note: unread inputs that are listed: 17
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 103 s
+   PASS  crossings    12 of 12 items passed, 652 s
+           note: declared related, and left to timing where the SDC times them together: mclk, hclk
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/ahb_*, other/u_*
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  rtl          6 of 6 items passed, 956 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  lvs          7 of 7 items passed, 969 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  equiv        6 of 6 items passed, 1011 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  parasitics   3 of 3 items passed, 1622 s
+   PASS  electrical   19 of 19 items passed, 1623 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        54 of 54 items passed, 1634 s
+           note: paths that touch fakeram7_256x32, fakeram_256x128 are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 1635 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  bench        18 of 18 items passed, 1684 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 1774 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+   PASS  macros       11 of 11 items passed, 2623 s
+   PASS  power        5 of 5 items passed, 3076 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_256x32, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  gatesim      24 of 24 items passed, 3409 s
+   PASS  routing      6 of 6 items passed, 3729 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 3867 s
+           note: static, with ideal supplies: VDD at the 162 points of power.sources; VSS at the 162 points of power.sources
+   PASS  drc          3 of 3 items passed, 4942 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: the deck ran on 180 of the die's 900 windows; --seed draws others
+           note: 175635 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 5093 s
+           note: all: set aside by rule, without proof, and redrawn: 10. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   PASS  exceptions   3 of 3 items passed, 8088 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/crossings.sdc:11, constraints/crossings.sdc:18, constraints/crossings.sdc:24, constraints/crossings.sdc:32
+   PASS  clocks       24 of 24 items passed, 8090 s
+   PASS  constrained  26 of 26 items passed, 8090 s
+           note: timed by set_max_delay alone, with no port budget: frst_n, hrst_n, mrst_n, por_n, test_trig_a and 1 more
+   PASS  sdc          32 of 32 items passed, 8093 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_assembly_cycles=65700 bench_move_cycles=155 bench_latency_job_cycles=50448 bench_ratelat_move_cycles=64.59 bench_ratelat_job_cycles=1.9154e+05 bench_swap_assembly_cycles=50760 synth_cells=1.0076e+05 die_area_um2=87310 core_area_um2=86038 cell_area_um2=19790 wire_length_um=1.2147e+06 power_mw=202.06 period_ns=0.714 setup_slack_ns=0.040773 hold_slack_ns=0.009793 timed_endpoints=1.7671e+05 exceptions=27 excepted_endpoints=6728 max_delays_ns=0.714
+   SIGNOFF PASS sorrento_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Worst slack over all paths by mode and corner (``worst`` rows of timing/MODE/CORNER/sta.tsv),
+equal to main9's:
+
+============== ============= ============= ============= ============= ============= =============
+Mode           Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold SS (ps)  Hold TT (ps)  Hold FF (ps)
+============== ============= ============= ============= ============= ============= =============
+func           +40.8         +152.8        +200.3        +23.2         +15.3         +9.8
+capture        +40.8         +149.9        +198.7        +23.2         +15.3         +9.8
+shift          +69.8         +287.6        +406.9        +23.2         +15.3         +9.8
+============== ============= ============= ============= ============= ============= =============
+
+The release bars compare the main figures with ``runs/signoff.csv`` (record check, 21 of
+21 within 2%). Power read 202.06 mW against main8's 202.41 in the record, and timed
+endpoints 176,708 against 176,664; the others equal main9's. The static drop at the bump
+feed points is 2.26% on VDD (15.8 mV, at ``u_job_ctrl.g_inv[2].u_inv.u_ram``) and 1.40%
+on VSS. The goals hold the 2 MB assembly at 65,700 of 66,000 cycles and the die at 87,310
+of 87,320 um2. The four constraint audits ran side by side from about 22:56 and ended
+together at 8,093 s.
+
+The mutants check caught 30 of 30 mutants over all modules and 20 of 20 in control logic
+(one set aside by the command's rule, one found equivalent and redrawn). Mutant 110, the
+survivor of run mut4, was drawn again and caught by ``+test=ratelat`` with its new floods.

@@ -13,69 +13,58 @@ needed.
 
 ![Floorplan of the routed block: SRAMs, cells by module, clock buffers and pins](doc/sorrento_ce.png)
 
-**Release 1.0 has not been made yet.** The candidate is the layout of run main9 (commit
-`0623f60`, built from a clean checkout with an empty build folder): `make signoff` passes
-on it, with every project check, the controllers' trigger sequence with the layout's
-delays and the hand-off views with their read-back. The whole sign-off run main9 on it
-passed every check that finished before it was stopped at the end of the session, during
-the capture-mode constraint audit (lock, design, size,
-structure, placement, grid, equiv, lvs, crossings, rtl, bench, coverage, gatesim, macros,
-parasitics, electrical, slack, corners, power, ir, routing, drc), except mutants, which
-stopped with an error before drawing a mutant: the bench's model of the set-reset flop let
-a controller's enable power up wrong in one random power-up state (*Mutant runs*, section
-mut4). With the model fixed (commit `1e5f863`), run mut4 passes bench, coverage and
-mutants on the same RTL. The clocks, sdc, constrained, exceptions and goals checks did not
-report. The block is therefore not signed off by a whole run yet. The release run (`make signoff`, then `signoff run
-signoff/sorrento_ce.toml --release` from a clean checkout) is the next step; it compares
-its figures with `runs/signoff.csv`, whose size, placement, routing, slack and bench
-figures a run with `--record` renewed on main9's layout (power, timed endpoints and
-exceptions still hold main8's).
+**Release 1.0** is commit `e428ba6`. From a clean checkout with an empty build folder,
+`make signoff` passed (the layout to GDS, the pictures, every project check, the
+controllers' trigger sequence with the layout's delays and the hand-off views with their
+read-back), and `signoff run signoff/sorrento_ce.toml --release` ended in **SIGNOFF PASS**
+(run rel1, *Sign-off runs*, section rel1). The block is signed off.
 
 ## Targets and results
 
-Figures are from run main9: the whole sign-off run (`signoff run signoff/sorrento_ce.toml
---record -j 6` in a clean checkout of `0623f60`), `make signoff` in the same checkout, and
-the bench of that commit. Excerpts are in *Sign-off runs* and the closure in *Closure of
-the read-credit RTL*.
+Figures are from the release run rel1 in a clean checkout of `e428ba6`: the sign-off run
+(`signoff run signoff/sorrento_ce.toml --release -j 8`), `make signoff` and the bench of
+that commit. The layout is the same as run main9's at every stage. Excerpts are in
+*Sign-off runs*, section rel1, and the closure in *Closure of the read-credit RTL*.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func / capture / shift | 0 ps | +40.8 / +40.8 / +69.8 ps | main9 slack |
-| Hold at SS and FF, every mode | 0 ps | +23.2 / +9.8 ps in each mode | main9 slack |
-| mclk insertion from the port, func, SS / FF | 380 ps | 304.9 to 337.7 / 191.2 to 212.1 ps | `make check-clock-tree`, main9 |
-| hclk insertion, func, SS / FF | 380 ps | 247.5 to 256.5 / 156.1 to 166.1 ps | `make check-clock-tree`, main9 |
-| Static IR drop per rail, at the bump feed points | 2.5% | VDD 2.26%, VSS 1.40% | main9 ir |
-| Power at TT, workload test | estimate | not yet read for main9 (main8: 202.4 mW) | main9 power |
-| SLVT share of cells | 28% | 16.9% | `make check-vt-share`, main9 |
-| Starting utilization | 63% | 62.6% of the fixed L (placed 65.1%) | `make check-floorplan`, main9 |
-| Die area of the fixed outline | 87,320 um2 | 87,310 um2 | main9 goals |
+| Setup, SS 0.63 V 100 C, 5% OCV, func / capture / shift | 0 ps | +40.8 / +40.8 / +69.8 ps | rel1 slack |
+| Hold at SS and FF, every mode | 0 ps | +23.2 / +9.8 ps in each mode | rel1 slack |
+| mclk insertion from the port, func, SS / FF | 380 ps | 304.9 to 337.7 / 191.2 to 212.1 ps | `make check-clock-tree`, rel1 |
+| hclk insertion, func, SS / FF | 380 ps | 247.5 to 256.5 / 156.1 to 166.1 ps | `make check-clock-tree`, rel1 |
+| Static IR drop per rail, at the bump feed points | 2.5% | VDD 2.26%, VSS 1.40% | rel1 ir |
+| Power at TT, workload test | estimate | 202.1 mW (SRAMs 138.9, clock 16.2) | rel1 power |
+| SLVT share of cells | 28% | 16.9% | `make check-vt-share`, rel1 |
+| Starting utilization | 63% | 62.6% of the fixed L (placed 65.1%) | `make check-floorplan`, rel1 |
+| Die area of the fixed outline | 87,320 um2 | 87,310 um2 | rel1 goals |
 | Header rewrite | 6 hclk cycles | 5 hclk cycles | bench, every run |
 | 2 MB assembly, unstalled ports | 66,000 mclk cycles | 65,700 | bench `+test=workload` |
 | j XOR 1 permutation (768 moves) | 66,000 mclk cycles | 50,760 | bench `+test=swap` |
 | Steady rate at 420 cycles of read latency | 65 mclk cycles a move, no host writes | 64.59 | bench `+test=ratelat` |
 | Trackers | 12 to 40 | 14 | *First synthesis at full size* |
 | Cells | 85,000 planned | 100,764 synthesized, 135,152 in the final layout | `make synth`, `make cell-breakdown` |
-| Scan chains, none ending on a synchronizer first stage | 16 | 16, none | `make check-floorplan`, `make check-scan`, main9 |
-| Router violations, LVS, routing checks | 0 | 0, pass, pass | main9 |
-| Coverage of lines and branches | 90% | pass | main9 coverage |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | run mut4 (*Mutant runs*) |
-| Equivalence of the routed netlist with the RTL | proved | proved | `make equivalence`, main9 |
-| Controllers' trigger sequence with layout delays, SS and FF | two pulses a trigger, none in shift | 0 failures | `make trigger-sequence`, main9 |
-| Boundary timing of the Liberty models against flat timing | 3 ps better, 25 ps worse | within -13.4 to +1.3 ps | `make views-check`, main9 |
+| Scan chains, none ending on a synchronizer first stage | 16 | 16, none | `make check-floorplan`, `make check-scan`, rel1 |
+| Router violations, LVS, routing checks | 0 | 0, pass, pass | rel1 |
+| Coverage of lines and branches | 90% | pass | rel1 coverage |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | rel1 mutants (*Mutant runs*) |
+| Equivalence of the routed netlist with the RTL | proved | proved | `make equivalence`, rel1 |
+| Controllers' trigger sequence with layout delays, SS and FF | two pulses a trigger, none in shift | 0 failures | `make trigger-sequence`, rel1 |
+| Boundary timing of the Liberty models against flat timing | 3 ps better, 25 ps worse | within -13.4 to +1.3 ps | `make views-check`, rel1 |
 
 ## Status
 
-`make signoff` in the clean checkout of `0623f60` passes: the layout to GDS with no router
-violation, the floorplan and scan check, clock insertion and skew, SLVT share, a scan shift
-through all 16 chains, the controllers on the routed netlist, the four-state reset check,
-the shift-mode hold exceptions (470 endpoints), the bump feed points, the equivalence of
-the routed netlist with the RTL, the controllers' trigger sequence with the layout's
-delays at SS and FF (0 failures; *Capture trigger sequence with layout delays*, run
-trigger_main9), and the hand-off views with every read-back (*Block views for chip
-integration*, run views_main9). `signoff/pending` is empty. The whole sign-off run is
-described above and in *Sign-off runs*, section main9.
+`make signoff` in the clean checkout of the release passes: the layout to GDS with no
+router violation, the floorplan and scan check, clock insertion and skew, SLVT share, a
+scan shift through all 16 chains, the controllers on the routed netlist, the four-state
+reset check, the shift-mode hold exceptions (470 endpoints), the bump feed points, the
+equivalence of the routed netlist with the RTL, the controllers' trigger sequence with the
+layout's delays at SS and FF (0 failures; *Capture trigger sequence with layout delays*,
+run trigger_main9, whose reports rel1 repeated exactly), and the hand-off views with every
+read-back (*Block views for chip integration*, run views_main9, whose tables rel1 repeated
+exactly). `signoff/pending` and `tests/bench_open.txt` are empty, and the whole sign-off
+run with `--release` passes every check (*Sign-off runs*, section rel1).
 
-Since main8 the RTL has three post-freeze changes, each for a failing test or check and
+Since main8 the RTL has two post-freeze changes, each for a failing test or check and
 named in its commit: the re-read count (`c1d3236`: every channel's report counts, the
 count stops at 65,535 and is still compared, REREAD_LIMIT holds the level low until
 acknowledged), and capture from the synchronized `test_mode` (`af9dd76`). The flow puts
@@ -84,11 +73,12 @@ at test entry), keeps the port budgets as given, prices speed higher with the di
 lets 12 overflowed gcells through to detailed routing, and pads SRAM inputs with the
 smallest delay cell (*Closure of the read-credit RTL*, runs r1 to r3 and r3b). The views
 pad their timing models where the model writer leaves out paths through the full adders'
-output-started arcs (*Block views for chip integration*).
+output-started arcs (*Block views for chip integration*). The bench's run ratelat also
+floods jobs 0 to 2 and compares each job's re-read count exactly (`10184d8`), which
+catches the control mutant that survived run mut4 (*Mutant runs*, section mut4).
 
 Open and known weaknesses:
 
-- Release 1.0 is still to be made (see above).
 - Setup margin is +40.8 ps at SS, against +63.6 ps on main8: the four Req tables' shared
   address paths and the SRAM inputs' hold padding set it, and the placement moves it by
   tens of ps from run to run (*Closure of the read-credit RTL*).
@@ -100,8 +90,8 @@ Open and known weaknesses:
   enable on during `por_n` is left for a later release (*Mutant runs*, section mut4).
 - The scan enable's tree holds about 2,000 cells; the repair builds it for slew and
   capacitance (*Layout review of run main7*).
-- The bench's 12 runs take about 58 s in sign-off, over the 40 s above which it notes
-  that gatesim and mutants slow down.
+- The bench's 12 runs took 46 s in rel1's sign-off (about 58 s in main9, under a heavier
+  load), over the 40 s above which it notes that gatesim and mutants slow down.
 - Sign-off's power adds the specification's per-SRAM estimates to what the SRAM models
   already state (*Power of the routed block*).
 - The equivalence check holds `scan_en` at 0 and does not check glitches or clock
@@ -122,13 +112,19 @@ review or a failing test, named in its commit: `c525f4c`, `a16f537`, `c1d3236` a
 
 ## Release notes
 
-Release 1.0 will be the first release. Against the frozen RTL it brings read pacing by
-credit (full rate up to 420 cycles of read latency), the tracker queue's head read by
+### 1.0 (commit `e428ba6`)
+
+The first release, signed off by run rel1. Against the frozen RTL it brings read pacing
+by credit (full rate up to 420 cycles of read latency), the tracker queue's head read by
 compares, a re-read count that counts every report and can be heard again at its stopped
 value, and a capture start that ignores triggers while test mode is entered. The hand-off
 adds the views (GDS, LEF abstract, Liberty models for three modes at SS, TT and FF,
 netlists, SPEF, self-contained SDCs, bump feed points) and the controllers' trigger
 sequence with the layout's delays, described in the *Sorrento-CE integration notes*.
+
+Known limits of 1.0: at power-up a channel command can be presented for up to 7 mclk
+cycles after `por_n` is asserted (*Sorrento-CE interface*, section Resets), and the setup
+margin at SS is +40.8 ps.
 
 ## Using the repository
 

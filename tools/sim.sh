@@ -29,3 +29,14 @@ fourstate_test() {
   shift
   poppy sim --timescale 1ps/1ps --top "$top" "$@"
 }
+
+# a netlist bench from a random two-state start of one module, compiled and run in one call
+random_start_run() {
+  seed=$1
+  module=$2
+  top=$3
+  filelist=$4
+  shift 4
+  poppy sim --timescale 1ns/1ps -nospecify --top "$top" --two-state=random:"$seed" \
+    --two-state-module "$module" -f "$filelist" "$@"
+}

@@ -12,6 +12,7 @@ seeds=${PROBE_SEEDS:-100}
 jobs=${PROBE_JOBS:-4}
 bound=${PROBE_BOUND:-5}
 seed_timeout=${PROBE_TIMEOUT:-300}
+top=${PROBE_TOP:-sorrento_ce}
 kit_models=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/verilog/stdcell
 start=$(date +%s)
 
@@ -36,8 +37,8 @@ echo "probe: $netlist, seeds 1 to $seeds, $jobs at a time, commands allowed to m
 
 # Gather a model for every cell of the netlist. The project's models in tb/models come
 # first. The kit's flops, clock gates and scan flops take their data through the delayed
-# nets of specify blocks and through UDP tables, neither of which Verilator runs, so those
-# are skipped. Plain flops come from the kit's own dff.v, every clock gate is the project's
+# nets of specify blocks and through UDP tables, and a random start of their state
+# would not reach those tables, so they are skipped. Plain flops come from the kit's own dff.v, every clock gate is the project's
 # ICGx1, and a scan flop is written here. LVT and SLVT cells wrap the RVT model. The kit's
 # text is copied without its `timescale, which would otherwise carry over to the project's
 # models and round the 1 ps delay of the set and reset model to 0.
@@ -154,40 +155,21 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 
-# Build the bench once. Each seed simulates only some 46 ns, so the C++ is compiled
-# without optimization, which takes a fifth of the time of the default. A bench built
-# from the same inputs is reused.
+# List the bench's files. The simulator compiles and runs each seed in one call, with the
+# netlist in two states from the seed's random start and the bench in four.
 {
-  echo "--x-initial unique"
-  echo "-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0"
   echo "$work/cells.v"
   ls tb/models/*.v
   echo "$netlist"
   echo "tests/powerup_probe_tb.sv"
 } > "$work/files.f"
-inputs=$( (verilator --version; declare -f verilator_build; cat "$work/files.f"; grep -v '^-' "$work/files.f" | xargs cat) \
-  | sha256sum | cut -d' ' -f1)
-if [ -x "$work/verilator/tb" ] && [ "$(cat "$work/inputs.sha256" 2>/dev/null)" = "$inputs" ]; then
-  echo "probe: reusing the Verilator model in $work/verilator, its inputs are unchanged"
-else
-  echo "probe: building the Verilator model, log in $work/build.log"
-  rm -rf "$work/verilator" "$work/inputs.sha256"
-  build_start=$(date +%s)
-  if ! BENCH_JOBS=$jobs verilator_build "$work/files.f" "$work/verilator" powerup_probe_tb > "$work/build.log" 2>&1; then
-    grep -m 10 -E "%Error" "$work/build.log" | sed 's/^/probe:   /'
-    echo "probe: FAIL the build failed, see $work/build.log"
-    exit 1
-  fi
-  echo "$inputs" > "$work/inputs.sha256"
-  echo "probe: built in $(( $(date +%s) - build_start )) s"
-fi
 
 # run one seed and report its verdict
 run_seed() {
   seed=$1
   log="$work/seeds/seed_$seed.log"
-  timeout "$seed_timeout" bash -c "$(declare -f verilator_run); verilator_run '$work/verilator' \
-    +verilator+rand+reset+2 +verilator+seed+$seed +bound=$bound" > "$log" 2>&1
+  timeout "$seed_timeout" bash -c "$(declare -f random_start_run); random_start_run $seed $top powerup_probe_tb \
+    '$work/files.f' +seed=$seed +bound=$bound" > "$log" 2>&1
   echo $? > "$work/seeds/seed_$seed.status"
   verdict=$(grep -E "^PROBE (PASS|FAIL)" "$log" | tail -n 1 | cut -d' ' -f2)
   last=$(sed -n 's/^probe: seed [0-9]* channel [0-9] last command at edge //p' "$log" | sort -n | tail -n 1)

@@ -767,12 +767,11 @@ still sends the second beat of a write whose first beat was taken before the
 reset, and the controller must accept it. The slice then sends nothing until
 the domain leaves reset.
 
-At power-up the functional mclk enable has no defined state and can start off, so
-the gated mclk can reach the logic two mclk cycles late. A channel slice that powers up
-holding a command can then present it for up to 7 mclk cycles after ``por_n`` is
-asserted, against 5 for every later assertion of ``por_n`` or ``mrst_n`` with the
-clock running. The DDR controllers must therefore ignore the command ports while they
-are held in their own power-up reset.
+A channel slice that holds a command when ``por_n`` or ``mrst_n`` is asserted, or that
+powers up holding one, presents it for at most 5 mclk cycles after the assertion, with
+mclk running. Power-up is no exception, because ``por_n`` starts the functional clock
+enable of each clock controller on outside test mode. (In release 1.0 the enable had no
+reset, so at power-up the bound was 7 cycles.)
 
 For the AHB-Lite port, a reset ends at the third rising edge of fclk after
 ``frst_n`` (or ``por_n``) rises, and a transfer whose address phase comes at or

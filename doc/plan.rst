@@ -502,8 +502,14 @@ test-side enable that powers up at 1 would get no edge to clear it and would
 keep the functional clock off for good. The test-side enable is therefore
 cleared asynchronously whenever ``test_mode`` is low and either ``por_n`` or
 ``scan_en`` is low, which holds throughout ``func``. The functional side then
-turns on after two edges of its free-running clock. The controllers' trigger
-synchronizers, pulse counters and mux enables are not scanned.
+turns on after two edges of its free-running clock. From release 1.1 the
+functional-side enable is also forced on asynchronously while ``por_n`` and
+``test_mode`` are both low (``u_func_clear``, an OR of the two), so a
+functional enable that powers up off no longer starts the gated clock two
+cycles late. Both sides are then forced at once, only during the power-on
+reset, and in test mode the gate's output is high, so the mux switches as
+before at test entry and exit. The controllers' trigger synchronizers, pulse
+counters and mux enables are not scanned.
 
 Resets
 ------
@@ -514,7 +520,8 @@ reset, since ASAP7 scan flops have no asynchronous reset.
 
 ``por_n`` is the power-on reset. It clears every register of every domain,
 including the tracker valid bits, the job states and the channel epoch, and
-clears the controllers' test-side enables asynchronously. It must be asserted
+outside test mode it clears the controllers' test-side enables and sets their
+functional-side enables asynchronously. It must be asserted
 at power-up before anything else is used, with the clocks running. SRAM
 contents are not cleared. No other input can tell a power-up from a later
 reset that must keep state, which is why the power-on reset is a separate pin.

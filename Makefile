@@ -139,6 +139,14 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb scripts/gds_merge.py
 $(ECO_LAYOUT)/2_floorplan.settings $(ECO_LAYOUT)/power_sources.toml: $(ECO_LAYOUT)/6_final.odb
 	cp $(LAYOUT)/$(notdir $@) $@
 
+# Floorplan picture of the ECO's layout, the README's picture from release 1.1
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/6_final.odb
+	PICTURE_DEF=$(ECO_LAYOUT)/6_final.def PICTURE_PNG=$(ECO_LAYOUT)/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(PICTURE_THREADS) -exit scripts/picture.tcl 2>&1 | grep -E "^picture:|^Error"
+	$(PYTHON) scripts/floorplan_picture.py $(ECO_LAYOUT)/$(TOP).shapes $(ECO_LAYOUT)/$(TOP).png --width $(PICTURE_WIDTH)
+	@rm -f $(ECO_LAYOUT)/$(TOP).shapes
+
 .PHONY: eco-copy eco-synth eco
 eco-copy: $(ECO_DIR)/design.json
 eco-synth: $(ECO_SYNTH)
@@ -281,7 +289,7 @@ eco-checks: eco
 	$(MAKE) pin-table $(ECO_ON)
 
 # Everything that sign-off reads, from a clean checkout, and the sign-off command itself: the
-# released layout to GDS with its pictures, the ECO on it, and then, side by side, the
+# released layout to GDS with its pictures, the ECO on it with its picture, and then, side by side, the
 # sign-off run of the ECO's configuration and the project's own checks of what it does not
 # measure, the controllers' trigger sequence, the power-up probe and the hand-off views.
 # SIGNOFF_FLAGS=--release makes the run a release run.
@@ -292,7 +300,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_LOG ?= $(BUILD)/signoff_run.log
 
 .PHONY: signoff
-signoff: finish picture eco
+signoff: finish picture eco eco-picture
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@echo "signoff: signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS), log in $(SIGNOFF_LOG)"
 	@start=$$(date +%s); \

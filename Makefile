@@ -276,6 +276,7 @@ eco-checks: eco
 	$(MAKE) check-scan $(ECO_ON)
 	$(MAKE) check-clock-ctrl-netlist $(ECO_ON)
 	CLOCK_CTRL=$(ECO_DIR)/rtl/clock_ctrl.sv tests/run_clock_ctrl.sh
+	$(MAKE) eco-mutant-check
 	$(MAKE) check-xprop $(ECO_ON) RTL_FILES="$(ECO_RTL)"
 	$(MAKE) check-shift-exceptions $(ECO_ON)
 	$(MAKE) check-power-sources LAYOUT=$(ECO_LAYOUT)
@@ -287,6 +288,16 @@ eco-checks: eco
 	$(MAKE) views $(ECO_ON)
 	$(MAKE) -j3 views-check $(ECO_ON)
 	$(MAKE) pin-table $(ECO_ON)
+
+# Mutant 7 of release 1.1's mutants check (the ECO's gate with por_n inverted) survived the
+# top-level bench. The controllers' testbench catches it: it must fail on controller B's items.
+ECO_MUTANT := tests/bad_input/func_clear_por_inverted.diff
+.PHONY: eco-mutant-check
+eco-mutant-check:
+	$(PYTHON) scripts/eco_copy.py --out $(BUILD)/eco_mutant $(ECO_PATCHES) $(ECO_MUTANT)
+	scripts/expect_fail.sh "controllers' testbench on mutant 7 of release 1.1" "^FAIL: .*root B" \
+	  sh -c 'CLOCK_CTRL=$(BUILD)/eco_mutant/rtl/clock_ctrl.sv tests/run_clock_ctrl.sh; status=$$?; \
+	    grep "^FAIL: .*root B" $(BUILD)/tests/clock_ctrl_tb.log; exit $$status'
 
 # Everything that sign-off reads, from a clean checkout, and the sign-off command itself: the
 # released layout to GDS with its pictures, the ECO on it with its picture, and then, side by side, the

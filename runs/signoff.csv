@@ -8,7 +8,7 @@ sorrento_ce,bench_swap_assembly_cycles,50760
 sorrento_ce,cell_area_um2,19789.9
 sorrento_ce,core_area_um2,86038.3
 sorrento_ce,die_area_um2,87310.2
-sorrento_ce,excepted_endpoints,6728
+sorrento_ce,excepted_endpoints,6744
 sorrento_ce,exceptions,27
 sorrento_ce,hold_slack_ns,0.009793
 sorrento_ce,max_delays_ns,0.714

@@ -14,7 +14,9 @@ model`` or ``make model-faults``, a run of the top-level testbench by its
 plusargs, a project check of the Makefile, or a check of the sign-off command.
 The status gives only what a run record holds. Run rel1 (*Sign-off runs*,
 section rel1) is release 1.0: ``make signoff`` and ``signoff run --release``
-from a clean checkout of commit ``e428ba6``, and every check passed. Its layout
+from a clean checkout of commit ``e428ba6``, and every check passed. Run rel11 is
+release 1.1, the same layout with the ECO of the clock controllers' functional enable,
+signed off the same way from commit ``8c9c74b`` (*Sign-off runs*, section rel11). Rel1's layout
 is run main9's at every stage (main9 was built from a clean checkout of
 ``0623f60``, with the same RTL and flow), and its project checks, trigger
 sequence and view tables came out equal to main9's, so where a status below
@@ -398,10 +400,19 @@ Run ratelat now floods each of the other jobs in a small plain job, where every 
 again is a re-read, and compares the count exactly. The mutants check of rel1 drew
 mutant 110 again and caught it (*Mutant runs*, section rel1).
 
-A channel command can be presented for up to 7 mclk cycles after ``por_n`` is asserted
-at power-up, since the functional mclk enable has no reset (*Sorrento-CE interface*,
-section Resets; *Mutant runs*, section mut4). An RTL change that starts the enable on
-during ``por_n`` is left for a later release.
+In release 1.0 a channel command could be presented for up to 7 mclk cycles after
+``por_n`` was asserted at power-up, since the functional mclk enable had no reset
+(*Mutant runs*, section mut4). Release 1.1 starts the enable on during ``por_n`` by a
+functional ECO, and ``make powerup-probe`` holds the netlists to 5 cycles: 1.0's
+synthesized netlist fails 8 of 100 random power-ups, the patched and the ECO's routed
+netlists pass all 100 (*ECO of release 1.1*). The change was not put through a review of
+its own; it adds one gate to each controller and leaves the plan's clocking as it was.
+
+The two simulators gave different figures for the same bench runs. On the patched RTL
+this was traced to the bench: the order of two random draws passed as arguments of one
+call, and same-edge reads of the channel models' notes, change the stimulus. No unknown
+value or race of the RTL was found (*ECO of release 1.1*, section Two-state and
+four-state figures).
 
 The workload run took 65,700 cycles on the read-credit RTL against the target
 of 66,000 in the goals check of main8, so 300 cycles of margin remained, and

@@ -18,7 +18,13 @@ from a clean checkout of commit ``0623f60``. It is recorded in *Sign-off runs*,
 delays*, and its layout's closure in *Closure of the read-credit RTL*. Run
 rel1, the release run of 1.0 from a clean checkout of commit ``e428ba6``,
 rebuilt the same layout, repeated every figure of main9 given here, and passed
-every sign-off check with ``--release`` (*Sign-off runs*, section rel1).
+every sign-off check with ``--release`` (*Sign-off runs*, section rel1). Release
+1.1 is that layout with one functional ECO in the two clock controllers (*ECO of
+release 1.1*). Its release run rel11 rebuilt 1.0's layout, applied the ECO and
+passed every sign-off check of the ECO's configuration with ``--release``
+(*Sign-off runs*, section rel11). The ECO added two gates beside the
+controllers and moved no cell, so the outline, pins, abstract and timing given
+here hold for 1.1, within 0.2 ps of clock insertion.
 
 Outline and pins
 ----------------
@@ -115,7 +121,9 @@ Resets
 The four reset inputs are active low and may be asserted asynchronously. Each
 must be held low for at least 64 mclk cycles (45.7 ns) with the clocks running.
 At power-up ``por_n`` must be asserted before anything else is used, and the
-channel controllers must be reset with it or be idle. ``mrst_n``, ``hrst_n``
+channel controllers must be reset with it or be idle. A channel command that the
+block holds when ``por_n`` is asserted, at power-up too from release 1.1, is
+withdrawn within 5 mclk cycles (*Sorrento-CE interface*, section Resets). ``mrst_n``, ``hrst_n``
 and ``frst_n`` reset one domain each and can be driven by the resets of the
 neighbour on that clock. ``frst_n`` is normally the fabric's own reset. An
 mclk reset in mid-job needs the firmware recovery given in *Sorrento-CE

@@ -183,3 +183,42 @@ run in the four-state simulator only in its last form. With the copied design de
 ``tests/run_bench.sh`` lists every cell model twice (``tb/models`` and the copy's), so it
 marks the four-state runs failed on the simulator's warning after ``BENCH PASS``; the
 figures above are read from the logs.
+
+Release runs rel11a and rel11
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt 1.0's layout from a clean checkout with an
+empty build folder and applied the ECO (*Sign-off runs*, sections rel11a and rel11). The
+figures below are rel11a's (commit ``90a5a84``). Run rel11 (commit ``8c9c74b``) repeated
+them: the same DEFs before and after the ECO, byte for byte, the same slack, frozen
+figures, clock insertion, probe results and boundary table, and the same trigger
+reports at SS and FF.
+
+- The ECO stage took 76 s with 8 threads and wrote the same edits as eco1 (2 gates added,
+  4 pins reconnected, 6 nets routed again, 0 router violations). The new gates were
+  placed at (132.894, 156.6) and (134.028, 155.79) um. The ECO's floorplan picture
+  (``make eco-picture``) equals the committed ``doc/sorrento_ce.png``, byte for byte.
+- Frozen figures: cells added 2, removed 0, resized 0, moved 0, nets rerouted 6; ports,
+  pins, pin order, outline, placement and clock tree with 0 changes. The goals (2 cells
+  added, none removed, resized or moved) pass.
+- Worst slack in every mode and corner equals eco1's "after" column above (setup +40.8,
+  +40.8 and +69.8 ps at SS in func, capture and shift; hold +23.2, +15.3 and +9.8 ps at
+  SS, TT and FF), and clock insertion and skew equal eco1's (``make check-clock-tree``:
+  hclk capture SS 272.6 to 281.5 ps, func FF 156.1 to 166.2 ps, capture FF 167.5 to
+  177.6 ps).
+- ``make eco-equivalence``: EQUIVALENT. ``make eco-equivalence-base``: the released
+  routed netlist is NOT-EQUIVALENT to the patched RTL (3,942 points compared); paired with
+  the ECO's routed netlist it differs at exactly the four edited pins of 114,376 points, and
+  with those cut free the two are EQUIVALENT.
+- ``make powerup-probe`` passed all 100 seeds on the patched synthesized netlist (a command
+  at edge 5 at most, in 7 seeds; 49 s) and on the ECO's routed netlist (edge 5 at most, in
+  9 seeds; 64 s). ``make signoff`` does not run the probe on 1.0's netlist; CI does, and
+  expects it to fail.
+- ``make trigger-sequence`` on the ECO's routed netlist with the layout's delays: 0
+  failures at SS and FF, with controller A's figures equal to those of run trigger_main9
+  (*Capture trigger sequence with layout delays*) and controller B's within 0.1 ps of
+  them (functional insertion summed in the SDF 108.7 ps at SS, against 108.6).
+- ``make eco-check-floorplan`` on the ECO's routed database: 16 chains, each on one clock
+  root, and 27,584 scan flops, all chained, with only the controllers' flops (the ECO's
+  enable flops among them) and synchronizer first stages left out. ``make check-scan`` on
+  the ECO's netlist shifted through all 16 chains with 0 wrong bits.

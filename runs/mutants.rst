@@ -213,3 +213,33 @@ draw. Mutant 110, the survivor of mut4, was drawn again and caught by the new fl
 One control draw (94, ``u_tracker_bank.sq_xfull[48]`` stuck at 1) was found equivalent and
 redrawn. The time is the check's end within the whole run, which ran its checks side by
 side.
+
+rel11
+-----
+
+The mutants check of the release runs of 1.1 (*Sign-off runs*, sections rel11a and rel11)
+on commits ``90a5a84`` and ``8c9c74b``, with the patched RTL and release 1.0's bench. Both
+drew the same mutants with the same verdicts; the excerpt is rel11a's. It passed with 29 of 30 draws
+caught over all modules and 20 of 20 in control logic (draw 10, a clock gate's test
+enable, set aside by the command's rule; control draw 94 found equivalent and redrawn,
+as in rel1). One draw survived:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4065 s
+         note: survivor 7 (all): ../../var/cache/rel11_build/eco/rtl/clock_ctrl.sv:102: u_fclk_reset.u_sync.d[0] inverted at pin A of u_clock_ctrl_b.u_func_clear
+
+The draw falls on the ECO's own gate in controller B (hclk): ``por_n`` inverted at its
+input. The enable then gets no set at power-up (release 1.0's behaviour) and is instead
+forced on whenever ``por_n`` is high and ``test_mode`` low, so at test exit the functional
+hclk starts at once rather than through the enable's two falling-edge stages. The
+top-level bench did not catch it: it reads only the block's ports, and none of its runs
+checks the hclk side's start after a power-up from a random state or the functional
+clock's first edges after test exit. The controllers'
+testbench does: with the mutant applied to both controllers of a patched copy it fails
+with 13 errors, among them edges of root B while blocked and short phases of root B at
+test exit (162 to 485 ps). ``make eco-mutant-check`` (commit ``dca9801``, after rel11a,
+and part of ``make eco-checks`` in the release run rel11) repeats this and must see controller B's items fail; with the mutant left out it
+reports that the testbench passed and fails, as it should. It runs in ``make eco-checks``
+and CI. The sign-off check still counts the draw as a survivor, since only a bench of the
+top counts there; a run of the top-level bench that catches it is open.

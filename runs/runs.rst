@@ -29,6 +29,9 @@ r3             af9dd76    global route   -3.5      -4.52     -40.8     11       
 r3b            dcdb22a    GDS            +58.3     0         -0.8      11 [2]_   0       n/a          closure.rst
 main9          0623f60    GDS, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       closure.rst, signoff.rst
 rel1           e428ba6    GDS, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       signoff.rst
+eco1           24515f1    ECO, GDS       +82.0     0         -0.8      n/a       0       44,029       eco.rst
+rel11a         90a5a84    ECO, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       eco.rst, signoff.rst
+rel11          8c9c74b    ECO, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       eco.rst, signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -71,3 +74,17 @@ Run rel1 is release 1.0: ``make signoff`` and ``signoff run signoff/sorrento_ce.
 --release`` from a clean checkout of ``e428ba6`` with an empty build folder. The layout
 came out with main9's DEF, and the release run passed every check (*Sign-off runs*,
 section rel1).
+
+Run eco1 is the ECO of release 1.1 on rel1's routed database, copied into the build folder:
+two OR gates added and four pins reconnected by ``make eco``, with the flow's timer reading
+the same worst slacks before and after (+82.03 and -0.84 ps), and sign-off's frozen, slack,
+routing and placement checks of ``signoff/sorrento_ce_eco.toml`` (*ECO of release 1.1*).
+Run rel11a was the first release run of 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout of ``90a5a84`` with an empty build folder, which rebuilt 1.0's layout
+(the same floorplan picture as 1.0 and the same slack as rel1), applied the same ECO and ran
+the sign-off command on the ECO's configuration. It failed the record check alone, on the
+count of excepted endpoints that the ECO moved; run rec11 (``--only exceptions --record``
+on rel11a's build) recorded the new count (*Sign-off runs*, section rel11a). Run rel11 is
+release 1.1, the same from a clean checkout of ``8c9c74b`` (section rel11). The
+area column is the cell area with the macros; the ECO's two gates add 0.2 um2, below its
+rounding.

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Seven whole runs of the sign-off command were made, with four to eight cores, and partial runs
+Nine whole runs of the sign-off command were made, with four to eight cores, and partial runs
 (``--only``) between layouts.
 
 run2
@@ -490,3 +490,139 @@ together at 8,093 s.
 The mutants check caught 30 of 30 mutants over all modules and 20 of 20 in control logic
 (one set aside by the command's rule, one found equivalent and redrawn). Mutant 110, the
 survivor of run mut4, was drawn again and caught by ``+test=ratelat`` with its new floods.
+
+rel11a: first release run of 1.1
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=8`` from a clean checkout of
+``90a5a84`` with an empty build folder (07:56 to 09:58 by the machine's clock; an earlier
+start from ``1fee3d8`` on another machine was cut off by its shutdown and left no result).
+The layout of 1.0 came out with the same floorplan picture as release 1.0, byte for byte,
+and the ECO's floorplan picture equalled the committed one. Every project check passed
+(3,216 s, beside the sign-off run). The sign-off run of ``signoff/sorrento_ce_eco.toml
+--release -j 8`` took 5,524 s and failed on one item of the record check:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 305 s
+   PASS  slack        57 of 57 items passed, 1497 s
+   PASS  mutants      2 of 2 items passed, 4065 s
+           note: survivor 7 (all): ../../var/cache/rel11_build/eco/rtl/clock_ctrl.sv:102: u_fclk_reset.u_sync.d[0] inverted at pin A of u_clock_ctrl_b.u_func_clear
+   PASS  exceptions   3 of 3 items passed, 5492 s
+   PASS  goals        6 of 6 items passed, 0 s
+           note: nets_rerouted = 6, with no bound
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 6744, recorded as 6728 (within 0.02)
+   SIGNOFF FAIL sorrento_ce (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The record holds counts of exceptions to one part in fifty of one endpoint, so any change
+in the number of excepted endpoints fails it. The ECO brings 16 more endpoints under the
+constraints' existing exceptions: the four set and reset pins that it connects are reached
+from ``por_n``, whose paths the constraints bound by ``set_max_delay`` and except from
+hold (the constraints are unchanged, and the 27 exceptions with them). The
+count was read from the run's figures; the endpoints were not listed one by one. As the command's help asks after a change that moves
+a recorded figure, ``signoff run signoff/sorrento_ce_eco.toml --only exceptions --record``
+on rel11a's build renewed the exceptions figures in ``runs/signoff.csv`` (run rec11), and
+the release was run again (section rel11). Its survivor is answered in *Mutant runs*,
+section rel11.
+
+rel11: release 1.1
+------------------
+
+The release run of 1.1: ``make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=8``
+from a clean checkout of ``8c9c74b`` with an empty build folder (11:20 to 13:23 by the
+machine's clock, exit 0 after 7,386 s). The commit is rel11a's with the controllers'
+testbench run on the surviving mutant (``dca9801``), an executable CI script and the
+renewed record. 1.0's routed DEF and the ECO's DEF came out byte for byte equal to
+rel11a's, and the floorplan pictures equal release 1.0's and the committed ECO picture.
+Every project check passed, the controllers' testbench failing on the mutant as it must.
+Its first 8 minutes shared the machine with the end of a CI run. The sign-off run of ``signoff/sorrento_ce_eco.toml --release -j
+8`` started at 11:58 and took 5,377 s:
+
+.. code-block:: text
+
+   signoff 1.6d: sorrento_ce (block, asap7); logs in /var/cache/rel11b_build/signoff/sorrento_ce
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 101 s
+           note: unread inputs that are listed: 17
+   PASS  grid         7 of 7 items passed, 103 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  frozen       6 of 6 items passed, 319 s
+   PASS  equiv        6 of 6 items passed, 403 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  lvs          7 of 7 items passed, 535 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  crossings    12 of 12 items passed, 773 s
+           note: declared related, and left to timing where the SDC times them together: mclk, hclk
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/ahb_*, other/u_*
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  parasitics   3 of 3 items passed, 1076 s
+   PASS  electrical   19 of 19 items passed, 1077 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        57 of 57 items passed, 1089 s
+           note: paths that touch fakeram7_256x32, fakeram_256x128 are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 1089 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  rtl          6 of 6 items passed, 1617 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  bench        18 of 18 items passed, 1959 s
+   PASS  power        5 of 5 items passed, 2063 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_256x32, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  macros       11 of 11 items passed, 2410 s
+   PASS  ir           2 of 2 items passed, 2585 s
+           note: static, with ideal supplies: VDD at the 162 points of power.sources; VSS at the 162 points of power.sources
+   PASS  coverage     3 of 3 items passed, 3232 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+   PASS  gatesim      24 of 24 items passed, 3436 s
+   PASS  routing      6 of 6 items passed, 3612 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 4259 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: the deck ran on 180 of the die's 900 windows; --seed draws others
+           note: 175635 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4346 s
+           note: all: set aside by rule, without proof, and redrawn: 10. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 7 (all): ../../var/cache/rel11b_build/eco/rtl/clock_ctrl.sv:102: u_fclk_reset.u_sync.d[0] inverted at pin A of u_clock_ctrl_b.u_func_clear
+   PASS  exceptions   3 of 3 items passed, 5339 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/crossings.sdc:11, constraints/crossings.sdc:18, constraints/crossings.sdc:24, constraints/crossings.sdc:32
+   PASS  constrained  26 of 26 items passed, 5340 s
+           note: timed by set_max_delay alone, with no port budget: frst_n, hrst_n, mrst_n, por_n, test_trig_a and 1 more
+   PASS  clocks       24 of 24 items passed, 5340 s
+   PASS  sdc          32 of 32 items passed, 5352 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+           note: nets_rerouted = 6, with no bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_assembly_cycles=65700 bench_move_cycles=155 bench_latency_job_cycles=50448 bench_ratelat_move_cycles=64.59 bench_ratelat_job_cycles=1.9154e+05 bench_swap_assembly_cycles=50760 synth_cells=1.0102e+05 die_area_um2=87310 core_area_um2=86038 cell_area_um2=19790 wire_length_um=1.2147e+06 power_mw=202.07 period_ns=0.714 setup_slack_ns=0.040773 hold_slack_ns=0.009793 timed_endpoints=1.7672e+05 exceptions=27 excepted_endpoints=6744 max_delays_ns=0.714
+   SIGNOFF PASS sorrento_ce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Worst slack over all paths by mode and corner (``worst`` rows of timing/MODE/CORNER/sta.tsv),
+equal to rel1's in every cell but setup of func at FF (+200.4 against +200.3):
+
+============== ============= ============= ============= ============= ============= =============
+Mode           Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold SS (ps)  Hold TT (ps)  Hold FF (ps)
+============== ============= ============= ============= ============= ============= =============
+func           +40.8         +152.8        +200.4        +23.2         +15.3         +9.8
+capture        +40.8         +149.9        +198.7        +23.2         +15.3         +9.8
+shift          +69.8         +287.6        +406.9        +23.2         +15.3         +9.8
+============== ============= ============= ============= ============= ============= =============
+
+The frozen check compared the ECO's DEF with 1.0's routed DEF of the same run: ports, pins,
+pin order, outline, placement and clock tree unchanged; 2 cells added, 0 removed, 0
+resized, 0 moved and 6 nets rerouted, within the goals. The record check passed 21 of 21
+against ``runs/signoff.csv`` with the count of excepted endpoints renewed by run rec11
+(6,744). The static drop at the bump feed points is 2.26% on VDD (15.8 mV, at
+``u_job_ctrl.g_inv[2].u_inv.u_ram``) and 1.40% on VSS, power at TT on the workload is
+202.1 mW, and the bench's 12 runs took 28.0 s. The mutants check drew the same
+set as rel11a, with the same survivor (*Mutant runs*, section rel11).

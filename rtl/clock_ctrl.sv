@@ -25,6 +25,7 @@ module clock_ctrl (
   logic func_clk_n;
   logic test_clk_n;
   logic func_request;
+  logic func_clear_n;
   logic func_sel1_n;
   logic func_enable;
   logic test_request;
@@ -96,18 +97,26 @@ module clock_ctrl (
   // functional side enable
   assign func_request = ~test_mode & ~test_enable;
 
+  // Force the functional side on outside test mode while por_n is low. The enable has no
+  // other reset, so without this it can power up off and start the gated clock late.
+  OR2x2_ASAP7_75t_R u_func_clear (
+    .Y (func_clear_n),
+    .A (por_n),
+    .B (test_mode)
+  );
+
   DFFASRHQNx1_ASAP7_75t_R u_func_sel1 (
     .QN     (func_sel1_n),
     .D      (func_request),
     .RESETN (1'b1),
-    .SETN   (1'b1),
+    .SETN   (func_clear_n),
     .CLK    (func_clk_n)
   );
 
   DFFASRHQNx1_ASAP7_75t_R u_func_sel2 (
     .QN     (func_enable),
     .D      (func_sel1_n),
-    .RESETN (1'b1),
+    .RESETN (func_clear_n),
     .SETN   (1'b1),
     .CLK    (func_clk_n)
   );

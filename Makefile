@@ -85,75 +85,6 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.odb scripts/gds_merge.py
 	  -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP) > $(LAYOUT)/6_gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/6_gds.log; exit 1; }
 
-# Functional ECO on the released layout
-# The patches in eco/ change a copy of the design in ECO_DIR, which is synthesized again.
-# The edits are the changed pins of the registers in ECO_SCOPE, with the new cells that
-# drive them, taken from that netlist and applied to the released routed database. The
-# ECO's layout folder holds the result under the flow's final names, so every check and
-# view reads it with LAYOUT=$(ECO_LAYOUT).
-ECO_DIR := $(BUILD)/eco
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SCOPE := u_clock_ctrl_?.u_func_sel?
-ECO_RTL := $(RTL_FILES:%=$(ECO_DIR)/%)
-ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
-ECO_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-ECO_COPIED := $(shell find rtl tb tests -type f 2>/dev/null)
-
-$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) scripts/eco_copy.py $(ECO_COPIED)
-	$(PYTHON) scripts/eco_copy.py --out $(ECO_DIR) $(ECO_PATCHES)
-
-$(ECO_RTL): $(ECO_DIR)/design.json
-	@test -f $@
-
-$(ECO_SYNTH): $(ECO_RTL) tools/synth.tcl $(SDC_FILES)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)"
-
-$(ECO_LAYOUT)/eco_edits.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH) scripts/eco_edits.py
-	@mkdir -p $(ECO_LAYOUT)
-	$(PYTHON) scripts/eco_edits.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH) --lef $(ECO_LEFS) \
-	  --scope $(ECO_SCOPE) --out $@ --report $(ECO_LAYOUT)/eco_edits.txt
-
-ECO_INPUTS := $(LAYOUT)/6_final.odb $(ECO_LAYOUT)/eco_edits.tcl flow/setup.tcl flow/modes.tcl flow/eco.tcl \
-  $(sort $(SDC_FILES) $(FLOW_SDC)) $(wildcard $(PNR_HOOKS))
-$(ECO_LAYOUT)/6_final.sum: $(LAYOUT)/6_final.odb $(ECO_LAYOUT)/eco_edits.tcl FORCE
-	$(call input_sum,$(ECO_INPUTS))
-$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.sum
-	@echo "layout: ECO on $(LAYOUT)/6_final.odb"
-	@start=$$(date +%s); \
-	  LAYOUT_DIR=$(ECO_LAYOUT) ECO_BASE_DIR=$(LAYOUT) ECO_EDITS=$(ECO_LAYOUT)/eco_edits.tcl \
-	  $(PNR_RUN) flow/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }; \
-	  echo "layout: ECO done in $$(( $$(date +%s) - start )) s"
-	@grep -E "^eco: (added|removed|u_|detailed|[0-9]+ cells)" $(ECO_LAYOUT)/eco.log
-	@violations=$$(grep -c "violation type" $(ECO_LAYOUT)/eco_drc.rpt 2>/dev/null || true); \
-	  test "$${violations:-0}" -eq 0 || { echo "layout: ECO left $$violations router violations"; exit 1; }
-
-$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb scripts/gds_merge.py
-	@echo "layout: merging the ECO's GDS"
-	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd def_file=$(ECO_LAYOUT)/6_final.def -rd gds_file=$@ \
-	  -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP) > $(ECO_LAYOUT)/6_gds.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/6_gds.log; exit 1; }
-
-# The ECO keeps the released floorplan, so its settings and bump feed points are the base's.
-$(ECO_LAYOUT)/2_floorplan.settings $(ECO_LAYOUT)/power_sources.toml: $(ECO_LAYOUT)/6_final.odb
-	cp $(LAYOUT)/$(notdir $@) $@
-
-# Floorplan picture of the ECO's layout, the README's picture from release 1.1
-.PHONY: eco-picture
-eco-picture: $(ECO_LAYOUT)/6_final.odb
-	PICTURE_DEF=$(ECO_LAYOUT)/6_final.def PICTURE_PNG=$(ECO_LAYOUT)/$(TOP).png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -threads $(PICTURE_THREADS) -exit scripts/picture.tcl 2>&1 | grep -E "^picture:|^Error"
-	$(PYTHON) scripts/floorplan_picture.py $(ECO_LAYOUT)/$(TOP).shapes $(ECO_LAYOUT)/$(TOP).png --width $(PICTURE_WIDTH)
-	@rm -f $(ECO_LAYOUT)/$(TOP).shapes
-
-.PHONY: eco-copy eco-synth eco
-eco-copy: $(ECO_DIR)/design.json
-eco-synth: $(ECO_SYNTH)
-eco: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/2_floorplan.settings $(ECO_LAYOUT)/power_sources.toml
-
-include tools/eco_tools.mk
-
 .PHONY: floorplan place cts route hold finish
 floorplan: $(LAYOUT)/2_floorplan.odb
 place: $(LAYOUT)/3_place.odb
@@ -249,74 +180,54 @@ test:
 equivalence: $(LAYOUT)/5_2_hold.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/5_2_hold.v
 
-# Project checks of the ECO's database
-# The ECO keeps the released floorplan and placement, so the floorplan and scan check reads
-# the base's placed design and then the ECO's routed one. Every other check and the views
-# read the ECO's layout folder, and the RTL checks the patched copy.
-ECO_CHECK_DIR := $(ECO_DIR)/checks
-ECO_ON := CHECK_DIR=$(ECO_CHECK_DIR) CLOCK_TREE_DB=$(ECO_LAYOUT)/6_final.odb \
-  VT_SHARE_DESIGN=$(ECO_LAYOUT)/6_final.def SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v \
-  CLOCK_CTRL_NETLIST=$(ECO_LAYOUT)/6_final.v SHIFT_EXCEPTIONS_DEF=$(ECO_LAYOUT)/6_final.def \
-  TRIGGER_NETLIST=$(ECO_LAYOUT)/6_final.v TRIGGER_DEF=$(ECO_LAYOUT)/6_final.def \
-  TRIGGER_SPEF=$(ECO_LAYOUT)/6_final.spef TRIGGER_DIR=$(ECO_DIR)/trigger \
-  VIEWS_LAYOUT=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views
-
-.PHONY: eco-check-floorplan eco-checks
-eco-check-floorplan: $(ECO_LAYOUT)/6_final.odb
-	CHECK_DEF=$(ECO_LAYOUT)/6_final.def CHECK_SETTINGS=$(or $(CHECK_SETTINGS),$(LAYOUT)/2_floorplan.settings) \
-	  CHECK_ROUTED_DEF=$(ECO_LAYOUT)/6_final.def \
-	  $(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^check|Error" | tee $(ECO_LAYOUT)/check_floorplan.log
-	@! grep -q -E "^check: FAIL|^Error" $(ECO_LAYOUT)/check_floorplan.log
-
-eco-checks: eco
-	scripts/listed_miss.sh check-floorplan $(MAKE) check-floorplan
-	scripts/listed_miss.sh check-floorplan $(MAKE) eco-check-floorplan
-	$(MAKE) check-clock-tree $(ECO_ON)
-	$(MAKE) check-vt-share $(ECO_ON)
-	$(MAKE) check-scan $(ECO_ON)
-	$(MAKE) check-clock-ctrl-netlist $(ECO_ON)
-	CLOCK_CTRL=$(ECO_DIR)/rtl/clock_ctrl.sv tests/run_clock_ctrl.sh
-	$(MAKE) eco-mutant-check
-	$(MAKE) check-xprop $(ECO_ON) RTL_FILES="$(ECO_RTL)"
-	$(MAKE) check-shift-exceptions $(ECO_ON)
-	$(MAKE) check-power-sources LAYOUT=$(ECO_LAYOUT)
-	$(MAKE) eco-equivalence
-	$(MAKE) eco-equivalence-base
-	$(MAKE) powerup-probe PROBE_NETLIST=$(ECO_SYNTH) PROBE_DIR=$(ECO_DIR)/probe_synth
-	$(MAKE) powerup-probe PROBE_NETLIST=$(ECO_LAYOUT)/6_final.v PROBE_DIR=$(ECO_DIR)/probe_routed
-	$(MAKE) trigger-sequence $(ECO_ON)
-	$(MAKE) views $(ECO_ON)
-	$(MAKE) -j3 views-check $(ECO_ON)
-	$(MAKE) pin-table $(ECO_ON)
-
-# Mutant 7 of release 1.1's mutants check (the ECO's gate with por_n inverted) survived the
-# top-level bench. The controllers' testbench catches it: it must fail on controller B's items.
-ECO_MUTANT := tests/bad_input/func_clear_por_inverted.diff
-.PHONY: eco-mutant-check
-eco-mutant-check:
-	$(PYTHON) scripts/eco_copy.py --out $(BUILD)/eco_mutant $(ECO_PATCHES) $(ECO_MUTANT)
-	scripts/expect_fail.sh "controllers' testbench on mutant 7 of release 1.1" "^FAIL: .*root B" \
-	  sh -c 'CLOCK_CTRL=$(BUILD)/eco_mutant/rtl/clock_ctrl.sv tests/run_clock_ctrl.sh; status=$$?; \
+# Controllers' testbench against a mutant of clock_ctrl.sv (por_n inverted at controller B's
+# functional clear) that survived the top-level bench of release 1.1: it must fail on root B.
+CLOCK_CTRL_MUTANT := tests/bad_input/func_clear_por_inverted.diff
+.PHONY: mutant-check
+mutant-check:
+	$(PYTHON) scripts/eco_copy.py --out $(BUILD)/clock_ctrl_mutant $(CLOCK_CTRL_MUTANT)
+	scripts/expect_fail.sh "controllers' testbench on the clock controller mutant" "^FAIL: .*root B" \
+	  sh -c 'CLOCK_CTRL=$(BUILD)/clock_ctrl_mutant/rtl/clock_ctrl.sv tests/run_clock_ctrl.sh; status=$$?; \
 	    grep "^FAIL: .*root B" $(BUILD)/tests/clock_ctrl_tb.log; exit $$status'
 
+# Project checks of what the sign-off command does not measure, on the routed layout
+.PHONY: project-checks
+project-checks: finish
+	scripts/listed_miss.sh check-floorplan $(MAKE) check-floorplan
+	$(MAKE) check-clock-tree
+	$(MAKE) check-vt-share
+	$(MAKE) check-scan
+	$(MAKE) check-clock-ctrl-netlist
+	tests/run_clock_ctrl.sh
+	$(MAKE) mutant-check
+	$(MAKE) check-xprop
+	$(MAKE) check-shift-exceptions
+	$(MAKE) check-power-sources
+	$(MAKE) equivalence
+	$(MAKE) powerup-probe PROBE_NETLIST=$(SYNTH_NETLIST) PROBE_DIR=$(BUILD)/probe_synth
+	$(MAKE) powerup-probe PROBE_NETLIST=$(LAYOUT)/6_final.v PROBE_DIR=$(BUILD)/probe_routed
+	$(MAKE) powerup-probe-bad
+	$(MAKE) trigger-sequence
+	$(MAKE) views
+	$(MAKE) -j3 views-check
+	$(MAKE) pin-table
+
 # Everything that sign-off reads, from a clean checkout, and the sign-off command itself: the
-# released layout to GDS with its pictures, the ECO on it with its picture, and then, side by side, the
-# sign-off run of the ECO's configuration and the project's own checks of what it does not
-# measure, the controllers' trigger sequence, the power-up probe and the hand-off views.
-# SIGNOFF_FLAGS=--release makes the run a release run.
-SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
+# layout to GDS with its pictures, then, side by side, the sign-off run and the project's own
+# checks. SIGNOFF_FLAGS=--release makes the run a release run.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_LOG ?= $(BUILD)/signoff_run.log
 
 .PHONY: signoff
-signoff: finish picture eco eco-picture
+signoff: finish picture
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@echo "signoff: signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS), log in $(SIGNOFF_LOG)"
 	@start=$$(date +%s); \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
-	  if $(MAKE) --no-print-directory eco-checks; then checks=0; else checks=$$?; fi; \
+	  if $(MAKE) --no-print-directory project-checks; then checks=0; else checks=$$?; fi; \
 	  echo "signoff: project checks ended with exit $$checks after $$(( $$(date +%s) - start )) s; waiting for the sign-off run"; \
 	  if wait $$run; then status=0; else status=$$?; fi; \
 	  grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^SIGNOFF" $(SIGNOFF_LOG) || true; \

@@ -791,15 +791,14 @@ lines are at Y and the others at X, and the table still names X. You recover
 as follows.
 
 1. Wait until ``hdr_ready`` is high again, then give STATUS for each job. A
-   job in ABORTED that holds no tracker was aborted in LOADING, so RELEASE it
-   and open it again.
+   job in ABORTED that holds no tracker has no move to repair. Give it
+   REPAIRED if you wrote its START, even if START ended with err = 1, and
+   otherwise RELEASE it and open it again.
 2. For each tracker below NTRK (CONFIG[5:0]), read field 0 with TRACKER_READ,
    and keep those that are valid, aborted and of the job. Read their X, Y and
    written bits (fields 1 to 4).
-3. Order the moves. Complete them in the order in which they were allocated,
-   which means that a move is completed only after the move that empties its
-   Y and the move that fills its X. To roll moves back, take them in the
-   reverse order. Any other order can lose data.
+3. Order the moves. Complete a move only after every move whose X is its Y,
+   and roll moves back in the reverse order. Any other order can lose data.
 4. To complete a move, copy every line whose written bit is clear from X to Y
    outside the window, then set the page's entry ({kind, slot} from the page
    id) to Y with TABLE_WRITE. To roll a move back, copy each written line

@@ -654,6 +654,12 @@ both choices return the same data.
        and the line is read again
      - X, as a partial RwD, because the engine has a write outstanding
 
+A slice claims a line just before it queues the line's read, not when the
+port takes that read. With a stalled port, up to four other reads of the slice
+can be taken between the claim and the line's read. An RwD to the line after
+the claim makes it dirty, and the line is read again even if the port takes
+its read after the RwD.
+
 When the engine's write counts, its written bit is set two mclk edges after
 the edge at which the port accepts the write's last beat. A header whose
 line-sample edge (E0 + 9) comes at least 3 cycles after the acceptance then

@@ -393,7 +393,8 @@ registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
      - RW1C
      - 0
      - [3:0] job done, [7:4] job aborted, [8] re-read limit reached,
-       [9] command error
+       [9] command error (a CMD write while busy, or a command that ends
+       with CMD_STATUS.err = 1)
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -424,19 +425,23 @@ registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
      - RESP0
      - RO
      - 0
-     - response word 0 of the last command
+     - response word 0
    * - 0x034
      - RESP1
      - RO
      - 0
-     - response word 1 of the last command
+     - response word 1
 
 A command takes some tens of fclk cycles, including a decode stage of 2 mclk
 cycles. OPEN takes about 512 mclk cycles more, because it fills the 512
 occupant entries. A command reads ARG0 and ARG1 while it runs, so a write to
 them while busy is ignored, and you poll CMD_STATUS.busy for the end.
+CMD_STATUS.busy reads 1 from the transfer after the CMD write until the
+command ends. Bits outside a command's fields are ignored.
 CMD_STATUS.err is set when the op is unknown or
 not allowed in the job's state, and the command then changes nothing.
+After a STATUS, TABLE_READ or TRACKER_READ that ends with err = 0, RESP0 and
+RESP1 hold its response. After any other command their value is free.
 
 .. list-table:: Commands
    :header-rows: 1

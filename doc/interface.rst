@@ -789,9 +789,10 @@ For the AHB-Lite port, a reset ends at the third rising edge of fclk after
 after that edge is taken normally. While the fclk domain is in reset the slave
 samples no address phase and drives ``ahb_hreadyout`` high and ``ahb_hresp``
 OKAY, so the fabric must present no transfer then. After ``frst_n``,
-CMD_STATUS.busy reads 1 until the mclk side has finished a command that was in
-flight at the reset, and IRQ_STATUS records only state changes that happen
-after the reset ends. A job that is already DONE then does not set its done
+CMD_STATUS.busy reads 0 from the end of the reset. A command written then
+starts once the handshake of a command that was in flight at the reset has
+finished. IRQ_STATUS records only state changes that happen after the reset
+ends. A job that is already DONE then does not set its done
 bit, so you read each job's STATUS after an fclk reset.
 
 Recovery after an mclk reset

@@ -849,8 +849,8 @@ The block relies on the following from its neighbours.
        Throughput). A longer latency lowers the rate and does not affect
        correctness.
    * - DDR channel controller
-     - Returns the two beats of a read together, beat 0 first, without
-       interleaving reads, and echoes every tag unchanged.
+     - Returns the two beats of a read together, beat 0 first, and echoes
+       every tag unchanged. Reads may return in any order.
    * - DDR channel controller
      - Accepts the second beat of a write within G = 32 mclk cycles of the
        first, also when an mclk reset is asserted between the two beats.

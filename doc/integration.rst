@@ -53,9 +53,9 @@ Signal pins sit on these edges only:
    * - North of the west arm
      - ``ahb_``, ``test_mode``, ``test_trig_a``, ``test_trig_b``,
        ``scan_en``, ``scan_in``, ``scan_out``, ``fclk``, ``tclk``,
-       ``frst_n``, on M3 and M5
+       ``frst_n``, ``por_n``, on M3 and M5
    * - Notch's vertical edge, at the inner corner
-     - ``mclk``, ``hclk``, ``por_n``, ``mrst_n``, ``hrst_n`` on M4, standing
+     - ``mclk``, ``hclk``, ``mrst_n``, ``hrst_n`` on M4, standing
        0.1 um back from the edge, so the chip's wire runs 0.1 um into the box
        to reach them
 

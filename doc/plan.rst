@@ -682,11 +682,11 @@ Macro pin edges face logic, channels between facing pin edges are at least
      - Req lane (83) on the west arm, RwD lane (84) and ``hdr_ready`` on the
        south arm, each beside its table group
    * - North of the west arm
-     - 121
-     - AHB-Lite (82), test (36), ``fclk``, ``tclk``, ``frst_n``
+     - 122
+     - AHB-Lite (82), test (36), ``fclk``, ``tclk``, ``frst_n``, ``por_n``
    * - Notch's west edge, at the inner corner
-     - 5
-     - ``mclk``, ``hclk``, ``por_n``, ``mrst_n``, ``hrst_n``
+     - 4
+     - ``mclk``, ``hclk``, ``mrst_n``, ``hrst_n``
    * - East edges and the notch's south edge
      - 0
      -

@@ -204,6 +204,13 @@ A load or unload takes 1,916 tclk cycles (19.2 us at 100 MHz). An inverting
 chain gives out the complement of what was shifted in. The order of the cells
 in a chain is known only from the final netlist of the views.
 
+After test entry, each clock controller spends the first two cycles of its
+test clock handing the root over from the functional clock, and they reach no
+flop of its domain. In the first shift these are the first two tclk cycles, so
+give the first load two more cycles. The fclk chain sees every cycle. A
+trigger given before that shift gives no pulse, because its pair does the
+handover instead.
+
 Each pattern captures in one domain:
 
 - mclk: shift in with ``scan_en`` = 1, lower ``scan_en`` while tclk is low,

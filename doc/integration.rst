@@ -53,9 +53,9 @@ Signal pins sit on these edges only:
    * - North of the west arm
      - ``ahb_``, ``test_mode``, ``test_trig_a``, ``test_trig_b``,
        ``scan_en``, ``scan_in``, ``scan_out``, ``fclk``, ``tclk``,
-       ``frst_n``, on M3 and M5
+       ``frst_n``, ``por_n``, on M3 and M5
    * - Notch's vertical edge, at the inner corner
-     - ``mclk``, ``hclk``, ``por_n``, ``mrst_n``, ``hrst_n`` on M4, standing
+     - ``mclk``, ``hclk``, ``mrst_n``, ``hrst_n`` on M4, standing
        0.1 um back from the edge, so the chip's wire runs 0.1 um into the box
        to reach them
 
@@ -203,6 +203,13 @@ by location in layout (run main9, ``make check-scan`` shifted all 16):
 A load or unload takes 1,916 tclk cycles (19.2 us at 100 MHz). An inverting
 chain gives out the complement of what was shifted in. The order of the cells
 in a chain is known only from the final netlist of the views.
+
+After test entry, each clock controller spends the first two cycles of its
+test clock handing the root over from the functional clock, and they reach no
+flop of its domain. In the first shift these are the first two tclk cycles, so
+give the first load two more cycles. The fclk chain sees every cycle. A
+trigger given before that shift gives no pulse, because its pair does the
+handover instead.
 
 Each pattern captures in one domain:
 

@@ -393,7 +393,8 @@ registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
      - RW1C
      - 0
      - [3:0] job done, [7:4] job aborted, [8] re-read limit reached,
-       [9] command error
+       [9] command error (a CMD write while busy, or a command that ends
+       with CMD_STATUS.err = 1)
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -424,19 +425,23 @@ registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
      - RESP0
      - RO
      - 0
-     - response word 0 of the last command
+     - response word 0
    * - 0x034
      - RESP1
      - RO
      - 0
-     - response word 1 of the last command
+     - response word 1
 
 A command takes some tens of fclk cycles, including a decode stage of 2 mclk
 cycles. OPEN takes about 512 mclk cycles more, because it fills the 512
 occupant entries. A command reads ARG0 and ARG1 while it runs, so a write to
 them while busy is ignored, and you poll CMD_STATUS.busy for the end.
+CMD_STATUS.busy reads 1 from the transfer after the CMD write until the
+command ends. Bits outside a command's fields are ignored.
 CMD_STATUS.err is set when the op is unknown or
 not allowed in the job's state, and the command then changes nothing.
+After a STATUS, TABLE_READ or TRACKER_READ that ends with err = 0, RESP0 and
+RESP1 hold its response. After any other command their value is free.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -654,6 +659,12 @@ both choices return the same data.
        and the line is read again
      - X, as a partial RwD, because the engine has a write outstanding
 
+A slice claims a line just before it queues the line's read, not when the
+port takes that read. With a stalled port, up to four other reads of the slice
+can be taken between the claim and the line's read. An RwD to the line after
+the claim makes it dirty, and the line is read again even if the port takes
+its read after the RwD.
+
 When the engine's write counts, its written bit is set two mclk edges after
 the edge at which the port accepts the write's last beat. A header whose
 line-sample edge (E0 + 9) comes at least 3 cycles after the acceptance then
@@ -778,9 +789,10 @@ For the AHB-Lite port, a reset ends at the third rising edge of fclk after
 after that edge is taken normally. While the fclk domain is in reset the slave
 samples no address phase and drives ``ahb_hreadyout`` high and ``ahb_hresp``
 OKAY, so the fabric must present no transfer then. After ``frst_n``,
-CMD_STATUS.busy reads 1 until the mclk side has finished a command that was in
-flight at the reset, and IRQ_STATUS records only state changes that happen
-after the reset ends. A job that is already DONE then does not set its done
+CMD_STATUS.busy reads 0 from the end of the reset. A command written then
+starts once the handshake of a command that was in flight at the reset has
+finished. IRQ_STATUS records only state changes that happen after the reset
+ends. A job that is already DONE then does not set its done
 bit, so you read each job's STATUS after an fclk reset.
 
 Recovery after an mclk reset
@@ -791,15 +803,14 @@ lines are at Y and the others at X, and the table still names X. You recover
 as follows.
 
 1. Wait until ``hdr_ready`` is high again, then give STATUS for each job. A
-   job in ABORTED that holds no tracker was aborted in LOADING, so RELEASE it
-   and open it again.
+   job in ABORTED that holds no tracker has no move to repair. Give it
+   REPAIRED if you wrote its START, even if START ended with err = 1, and
+   otherwise RELEASE it and open it again.
 2. For each tracker below NTRK (CONFIG[5:0]), read field 0 with TRACKER_READ,
    and keep those that are valid, aborted and of the job. Read their X, Y and
    written bits (fields 1 to 4).
-3. Order the moves. Complete them in the order in which they were allocated,
-   which means that a move is completed only after the move that empties its
-   Y and the move that fills its X. To roll moves back, take them in the
-   reverse order. Any other order can lose data.
+3. Order the moves. Complete a move only after every move whose X is its Y,
+   and roll moves back in the reverse order. Any other order can lose data.
 4. To complete a move, copy every line whose written bit is clear from X to Y
    outside the window, then set the page's entry ({kind, slot} from the page
    id) to Y with TABLE_WRITE. To roll a move back, copy each written line
@@ -838,8 +849,8 @@ The block relies on the following from its neighbours.
        Throughput). A longer latency lowers the rate and does not affect
        correctness.
    * - DDR channel controller
-     - Returns the two beats of a read together, beat 0 first, without
-       interleaving reads, and echoes every tag unchanged.
+     - Returns the two beats of a read together, beat 0 first, and echoes
+       every tag unchanged. Reads may return in any order.
    * - DDR channel controller
      - Accepts the second beat of a write within G = 32 mclk cycles of the
        first, also when an mclk reset is asserted between the two beats.

@@ -234,6 +234,11 @@ signoff: finish picture
 	  echo "signoff: sign-off run ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$checks -eq 0 && test $$status -eq 0 && grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG)
 
+# The interface's table of cycles a move against read latency, from the bench's ratelat run
+.PHONY: rate-table
+rate-table:
+	scripts/rate_table.sh | tee $(BUILD)/rate_table.txt
+
 # Pin table of the integration notes, from the abstract of make views. The notes include
 # doc/integration_pins.rst, written with PIN_TABLE=doc/integration_pins.rst.
 PIN_TABLE ?= $(VIEWS_DIR)/pin_table.rst

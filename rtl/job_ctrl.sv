@@ -35,8 +35,8 @@ module job_ctrl
 
   // header table reads, lane 0 Req and lane 1 RwD
   input  logic [1:0]      tr_en,
-  input  logic [1:0][1:0] tr_job,
-  input  logic [1:0][7:0] tr_row,
+  input  logic [1:0][3:0] tr_sel,
+  input  logic [1:0][3:0][7:0] tr_row,
   output logic [1:0][3:0][127:0] tr_data,
 
   // tracker bank
@@ -748,14 +748,14 @@ module job_ctrl
     logic req_ce;
     logic rwd_ce;
 
-    assign req_ce = hphase ? (tr_en[0] && tr_job[0] == j) : (upd_ce && upd_job == j);
-    assign rwd_ce = hphase ? (tr_en[1] && tr_job[1] == j) : (upd_ce && upd_we && upd_job == j);
+    assign req_ce = hphase ? (tr_en[0] && tr_sel[0][j]) : (upd_ce && upd_job == j);
+    assign rwd_ce = hphase ? (tr_en[1] && tr_sel[1][j]) : (upd_ce && upd_we && upd_job == j);
 
     sram_256x128 u_tab_req (
       .clk   (clk),
       .ce    (req_ce),
       .we    (!hphase && upd_we),
-      .addr  (hphase ? tr_row[0] : upd_row),
+      .addr  (hphase ? tr_row[0][j] : upd_row),
       .wdata (upd_wdata),
       .rdata (req_rdata[j])
     );
@@ -764,7 +764,7 @@ module job_ctrl
       .clk   (clk),
       .ce    (rwd_ce),
       .we    (!hphase && upd_we),
-      .addr  (hphase ? tr_row[1] : upd_row),
+      .addr  (hphase ? tr_row[1][j] : upd_row),
       .wdata (upd_wdata),
       .rdata (rwd_rdata[j])
     );

@@ -38,8 +38,8 @@ module redirect
 
   // location table reads, lane 0 Req and lane 1 RwD
   output logic [1:0]             tr_en,
-  output logic [1:0][1:0]        tr_job,
-  output logic [1:0][7:0]        tr_row,
+  output logic [1:0][3:0]        tr_sel,
+  output logic [1:0][3:0][7:0]   tr_row,
   input  logic [1:0][3:0][127:0] tr_data,
 
   // tracker queries
@@ -119,7 +119,7 @@ module redirect
     .win_en        (win_en),
     .job_state     (job_state),
     .tr_en         (tr_en[0]),
-    .tr_job        (tr_job[0]),
+    .tr_sel        (tr_sel[0]),
     .tr_row        (tr_row[0]),
     .tr_data       (tr_data[0]),
     .q_valid       (q_valid[0]),
@@ -150,7 +150,7 @@ module redirect
     .win_en        (win_en),
     .job_state     (job_state),
     .tr_en         (tr_en[1]),
-    .tr_job        (tr_job[1]),
+    .tr_sel        (tr_sel[1]),
     .tr_row        (tr_row[1]),
     .tr_data       (tr_data[1]),
     .q_valid       (q_valid[1]),

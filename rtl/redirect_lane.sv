@@ -26,8 +26,8 @@ module redirect_lane
 
   // location table read
   output logic            tr_en,
-  output logic [1:0]      tr_job,
-  output logic [7:0]      tr_row,
+  output logic [3:0]      tr_sel,
+  output logic [3:0][7:0] tr_row,
   input  logic [3:0][127:0] tr_data,
 
   // tracker query
@@ -44,6 +44,8 @@ module redirect_lane
   logic [4:0]       p_valid;
   logic [4:0][39:0] p_addr;
   logic             p3_partial;
+  logic [3:0]       tab_sel;
+  logic [3:0][7:0]  tab_row;
 
   // mclk core
   logic [5:1]       core_ok;
@@ -66,6 +68,15 @@ module redirect_lane
       p_valid <= {p_valid[3:0], hdr_take};
     end
     p_addr <= {p_addr[3:0], hdr_addr};
+  end
+
+  // Give each table its own copy of the job decode and row of stage 3. One register that
+  // drove all four tables' pins from the lane missed setup by up to 160 ps after the tree.
+  always_ff @(posedge hclk) begin
+    for (int j = 0; j < 4; j++) begin
+      tab_sel[j] <= p_addr[2][23:22] == 2'(j);
+      tab_row[j] <= p_addr[2][21:14];
+    end
   end
 
   if (RWD) begin : g_partial
@@ -100,8 +111,8 @@ module redirect_lane
   // Read the table in the slot that ends at E7, one edge before the tracker page match, so a
   // table switch drains from the trackers well inside their hold time.
   assign tr_en = in_window && core_ok[3] && hphase;
-  assign tr_job = p_addr[3][23:22];
-  assign tr_row = p_addr[3][21:14];
+  assign tr_sel = tab_sel;
+  assign tr_row = tab_row;
 
   // check the job at E7
   assign state = job_state[p_addr[3][23:22]];

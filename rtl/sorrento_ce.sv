@@ -167,8 +167,8 @@ module sorrento_ce
   // table reads
   logic                 hphase;
   logic [1:0]           tr_en;
-  logic [1:0][1:0]      tr_job;
-  logic [1:0][7:0]      tr_row;
+  logic [1:0][3:0]      tr_sel;
+  logic [1:0][3:0][7:0] tr_row;
   logic [1:0][3:0][127:0] tr_data;
 
   // job control
@@ -337,7 +337,7 @@ module sorrento_ce
     .win_base       (win_base),
     .win_en         (win_en),
     .tr_en          (tr_en),
-    .tr_job         (tr_job),
+    .tr_sel         (tr_sel),
     .tr_row         (tr_row),
     .tr_data        (tr_data),
     .sw_valid       (sw_valid),
@@ -460,7 +460,7 @@ module sorrento_ce
     .job_state         (job_state),
     .hphase            (hphase),
     .tr_en             (tr_en),
-    .tr_job            (tr_job),
+    .tr_sel            (tr_sel),
     .tr_row            (tr_row),
     .tr_data           (tr_data),
     .q_valid           (q_valid),

@@ -31,8 +31,8 @@ module tb;
   logic [15:0]            win_base;
   logic                   win_en;
   logic [1:0]             tr_en;
-  logic [1:0][1:0]        tr_job;
-  logic [1:0][7:0]        tr_row;
+  logic [1:0][3:0]        tr_sel;
+  logic [1:0][3:0][7:0]   tr_row;
   logic [1:0][3:0][127:0] tr_data;
   logic                   sw_valid;
   logic                   sw_ready;
@@ -92,7 +92,7 @@ module tb;
     .win_base       (win_base),
     .win_en         (win_en),
     .tr_en          (tr_en),
-    .tr_job         (tr_job),
+    .tr_sel         (tr_sel),
     .tr_row         (tr_row),
     .tr_data        (tr_data),
     .sw_valid       (sw_valid),
@@ -181,14 +181,14 @@ module tb;
     end
     if (hphase && hdr_check) begin
       tr_en = 2'b11;
-      tr_job = {hdr_job, hdr_job};
-      tr_row = {8'($urandom), 8'($urandom)};
+      tr_sel = {2{4'b1 << hdr_job}};
+      tr_row = {{4{8'($urandom)}}, {4{8'($urandom)}}};
     end else begin
       tr_en = 2'b00;
     end
     for (int lane = 0; lane < 2; lane++) begin
       hdr_pend[lane] = tr_en[lane];
-      hdr_row[lane] = tr_row[lane];
+      hdr_row[lane] = tr_row[lane][0];
     end
   end
 

@@ -34,8 +34,8 @@ module tb;
   logic [3:0][2:0]        job_state = '0;
   logic                   hphase;
   logic [1:0]             tr_en;
-  logic [1:0][1:0]        tr_job;
-  logic [1:0][7:0]        tr_row;
+  logic [1:0][3:0]        tr_sel;
+  logic [1:0][3:0][7:0]   tr_row;
   logic [1:0][3:0][127:0] tr_data;
   logic [1:0]             q_valid;
   page_t [1:0]            q_page;
@@ -98,7 +98,7 @@ module tb;
       if (tr_en[lane]) begin
         for (int j = 0; j < 4; j++) begin
           for (int e = 0; e < 4; e++) begin
-            tr_data[lane][j][32 * e +: 32] <= table_mem[lane][j][{tr_row[lane], 2'(e)}];
+            tr_data[lane][j][32 * e +: 32] <= table_mem[lane][j][{tr_row[lane][j], 2'(e)}];
           end
         end
       end else begin

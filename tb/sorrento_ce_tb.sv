@@ -705,7 +705,9 @@ module sorrento_ce_tb;
         if (por || model.jobs[j].state == ST_ABORTED)
           model.jobs[j].engine_may_run = 0;
     if (por || frst)
-      u_ahb.hold = 0;
+      fork
+        open_bus();
+      join_none
     fork
       begin
         repeat (12) @(posedge hclk);
@@ -714,18 +716,33 @@ module sorrento_ce_tb;
     join_none
   endtask
 
-  // Release an fclk-domain reset just after an fclk edge, with a transfer
-  // already in its address phase, so the slave samples it at the first edge.
-  task automatic release_with_access(bit por, bit mrst, bit hrst, bit frst, bit [11:0] addr, output int id);
+  // Open the bus between the second and third fclk edges after the release, so that the
+  // first address phase starts at the third edge, where the fclk domain leaves reset.
+  // +first_access_early opens it an edge sooner, and the slave then samples that address
+  // phase inside the reset.
+  task automatic open_bus();
+    repeat ($test$plusargs("first_access_early") ? 1 : 2) @(posedge fclk);
     @(negedge fclk);
-    u_ahb.hold = 0;
+    if (por_n === 1'b1 && frst_n === 1'b1)
+      u_ahb.hold = 0;
+  endtask
+
+  // release an fclk-domain reset just after an fclk edge with a read queued as its first access
+  task automatic release_with_access(bit por, bit mrst, bit hrst, bit frst, bit [11:0] addr, output int id);
     id = u_ahb.post(0, addr, 0);
     @(posedge fclk);
     #0.05;
     release_resets(por, mrst, hrst, frst);
   endtask
 
+  task automatic check_first_read(int id, bit [31:0] expected, string what);
+    u_ahb.wait_for(id);
+    if (u_ahb.read_data[id] != expected || u_ahb.response[id])
+      fail($sformatf("%s gives %h, expected %h", what, u_ahb.read_data[id], expected));
+  endtask
+
   task automatic power_on(int length);
+    int id;
     checks_on = 0;
     u_ahb.hold = 1;
     por_n = 0;
@@ -741,10 +758,12 @@ module sorrento_ce_tb;
     repeat (length) @(posedge mclk);
     #(mclk_half * 0.37);
     checks_on = 1;
+    id = u_ahb.post(0, REG_CMD_STATUS, 0);
     release_resets(1, 0, 0, 0);
     repeat (40) @(posedge hclk);
     if (hdr_ready !== 1'b1)
       fatal("hdr_ready did not rise after the power-on reset");
+    check_first_read(id, 0, "first read after power-on");
   endtask
 
   // hold headers through a reset, to be taken in the first cycle after it
@@ -1570,10 +1589,8 @@ module sorrento_ce_tb;
     note("fclk reset asserted");
     assert_resets(0, 0, 0, 1);
     repeat (64) @(posedge mclk);
-    release_with_access(0, 0, 0, 1, REG_ID, id);
-    u_ahb.wait_for(id);
-    if (u_ahb.read_data[id] != ID_VALUE || u_ahb.response[id])
-      fail($sformatf("first read after the fclk reset gives %h", u_ahb.read_data[id]));
+    release_with_access(0, 0, 0, 1, REG_CMD_STATUS, id);
+    check_first_read(id, 0, "first read after the fclk reset");
     u_ahb.read(REG_IRQ_ENABLE, value);
     u_ahb.read(REG_IRQ_STATUS, status);
     if (value != 0 || status != 0)
@@ -1614,10 +1631,10 @@ module sorrento_ce_tb;
     repeat (6) @(posedge hclk);
     first_headers(1, req_tag, rwd_tag);
     repeat (64) @(posedge mclk);
-    release_with_access(1, 0, 0, 0, REG_ID, id);
-    u_ahb.wait_for(id);
-    if (u_ahb.read_data[id] != ID_VALUE || u_ahb.response[id])
-      fail($sformatf("first read after the power-on reset gives %h", u_ahb.read_data[id]));
+    // write ARG0 first, so that a dropped write reads back as its reset value
+    id = u_ahb.post(1, REG_ARG0, 32'hA5C3_5A3C);
+    release_with_access(1, 0, 0, 0, REG_ARG0, id);
+    check_first_read(id, 32'hA5C3_5A3C, "ARG0 written first after the power-on reset");
     u_header.wait_tag(req_tag);
     u_header.wait_tag(rwd_tag);
     if (u_header.taken_at[req_tag] != u_header.ready_rise || u_header.taken_at[rwd_tag] != u_header.ready_rise)
@@ -1709,7 +1726,7 @@ module sorrento_ce_tb;
 
     // check the interrupted command
     if (por || frst) begin
-      if (status[1:0] != 0)
+      if (status != 0)
         fail($sformatf("CMD_STATUS reads %h after a reset of the fclk domain", status));
     end else begin
       polls = 0;

@@ -25,6 +25,7 @@ step "unit tests" tests/run_unit.sh
 step "clock controllers" tests/run_clock_ctrl.sh
 step "four-state reset check" make --no-print-directory check-xprop
 step "testbench in four states" env SIMS=fourstate tests/run_bench.sh
+step "first access inside a reset" tests/run_bench_early_access.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

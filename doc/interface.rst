@@ -781,12 +781,13 @@ the domain leaves reset.
 A channel slice that holds a command when ``por_n`` or ``mrst_n`` is asserted, or that
 powers up holding one, presents it for at most 5 mclk cycles after the assertion, with
 mclk running. Power-up is no exception, because ``por_n`` starts the functional clock
-enable of each clock controller on outside test mode. (In release 1.0 the enable had no
-reset, so at power-up the bound was 7 cycles.)
+enable of each clock controller on outside test mode.
 
 For the AHB-Lite port, a reset ends at the third rising edge of fclk after
-``frst_n`` (or ``por_n``) rises, and a transfer whose address phase comes at or
-after that edge is taken normally. While the fclk domain is in reset the slave
+``frst_n`` (or ``por_n``) rises. A transfer whose address phase starts at that
+edge or later, so that the slave samples it at the fourth rising edge or later, is
+taken normally, and one sampled at the third edge or earlier is not performed.
+While the fclk domain is in reset the slave
 samples no address phase and drives ``ahb_hreadyout`` high and ``ahb_hresp``
 OKAY, so the fabric must present no transfer then. After ``frst_n``,
 CMD_STATUS.busy reads 0 from the end of the reset. A command written then

@@ -134,6 +134,7 @@ module tracker_bank
   logic [NTRK-1:0]            rel_ready;
   logic [NTRK-1:0]            sw_want;
   logic [NTRK-1:0]            succ_valid;
+  logic [NTRK-1:0]            refilled;
   logic [NTRK-1:0][NTRK-1:0]  succ;
   page_t [NTRK-1:0]           page;
   logic [NTRK-1:0][3:0]       job_hot;
@@ -507,10 +508,12 @@ module tracker_bank
 
   // Find the move that empties Y. No held move can fill X, because the frame would then
   // hold the same page and rule 6 keeps that allocation back until the filling move is
-  // released, so every line of X counts as full.
+  // released, so every line of X counts as full. A cycle inside the target can empty a
+  // frame, park a page there and empty it again while the first move still waits for its
+  // acknowledges, so only the held move whose X has not been filled since empties Y.
   always_comb begin
     for (int t = 0; t < NTRK; t++) begin
-      predw[t] = valid[t] && !aborted[t] && (src[t] == alloc_dst);
+      predw[t] = valid[t] && !aborted[t] && !refilled[t] && (src[t] == alloc_dst);
     end
   end
 
@@ -660,6 +663,7 @@ module tracker_bank
     logic            t_sent;
     logic            t_drained;
     logic            t_succ_valid;
+    logic            t_refilled;
     logic [NTRK-1:0] t_succ;
     logic [6:0]      t_outst;
     page_t           t_page;
@@ -877,11 +881,22 @@ module tracker_bank
       end
     end
 
+    // Mark X as filled again once a successor is linked. Unlike the successor link, the
+    // mark stays after the successor's tracker is taken by another move.
+    always_ff @(posedge clk) begin
+      if (load) begin
+        t_refilled <= 1'b0;
+      end else if (link_fire && pred_live[t]) begin
+        t_refilled <= 1'b1;
+      end
+    end
+
     assign valid[t] = t_valid;
     assign aborted[t] = t_aborted;
     assign recent[t] = rec_new || rec_old || mark_q;
     assign claim_ok[t] = t_valid && !t_aborted && !recent[t];
     assign succ_valid[t] = t_succ_valid;
+    assign refilled[t] = t_refilled;
     assign succ[t] = t_succ;
     assign page[t] = t_page;
     assign job_hot[t] = t_job;

@@ -34,6 +34,15 @@ module ddr_channel_model #(
   bit     stall_armed;
   bit     hold;
 
+  // Latency ranges, off at 0. Each read and acknowledge then draws its own latency up to
+  // the maximum and returns when due, not in the order taken.
+  int     read_latency_max;
+  int     ack_latency_max;
+
+  // check that an engine write lands only on a line that has been moved out
+  bit     free_check;
+  longint free_checks;
+
   // statistics
   longint reads;
   longint writes;
@@ -96,6 +105,10 @@ module ddr_channel_model #(
     stall_job = -1;
     stall_armed = 0;
     hold = 0;
+    read_latency_max = 0;
+    ack_latency_max = 0;
+    free_check = 0;
+    free_checks = 0;
     reads = 0;
     writes = 0;
     record_writes = 0;
@@ -214,6 +227,65 @@ module ddr_channel_model #(
       void'(chain_moves.pop_front());
   endfunction
 
+  // Check the first beat of an engine write against rule 4 of the move protocol. When the
+  // line at the address holds the current data of another page, the move that emptied it
+  // must have had its own write of that line accepted at least 37 cycles earlier. A stale
+  // copy is left alone, because the host no longer reads it.
+  function automatic void check_free_line(bit [33:0] address, bit [255:0] beat0, longint now);
+    bit [511:0] old;
+    bit [11:0]  page;
+    bit [5:0]   line;
+    bit [11:0]  old_page;
+    bit [5:0]   old_line;
+    bit [17:0]  old_key;
+    if (!decode_line(beat0, page, line))
+      return;
+    old = mem_read(address);
+    if (!decode_line(old[255:0], old_page, old_line) || old_page == page)
+      return;
+    old_key = line_key(old_page, old_line);
+    if (!model.logical.exists(old_key) || model.logical[old_key] != old)
+      return;
+    free_checks++;
+    if (!freed_at.exists(address) || freed_line[address] != old_key)
+      fail($sformatf("channel %0d: %s line %0d written to frame %h over %s line %0d, which no move has copied out, against rule 4 of the move protocol",
+                     CHANNEL, page_name(page), line, address[33:6], page_name(old_page), old_line));
+    else if (now < freed_at[address])
+      fail($sformatf("channel %0d: %s line %0d written to frame %h %0d cycles after the port accepted the copy of %s line %0d, under the 37 of rule 4 of the move protocol",
+                     CHANNEL, page_name(page), line, address[33:6], now - freed_at[address] + 37, page_name(old_page),
+                     old_line));
+  endfunction
+
+  // draw one latency from a range
+  function automatic longint draw_latency(int low, int high);
+    if (high <= low)
+      return longint'(low);
+    return longint'(low) + longint'(stream_below(STREAM_CHANNEL + CHANNEL, high - low + 1));
+  endfunction
+
+  // Pick the entry due first. Without a range the oldest one is due first.
+  function automatic int next_read(longint now);
+    int pick;
+    pick = -1;
+    if (read_latency_max <= read_latency)
+      return (read_queue.size() != 0 && read_queue[0].due <= now) ? 0 : -1;
+    foreach (read_queue[k])
+      if (read_queue[k].due <= now && (pick < 0 || read_queue[k].due < read_queue[pick].due))
+        pick = k;
+    return pick;
+  endfunction
+
+  function automatic int next_ack(longint now);
+    int pick;
+    pick = -1;
+    if (ack_latency_max <= ack_latency)
+      return (ack_queue.size() != 0 && ack_queue[0].due <= now) ? 0 : -1;
+    foreach (ack_queue[k])
+      if (ack_queue[k].due <= now && (pick < 0 || ack_queue[k].due < ack_queue[pick].due))
+        pick = k;
+    return pick;
+  endfunction
+
   // accept one command beat
   function automatic void accept_beat(longint now);
     bit [27:0]  frame;
@@ -239,7 +311,7 @@ module ddr_channel_model #(
         fail($sformatf("channel %0d: read between the beats of a write", CHANNEL));
       half_valid = 0;
       data = mem_read(cmd_addr);
-      read_queue.push_back('{now + longint'(read_latency), cmd_tag, data});
+      read_queue.push_back('{now + draw_latency(read_latency, read_latency_max), cmd_tag, data});
       reads++;
       note_engine_line(data, 1);
       chain_read(data, cmd_addr, now);
@@ -251,6 +323,8 @@ module ddr_channel_model #(
       half_addr = cmd_addr;
       half_tag = cmd_tag;
       half_data = wdata;
+      if (free_check)
+        check_free_line(cmd_addr, wdata, now);
       if (stall_armed && decode_line(wdata, page, line) && (stall_job < 0 || int'(page[11:10]) == stall_job)) begin
         stall_armed = 0;
         stall_left = stall_length;
@@ -270,7 +344,10 @@ module ddr_channel_model #(
       else begin
         data = {wdata, half_data};
         mem_write(cmd_addr, data);
-        ack_queue.push_back('{now + longint'(ack_latency), cmd_tag});
+        if (ack_latency_of.exists(frame))
+          ack_queue.push_back('{now + longint'(ack_latency_of[frame]), cmd_tag});
+        else
+          ack_queue.push_back('{now + draw_latency(ack_latency, ack_latency_max), cmd_tag});
         writes++;
         if (record_writes)
           write_cycles.push_back(now);
@@ -287,6 +364,7 @@ module ddr_channel_model #(
     longint now;
     bit     in_reset;
     bit     finishing;
+    int     pick;
     now = mcycle;
     in_reset = !por_n || !mrst_n;
     reset_age = in_reset ? reset_age + 1 : 0;
@@ -332,8 +410,10 @@ module ddr_channel_model #(
       rdata_tag <= returning.tag;
       rdata <= returning.data[511:256];
       second_beat = 0;
-    end else if (read_queue.size() != 0 && read_queue[0].due <= now) begin
-      returning = read_queue.pop_front();
+    end else if (next_read(now) >= 0) begin
+      pick = next_read(now);
+      returning = read_queue[pick];
+      read_queue.delete(pick);
       rdata_valid <= 1;
       rdata_last <= 0;
       rdata_tag <= returning.tag;
@@ -345,10 +425,11 @@ module ddr_channel_model #(
     end
 
     // return write acknowledges
-    if (ack_queue.size() != 0 && ack_queue[0].due <= now) begin
+    pick = next_ack(now);
+    if (pick >= 0) begin
       wack_valid <= 1;
-      wack_tag <= ack_queue[0].tag;
-      void'(ack_queue.pop_front());
+      wack_tag <= ack_queue[pick].tag;
+      ack_queue.delete(pick);
     end else begin
       wack_valid <= 0;
     end

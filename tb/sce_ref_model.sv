@@ -258,6 +258,49 @@ package sce_ref_pkg;
       plan_job(j, 0, 256, none, none);
     endfunction
 
+    // Lay out a job at a given target and free frame with given cycles inside the target.
+    // The slots of each cycle follow one another in slots, and subpage slots[k] starts in
+    // the slot of the next subpage of its cycle.
+    function void plan_cycle_job(int j, bit [27:0] target, bit [27:0] free_frame, int slots [$], int lengths [$]);
+      sce_job job;
+      int     first;
+      int     length;
+
+      job = new(j);
+      jobs[j] = job;
+      job.planned = 1;
+      job.target = target;
+      job.free_frame = free_frame;
+      frame_job[free_frame] = j;
+      for (int s = 0; s < 512; s++) begin
+        job.source[s] = target + 28'(s);
+        job.slot_content[s] = s;
+        frame_job[target + 28'(s)] = j;
+      end
+
+      // rotate each cycle
+      first = 0;
+      foreach (lengths[c]) begin
+        length = lengths[c];
+        for (int k = 0; k < length; k++) begin
+          int next;
+          next = slots[first + (k + 1) % length];
+          job.source[slots[first + k]] = target + 28'(next);
+          job.slot_content[next] = slots[first + k];
+        end
+        first += length;
+      end
+
+      // list the pages and count the moves
+      job.moves = lengths.size();
+      job.inner_cycles = lengths.size();
+      for (int s = 0; s < 512; s++) begin
+        job.pages.push_back(page_id(j, 0, s));
+        if (job.source[s] != target + 28'(s))
+          job.moves++;
+      end
+    endfunction
+
     // fill the sources, the occupants and the logical pages
     function void load_memory(int j);
       sce_job    job;

@@ -246,6 +246,9 @@ package sce_tb_pkg;
 
   port_stall_t port_stalls [$];
 
+  // frames whose writes every controller acknowledges after a latency of their own
+  int ack_latency_of [bit [27:0]];
+
   // host accesses waiting for their acceptance cycle
   typedef struct {
     bit        write;

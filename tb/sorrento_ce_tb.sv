@@ -225,6 +225,10 @@ module sorrento_ce_tb;
   // end value of a job's re-read count
   localparam int REREAD_END = 65535;
 
+  // Acknowledge latency of the writes of the last fill of each cycle in the cycles run,
+  // above the others' range of 1 to 267 cycles
+  localparam int SLOW_ACK_LATENCY = 600;
+
   // short flood on each of the other jobs, and the size of their jobs
   localparam int SHORT_REREADS = 200;
   localparam int SHORT_OUTSIDE = 16;
@@ -326,6 +330,57 @@ module sorrento_ce_tb;
     u_channel1.ready_percent = ready_percent;
     u_channel2.ready_percent = ready_percent;
     u_channel3.ready_percent = ready_percent;
+  endfunction
+
+  // draw each read and acknowledge latency of every channel from a range
+  function automatic void set_latency_ranges(int read_max, int ack_max);
+    u_channel0.read_latency_max = read_max;
+    u_channel1.read_latency_max = read_max;
+    u_channel2.read_latency_max = read_max;
+    u_channel3.read_latency_max = read_max;
+    u_channel0.ack_latency_max = ack_max;
+    u_channel1.ack_latency_max = ack_max;
+    u_channel2.ack_latency_max = ack_max;
+    u_channel3.ack_latency_max = ack_max;
+  endfunction
+
+  // check every engine write against the line it overwrites
+  function automatic void free_line_checks(bit on);
+    u_channel0.free_check = on;
+    u_channel1.free_check = on;
+    u_channel2.free_check = on;
+    u_channel3.free_check = on;
+  endfunction
+
+  function automatic longint free_lines_checked();
+    return u_channel0.free_checks + u_channel1.free_checks + u_channel2.free_checks + u_channel3.free_checks;
+  endfunction
+
+  // Acknowledge late the writes of the last fill of each cycle of a job. That move empties
+  // the slot where the next cycle's page is parked, which is emptied again when that cycle
+  // is closed. The first slot of a cycle is its lowest, and its occupant's home is the slot
+  // left open.
+  function automatic void slow_last_fills(int j, int latency);
+    sce_job job;
+    bit     seen [512];
+    int     open_slot;
+    int     slot;
+    job = model.jobs[j];
+    for (int s = 0; s < 512; s++)
+      seen[s] = 0;
+    for (int s = 0; s < 512; s++) begin
+      if (seen[s] || job.slot_content[s] == s)
+        continue;
+      slot = s;
+      while (slot >= 0 && !seen[slot]) begin
+        seen[slot] = 1;
+        slot = job.slot_content[slot];
+      end
+      if (slot != s)
+        continue;
+      open_slot = job.slot_content[s];
+      ack_latency_of[job.target + 28'(job.slot_content[open_slot])] = latency;
+    end
   endfunction
 
   // check the chain step on every channel
@@ -1230,6 +1285,53 @@ module sorrento_ce_tb;
     release_job(0);
   endtask
 
+  // Close cycles inside the target with random read and acknowledge latencies, first in a
+  // job of four cycles of three slots at a fixed target, then in random jobs of 2 to 7
+  // cycles of 2 to 5 slots (+random_jobs). Every engine write must find its line moved
+  // out (rule 4).
+  task automatic run_cycles();
+    int lengths [$];
+    int random_jobs;
+    if (!$value$plusargs("random_jobs=%d", random_jobs))
+      random_jobs = 0;
+    arm_watchdog(40.0 + 30.0 * random_jobs);
+    set_channels(37, 1, 85);
+    set_latency_ranges(326, 267);
+    free_line_checks(1);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    traffic(25, 4, 30, 10, 40, 40, 2, 4'b0001);
+
+    model.plan_cycle_job(0, 28'h010_0000, 28'h010_0A01, '{491, 8, 121, 487, 62, 457, 398, 79, 174, 477, 162, 272},
+                         '{3, 3, 3, 3});
+    run_cycle_job();
+    for (int n = 0; n < random_jobs; n++) begin
+      lengths.delete();
+      repeat (2 + rng_below(6))
+        lengths.push_back(2 + rng_below(4));
+      model.plan_job(0, 0, 0, lengths, none);
+      run_cycle_job();
+    end
+
+    note($sformatf("%0d engine writes found their line moved out", free_lines_checked()));
+    if (free_lines_checked() == 0)
+      fail("no engine write was checked against the line it overwrites");
+  endtask
+
+  // Run the job planned in slot 0 alone, so that its moves get trackers as the walker
+  // offers them, with the last fill of each cycle acknowledged late.
+  task automatic run_cycle_job();
+    model.load_memory(0);
+    slow_last_fills(0, SLOW_ACK_LATENCY);
+    post_job(0);
+    start_job(0);
+    wait_jobs(4'b0001, 20000, "cycles");
+    check_job(0, 1);
+    release_job(0);
+  endtask
+
   task automatic run_swap();
     longint cycles;
     arm_watchdog(200.0);
@@ -2059,6 +2161,7 @@ module sorrento_ce_tb;
       "latency":  run_latency();
       "ratelat":  run_ratelat();
       "swap":     run_swap();
+      "cycles":   run_cycles();
       "rewrite":  run_rewrite();
       "hazards":  run_hazards();
       "mrst":     run_mrst();

@@ -14,6 +14,7 @@ cases=(
   "poll_second_block|tests/bad_input/poll_second_block.diff|workload|became free, over 32"
   "reread_count_wrap|tests/bad_input/reread_count_wrap.diff|ratelat|re-read count fell"
   "slice_queue_wrap|tests/bad_input/slice_queue_wrap.diff|workload|tracker queue pointers read"
+  "shared_source|tests/bad_input/shared_source.diff|cycles|rule 4 of the move protocol"
 )
 
 passed=0

@@ -812,6 +812,11 @@ as follows.
    written bits (fields 1 to 4).
 3. Order the moves. Complete a move only after every move whose X is its Y,
    and roll moves back in the reverse order. Any other order can lose data.
+   Two moves can have the same X when a cycle inside the target emptied that
+   frame, parked a page in it and emptied it again. The one allocated first
+   then has all 64 lines written, so complete it first. If both have all 64
+   lines written, either can go first. Tracker numbers do not give the
+   allocation order.
 4. To complete a move, copy every line whose written bit is clear from X to Y
    outside the window, then set the page's entry ({kind, slot} from the page
    id) to Y with TABLE_WRITE. To roll a move back, copy each written line

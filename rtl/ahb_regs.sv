@@ -179,7 +179,8 @@ module ahb_regs #(
   assign write_cmd = data_valid & data_write & (data_addr == REG_CMD);
   assign write_irq_status = data_valid & data_write & (data_addr == REG_IRQ_STATUS);
 
-  // plain registers
+  // Plain registers. A command copies the arguments at its launch, which can wait for the
+  // handshake of a command from before an fclk reset, so they take no write while busy.
   always_ff @(posedge clk) begin
     if (f_clear) begin
       irq_enable <= 10'd0;
@@ -188,8 +189,16 @@ module ahb_regs #(
     end else if (data_valid & data_write) begin
       case (data_addr)
         REG_IRQ_ENABLE: irq_enable <= ahb_hwdata[9:0];
-        REG_ARG0: arg0 <= ahb_hwdata;
-        REG_ARG1: arg1 <= ahb_hwdata;
+        REG_ARG0: begin
+          if (~busy) begin
+            arg0 <= ahb_hwdata;
+          end
+        end
+        REG_ARG1: begin
+          if (~busy) begin
+            arg1 <= ahb_hwdata;
+          end
+        end
         default: ;
       endcase
     end

@@ -2018,6 +2018,106 @@ module sorrento_ce_tb;
     expect_refused_window(0, "unloaded");
   endtask
 
+  // read CMD_STATUS until busy falls, as firmware polls it
+  task automatic wait_not_busy(output bit [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.read(REG_CMD_STATUS, status);
+      polls++;
+      if (polls > 400)
+        fatal("command still busy after 400 polls");
+    end while (status[0] === 1'b1);
+  endtask
+
+  // Write the arguments while a command is busy: first while an OPEN runs, then while a
+  // TABLE_READ waits for the handshake of an OPEN that was in flight at an fclk reset.
+  task automatic run_arguments();
+    bit [31:0] status;
+    bit [31:0] value;
+    int        id [4];
+    int        delay;
+    int        length;
+    bit [27:0] frame;
+    sce_job    first;
+    sce_job    second;
+
+    arm_watchdog(40.0);
+    set_channels(16, 16, 100);
+    power_on(80);
+    read_identity();
+    model.plan_job(0, 0, 0, none, none);
+    model.plan_job(1, 0, 0, none, none);
+    first = model.jobs[0];
+    second = model.jobs[1];
+
+    // write both arguments back to back with the OPEN of job 0
+    first.begin_change(ST_LOADING);
+    void'(u_ahb.post(1, REG_ARG0, {4'd0, first.target}));
+    void'(u_ahb.post(1, REG_ARG1, {4'd0, first.free_frame}));
+    void'(u_ahb.post(1, REG_CMD, {26'd0, 2'd0, 4'(OP_OPEN)}));
+    id[0] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    void'(u_ahb.post(1, REG_ARG0, 32'h1234_5678));
+    void'(u_ahb.post(1, REG_ARG1, 32'h0ABC_DEF0));
+    id[1] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    id[2] = u_ahb.post(0, REG_ARG0, 0);
+    id[3] = u_ahb.post(0, REG_ARG1, 0);
+    u_ahb.wait_for(id[3]);
+    if (u_ahb.read_data[id[0]][0] !== 1'b1 || u_ahb.read_data[id[1]][0] !== 1'b1)
+      fail("CMD_STATUS.busy reads 0 just after the OPEN was written");
+    if (u_ahb.read_data[id[2]] != {4'd0, first.target})
+      fail($sformatf("ARG0 reads %h after it was written while busy, expected %h", u_ahb.read_data[id[2]], first.target));
+    if (u_ahb.read_data[id[3]] != {4'd0, first.free_frame})
+      fail($sformatf("ARG1 reads %h after it was written while busy, expected %h", u_ahb.read_data[id[3]],
+                     first.free_frame));
+    wait_not_busy(status);
+    if (status[1])
+      fail("OPEN of job 0 ended with an error");
+    first.settle();
+    for (int s = 0; s < 512; s += 73) begin
+      table_read(0, 512 + s, frame);
+      if (frame != first.target + 28'(s))
+        fail($sformatf("entry (1, %0d) of job 0 reads %h, expected %h", s, frame, first.target + 28'(s)));
+    end
+    note("arguments written while the OPEN ran checked");
+
+    // start the OPEN of job 1 and reset the fclk domain while it runs in mclk
+    second.begin_change(ST_LOADING);
+    void'(u_ahb.post(1, REG_ARG0, {4'd0, second.target}));
+    void'(u_ahb.post(1, REG_ARG1, {4'd0, second.free_frame}));
+    id[0] = u_ahb.post(1, REG_CMD, {26'd0, 2'd1, 4'(OP_OPEN)});
+    u_ahb.wait_for(id[0]);
+    delay = 5 + rng_below(61);
+    length = 64 + rng_below(41);
+    repeat (delay) @(posedge mclk);
+    note($sformatf("fclk reset asserted %0d mclk cycles after the OPEN, for %0d cycles", delay, length));
+    assert_resets(0, 0, 0, 1);
+    repeat (length) @(posedge mclk);
+    release_resets(0, 0, 0, 1);
+    repeat (4) @(posedge fclk);
+
+    // queue a TABLE_READ behind the handshake and write ARG0 while it waits
+    wait_not_busy(status);
+    void'(u_ahb.post(1, REG_ARG0, 32'h200 | 412));
+    void'(u_ahb.post(1, REG_CMD, {26'd0, 2'd0, 4'(OP_TABLE_READ)}));
+    id[0] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    void'(u_ahb.post(1, REG_ARG0, 32'h200 | 166));
+    id[1] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    u_ahb.wait_for(id[1]);
+    if (u_ahb.read_data[id[0]][0] !== 1'b1 || u_ahb.read_data[id[1]][0] !== 1'b1)
+      fail("CMD_STATUS.busy reads 0 just after the TABLE_READ was written");
+    wait_not_busy(status);
+    if (status[1])
+      fail("TABLE_READ after the fclk reset ended with an error");
+    u_ahb.read(REG_RESP0, value);
+    if (value[27:0] != first.target + 28'd412)
+      fail($sformatf("TABLE_READ of entry (1, 412) answered %h, expected %h: ARG0 written while busy changed the waiting command",
+                     value, first.target + 28'd412));
+    expect_state(1, ST_LOADING);
+    second.settle();
+    note("arguments written while the TABLE_READ waited checked");
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -2065,6 +2165,7 @@ module sorrento_ce_tb;
       "resets":   run_resets();
       "sweep":    run_sweep();
       "window":   run_window();
+      "arguments": run_arguments();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
 

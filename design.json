@@ -99,7 +99,8 @@
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=window +verilator+rand+reset+1",
       "+test=rewrite +verilator+rand+reset+0",
-      "+test=arguments"
+      "+test=arguments",
+      "+test=heldread"
     ]
   },
   "spec": "doc/interface.rst",

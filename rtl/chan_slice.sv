@@ -76,6 +76,10 @@ module chan_slice
 
   localparam int QW = index_width(NTRK);
 
+  // Commands unanswered in one epoch: a read for every line of the blocks and at most the
+  // 127 writes a tracker's acknowledge count holds, for each tracker.
+  localparam int UW = index_width(NBLK * 16 + NTRK * 127 + 1);
+
   // lowest set bit of a line mask
   function automatic logic [3:0] first_line(input logic [15:0] mask);
     first_line = 4'd0;
@@ -119,6 +123,13 @@ module chan_slice
   logic clear;
   logic stop_q;
   logic epoch;
+  logic drain;
+  logic sent;
+  logic sent_epoch;
+  logic read_back;
+  logic ack_back;
+  logic ack_epoch;
+  logic [UW-1:0] unanswered [2];
 
   // allocation broadcast
   logic            nv_valid;
@@ -322,6 +333,39 @@ module chan_slice
       epoch <= 1'b0;
     end else if (stop && !stop_q) begin
       epoch <= ~epoch;
+    end
+  end
+
+  // Count the commands still unanswered under each epoch value. Only the power-on reset
+  // clears the counts, since the controller also answers commands from before a stop.
+  always_ff @(posedge clk) begin
+    sent <= cmd_valid && cmd_ready && cmd_last;
+    sent_epoch <= cmd_tag[11];
+    read_back <= rdata_valid && rdata_last && !rdata_tag[10];
+    ack_back <= wack_valid && wack_tag[10];
+    ack_epoch <= wack_tag[11];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (clear) begin
+        unanswered[e] <= '0;
+      end else begin
+        unanswered[e] <= unanswered[e] + UW'(sent && (sent_epoch == e[0]))
+                         - UW'(read_back && (rx_tag[11] == e[0])) - UW'(ack_back && (ack_epoch == e[0]));
+      end
+    end
+  end
+
+  // A stop takes the epoch back to its value before the previous stop. While commands tagged
+  // with that value are unanswered, every response is stale, so drop them all and claim nothing.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      drain <= 1'b0;
+    end else if (stop && !stop_q) begin
+      drain <= unanswered[~epoch] != '0;
+    end else if (unanswered[epoch] == '0) begin
+      drain <= 1'b0;
     end
   end
 
@@ -543,7 +587,7 @@ module chan_slice
   end
 
   assign claim_credit = claim_open < 4'(RQ_DEPTH);
-  assign claim_go = (|claim_pick_valid) && claim_credit;
+  assign claim_go = (|claim_pick_valid) && claim_credit && !drain;
   assign claim_oldest = oldest(claim_pick_valid);
   assign claim_blk = first_block(claim_oldest);
   assign claim_line = claim_pick_line[claim_blk];
@@ -653,8 +697,8 @@ module chan_slice
       rx_slot <= 1'b0;
       rx_write <= 1'b0;
     end else begin
-      rx_slot <= rdata_valid && (rdata_tag[11] == epoch) && !rdata_tag[10];
-      rx_write <= rdata_valid && (rdata_tag[11] == epoch) && !rdata_tag[10];
+      rx_slot <= rdata_valid && (rdata_tag[11] == epoch) && !rdata_tag[10] && !drain;
+      rx_write <= rdata_valid && (rdata_tag[11] == epoch) && !rdata_tag[10] && !drain;
     end
     rx_last <= rdata_last;
     rx_tag <= rdata_tag;
@@ -886,7 +930,7 @@ module chan_slice
       ak_valid <= 1'b0;
     end else begin
       ac_valid <= cmd_valid && cmd_ready && cmd_write && cmd_last && (cmd_tag[11] == epoch);
-      ak_valid <= wack_valid && (wack_tag[11] == epoch) && wack_tag[10];
+      ak_valid <= wack_valid && (wack_tag[11] == epoch) && wack_tag[10] && !drain;
     end
     ac_trk <= cmd_tag[9:4];
     ac_sline <= cmd_tag[3:0];

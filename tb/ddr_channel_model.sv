@@ -33,6 +33,8 @@ module ddr_channel_model #(
   int     stall_job;
   bit     stall_armed;
   bit     hold;
+  bit     hold_next_read;
+  bit     hold_next_ack;
 
   // statistics
   longint reads;
@@ -59,6 +61,13 @@ module ddr_channel_model #(
   read_return_t read_queue [$];
   write_ack_t   ack_queue [$];
   read_return_t returning;
+
+  // one read response and one write acknowledge kept back by the test
+  read_return_t held_read;
+  write_ack_t   held_ack;
+  bit           read_held;
+  bit           ack_held;
+  bit           held_returned;
 
   // Follow each line from its read to its write, and each moved-out line to the write that
   // reuses its place. A move is one page's lines on this channel, in the order of their first
@@ -96,6 +105,11 @@ module ddr_channel_model #(
     stall_job = -1;
     stall_armed = 0;
     hold = 0;
+    hold_next_read = 0;
+    hold_next_ack = 0;
+    read_held = 0;
+    ack_held = 0;
+    held_returned = 0;
     reads = 0;
     writes = 0;
     record_writes = 0;
@@ -214,6 +228,28 @@ module ddr_channel_model #(
       void'(chain_moves.pop_front());
   endfunction
 
+  // return the held responses now, behind those already queued
+  function automatic void return_held_read(longint now);
+    if (!read_held)
+      return;
+    held_read.due = now;
+    read_queue.push_back(held_read);
+    read_held = 0;
+    held_returned = 1;
+    if (trace)
+      $display("[mclk %0d] channel %0d returns the held read tag %h", now, CHANNEL, held_read.tag);
+  endfunction
+
+  function automatic void return_held_ack(longint now);
+    if (!ack_held)
+      return;
+    held_ack.due = now;
+    ack_queue.push_back(held_ack);
+    ack_held = 0;
+    if (trace)
+      $display("[mclk %0d] channel %0d returns the held acknowledge tag %h", now, CHANNEL, held_ack.tag);
+  endfunction
+
   // accept one command beat
   function automatic void accept_beat(longint now);
     bit [27:0]  frame;
@@ -239,7 +275,21 @@ module ddr_channel_model #(
         fail($sformatf("channel %0d: read between the beats of a write", CHANNEL));
       half_valid = 0;
       data = mem_read(cmd_addr);
-      read_queue.push_back('{now + longint'(read_latency), cmd_tag, data});
+
+      // A later read with the held read's tracker and line gets the held response first, and
+      // one with the held write's tracker sends the held acknowledge. The matches leave out
+      // the epoch bit, so they hold whatever epoch the slice has reached.
+      if (ack_held && cmd_tag[9:4] == held_ack.tag[9:4])
+        return_held_ack(now);
+      if (hold_next_read) begin
+        hold_next_read = 0;
+        read_held = 1;
+        held_read = '{now, cmd_tag, data};
+      end else begin
+        if (read_held && cmd_tag[9:0] == held_read.tag[9:0])
+          return_held_read(now);
+        read_queue.push_back('{now + longint'(read_latency), cmd_tag, data});
+      end
       reads++;
       note_engine_line(data, 1);
       chain_read(data, cmd_addr, now);
@@ -269,8 +319,17 @@ module ddr_channel_model #(
                        half_addr, half_tag, cmd_addr, cmd_tag));
       else begin
         data = {wdata, half_data};
+        if (held_returned && data == held_read.data)
+          fail($sformatf("channel %0d: write of %h carries the response to a read issued before the mclk resets, which the slice must drop",
+                         CHANNEL, cmd_addr));
         mem_write(cmd_addr, data);
-        ack_queue.push_back('{now + longint'(ack_latency), cmd_tag});
+        if (hold_next_ack) begin
+          hold_next_ack = 0;
+          ack_held = 1;
+          held_ack = '{now, cmd_tag};
+        end else begin
+          ack_queue.push_back('{now + longint'(ack_latency), cmd_tag});
+        end
         writes++;
         if (record_writes)
           write_cycles.push_back(now);

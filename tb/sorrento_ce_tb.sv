@@ -2118,6 +2118,85 @@ module sorrento_ce_tb;
     note("arguments written while the TABLE_READ waited checked");
   endtask
 
+  // Hold the response to a read of job 0 and the acknowledge of a write across two mclk
+  // resets, and return them when job 1 reads on their tracker, the read on its line too.
+  task automatic run_heldread();
+    bit [3:0] done_mask;
+    longint   quiet;
+    longint   limit;
+    longint   returned;
+
+    arm_watchdog(150.0);
+    set_channels(40, 40, 100);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+    model.plan_job(0, 16, 0, none, none);
+    model.load_memory(0);
+    post_job(0);
+    u_channel1.hold_next_read = 1;
+    u_channel1.hold_next_ack = 1;
+    start_job(0);
+    limit = mcycle + 5000;
+    while (!u_channel1.read_held || !u_channel1.ack_held) begin
+      @(posedge mclk);
+      if (mcycle > limit)
+        fatal("job 0 made no read and write on channel 1");
+    end
+    note($sformatf("channel 1 holds the response to read tag %h and the acknowledge of write tag %h",
+                   u_channel1.held_read.tag, u_channel1.held_ack.tag));
+    repeat (400) @(posedge mclk);
+
+    // two mclk resets, each at its minimum length
+    for (int r = 0; r < 2; r++) begin
+      note("mclk reset asserted");
+      assert_resets(0, 1, 0, 0);
+      repeat (64) @(posedge mclk);
+      #(mclk_half * 1.3);
+      release_resets(0, 1, 0, 0);
+      repeat (40) @(posedge hclk);
+      if (hdr_ready !== 1'b1)
+        fatal("hdr_ready did not rise after the mclk reset");
+    end
+    expect_state(0, ST_ABORTED);
+    release_job(0);
+
+    // run job 1 on the freed trackers
+    model.plan_job(1, 16, 0, none, none);
+    model.load_memory(1);
+    post_job(1);
+    start_job(1);
+
+    // A slice that sends nothing until the held responses are back gets them after a quiet
+    // spell on the channel. The controller may return them at any time.
+    done_mask = 0;
+    quiet = mcycle;
+    returned = -1;
+    limit = mcycle + 60000;
+    while (!done_mask[1]) begin
+      @(posedge fclk);
+      service_irq(done_mask);
+      if (cmd_valid[1] === 1'b1)
+        quiet = mcycle;
+      if ((u_channel1.read_held || u_channel1.ack_held) && mcycle > quiet + 1000) begin
+        note("channel 1 quiet for 1000 cycles, held responses returned");
+        u_channel1.return_held_read(mcycle);
+        u_channel1.return_held_ack(mcycle);
+      end
+      if (returned < 0 && !u_channel1.read_held && !u_channel1.ack_held)
+        returned = mcycle;
+      if (returned >= 0 && mcycle > returned + 20000)
+        fatal("job 1 not done 20000 mclk cycles after the held responses were returned: the acknowledge of a write issued before the mclk resets must be dropped");
+      if (mcycle > limit)
+        fatal("job 1 not done within 60000 mclk cycles");
+    end
+    if (returned < 0)
+      fail("job 1 ended with responses still held in channel 1");
+    check_job(1, 1);
+    release_job(1);
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -2166,6 +2245,7 @@ module sorrento_ce_tb;
       "sweep":    run_sweep();
       "window":   run_window();
       "arguments": run_arguments();
+      "heldread": run_heldread();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
 

@@ -14,6 +14,9 @@ cases=(
   "poll_second_block|tests/bad_input/poll_second_block.diff|workload|became free, over 32"
   "reread_count_wrap|tests/bad_input/reread_count_wrap.diff|ratelat|re-read count fell"
   "slice_queue_wrap|tests/bad_input/slice_queue_wrap.diff|workload|tracker queue pointers read"
+  "args_while_busy|tests/bad_input/args_while_busy.diff|arguments|written while busy"
+  "epoch_reuse|tests/bad_input/epoch_reuse.diff|heldread|carries the response to a read issued before the mclk resets"
+  "epoch_reuse_ack|tests/bad_input/epoch_reuse_ack.diff|heldread|acknowledge of a write issued before the mclk resets must be dropped"
 )
 
 passed=0

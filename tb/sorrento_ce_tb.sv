@@ -2096,16 +2096,21 @@ module sorrento_ce_tb;
     release_resets(0, 0, 0, 1);
     repeat (4) @(posedge fclk);
 
-    // queue a TABLE_READ behind the handshake and write ARG0 while it waits
+    // Queue a TABLE_READ behind the handshake and write the arguments while it waits, ARG1
+    // in the transfer right after the CMD write. The fclk reset cleared ARG1 to 0.
     wait_not_busy(status);
     void'(u_ahb.post(1, REG_ARG0, 32'h200 | 412));
     void'(u_ahb.post(1, REG_CMD, {26'd0, 2'd0, 4'(OP_TABLE_READ)}));
+    void'(u_ahb.post(1, REG_ARG1, 32'h0555_5555));
     id[0] = u_ahb.post(0, REG_CMD_STATUS, 0);
     void'(u_ahb.post(1, REG_ARG0, 32'h200 | 166));
     id[1] = u_ahb.post(0, REG_CMD_STATUS, 0);
-    u_ahb.wait_for(id[1]);
+    id[2] = u_ahb.post(0, REG_ARG1, 0);
+    u_ahb.wait_for(id[2]);
     if (u_ahb.read_data[id[0]][0] !== 1'b1 || u_ahb.read_data[id[1]][0] !== 1'b1)
       fail("CMD_STATUS.busy reads 0 just after the TABLE_READ was written");
+    if (u_ahb.read_data[id[2]] != 0)
+      fail($sformatf("ARG1 reads %h after it was written while busy, expected 0", u_ahb.read_data[id[2]]));
     wait_not_busy(status);
     if (status[1])
       fail("TABLE_READ after the fclk reset ended with an error");

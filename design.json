@@ -99,7 +99,9 @@
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=window +verilator+rand+reset+1",
       "+test=rewrite +verilator+rand+reset+0",
-      "+test=cycles"
+      "+test=cycles",
+      "+test=arguments",
+      "+test=heldread"
     ]
   },
   "spec": "doc/interface.rst",

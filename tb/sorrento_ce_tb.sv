@@ -2137,6 +2137,190 @@ module sorrento_ce_tb;
     expect_refused_window(0, "unloaded");
   endtask
 
+  // read CMD_STATUS until busy falls, as firmware polls it
+  task automatic wait_not_busy(output bit [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.read(REG_CMD_STATUS, status);
+      polls++;
+      if (polls > 400)
+        fatal("command still busy after 400 polls");
+    end while (status[0] === 1'b1);
+  endtask
+
+  // Write the arguments while a command is busy: first while an OPEN runs, then while a
+  // TABLE_READ waits for the handshake of an OPEN that was in flight at an fclk reset.
+  task automatic run_arguments();
+    bit [31:0] status;
+    bit [31:0] value;
+    int        id [4];
+    int        delay;
+    int        length;
+    bit [27:0] frame;
+    sce_job    first;
+    sce_job    second;
+
+    arm_watchdog(40.0);
+    set_channels(16, 16, 100);
+    power_on(80);
+    read_identity();
+    model.plan_job(0, 0, 0, none, none);
+    model.plan_job(1, 0, 0, none, none);
+    first = model.jobs[0];
+    second = model.jobs[1];
+
+    // write both arguments back to back with the OPEN of job 0
+    first.begin_change(ST_LOADING);
+    void'(u_ahb.post(1, REG_ARG0, {4'd0, first.target}));
+    void'(u_ahb.post(1, REG_ARG1, {4'd0, first.free_frame}));
+    void'(u_ahb.post(1, REG_CMD, {26'd0, 2'd0, 4'(OP_OPEN)}));
+    id[0] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    void'(u_ahb.post(1, REG_ARG0, 32'h1234_5678));
+    void'(u_ahb.post(1, REG_ARG1, 32'h0ABC_DEF0));
+    id[1] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    id[2] = u_ahb.post(0, REG_ARG0, 0);
+    id[3] = u_ahb.post(0, REG_ARG1, 0);
+    u_ahb.wait_for(id[3]);
+    if (u_ahb.read_data[id[0]][0] !== 1'b1 || u_ahb.read_data[id[1]][0] !== 1'b1)
+      fail("CMD_STATUS.busy reads 0 just after the OPEN was written");
+    if (u_ahb.read_data[id[2]] != {4'd0, first.target})
+      fail($sformatf("ARG0 reads %h after it was written while busy, expected %h", u_ahb.read_data[id[2]], first.target));
+    if (u_ahb.read_data[id[3]] != {4'd0, first.free_frame})
+      fail($sformatf("ARG1 reads %h after it was written while busy, expected %h", u_ahb.read_data[id[3]],
+                     first.free_frame));
+    wait_not_busy(status);
+    if (status[1])
+      fail("OPEN of job 0 ended with an error");
+    first.settle();
+    for (int s = 0; s < 512; s += 73) begin
+      table_read(0, 512 + s, frame);
+      if (frame != first.target + 28'(s))
+        fail($sformatf("entry (1, %0d) of job 0 reads %h, expected %h", s, frame, first.target + 28'(s)));
+    end
+    note("arguments written while the OPEN ran checked");
+
+    // start the OPEN of job 1 and reset the fclk domain while it runs in mclk
+    second.begin_change(ST_LOADING);
+    void'(u_ahb.post(1, REG_ARG0, {4'd0, second.target}));
+    void'(u_ahb.post(1, REG_ARG1, {4'd0, second.free_frame}));
+    id[0] = u_ahb.post(1, REG_CMD, {26'd0, 2'd1, 4'(OP_OPEN)});
+    u_ahb.wait_for(id[0]);
+    delay = 5 + rng_below(61);
+    length = 64 + rng_below(41);
+    repeat (delay) @(posedge mclk);
+    note($sformatf("fclk reset asserted %0d mclk cycles after the OPEN, for %0d cycles", delay, length));
+    assert_resets(0, 0, 0, 1);
+    repeat (length) @(posedge mclk);
+    release_resets(0, 0, 0, 1);
+    repeat (4) @(posedge fclk);
+
+    // Queue a TABLE_READ behind the handshake and write the arguments while it waits, ARG1
+    // in the transfer right after the CMD write. The fclk reset cleared ARG1 to 0.
+    wait_not_busy(status);
+    void'(u_ahb.post(1, REG_ARG0, 32'h200 | 412));
+    void'(u_ahb.post(1, REG_CMD, {26'd0, 2'd0, 4'(OP_TABLE_READ)}));
+    void'(u_ahb.post(1, REG_ARG1, 32'h0555_5555));
+    id[0] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    void'(u_ahb.post(1, REG_ARG0, 32'h200 | 166));
+    id[1] = u_ahb.post(0, REG_CMD_STATUS, 0);
+    id[2] = u_ahb.post(0, REG_ARG1, 0);
+    u_ahb.wait_for(id[2]);
+    if (u_ahb.read_data[id[0]][0] !== 1'b1 || u_ahb.read_data[id[1]][0] !== 1'b1)
+      fail("CMD_STATUS.busy reads 0 just after the TABLE_READ was written");
+    if (u_ahb.read_data[id[2]] != 0)
+      fail($sformatf("ARG1 reads %h after it was written while busy, expected 0", u_ahb.read_data[id[2]]));
+    wait_not_busy(status);
+    if (status[1])
+      fail("TABLE_READ after the fclk reset ended with an error");
+    u_ahb.read(REG_RESP0, value);
+    if (value[27:0] != first.target + 28'd412)
+      fail($sformatf("TABLE_READ of entry (1, 412) answered %h, expected %h: ARG0 written while busy changed the waiting command",
+                     value, first.target + 28'd412));
+    expect_state(1, ST_LOADING);
+    second.settle();
+    note("arguments written while the TABLE_READ waited checked");
+  endtask
+
+  // Hold the response to a read of job 0 and the acknowledge of a write across two mclk
+  // resets, and return them when job 1 reads on their tracker, the read on its line too.
+  task automatic run_heldread();
+    bit [3:0] done_mask;
+    longint   quiet;
+    longint   limit;
+    longint   returned;
+
+    arm_watchdog(150.0);
+    set_channels(40, 40, 100);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+    model.plan_job(0, 16, 0, none, none);
+    model.load_memory(0);
+    post_job(0);
+    u_channel1.hold_next_read = 1;
+    u_channel1.hold_next_ack = 1;
+    start_job(0);
+    limit = mcycle + 5000;
+    while (!u_channel1.read_held || !u_channel1.ack_held) begin
+      @(posedge mclk);
+      if (mcycle > limit)
+        fatal("job 0 made no read and write on channel 1");
+    end
+    note($sformatf("channel 1 holds the response to read tag %h and the acknowledge of write tag %h",
+                   u_channel1.held_read.tag, u_channel1.held_ack.tag));
+    repeat (400) @(posedge mclk);
+
+    // two mclk resets, each at its minimum length
+    for (int r = 0; r < 2; r++) begin
+      note("mclk reset asserted");
+      assert_resets(0, 1, 0, 0);
+      repeat (64) @(posedge mclk);
+      #(mclk_half * 1.3);
+      release_resets(0, 1, 0, 0);
+      repeat (40) @(posedge hclk);
+      if (hdr_ready !== 1'b1)
+        fatal("hdr_ready did not rise after the mclk reset");
+    end
+    expect_state(0, ST_ABORTED);
+    release_job(0);
+
+    // run job 1 on the freed trackers
+    model.plan_job(1, 16, 0, none, none);
+    model.load_memory(1);
+    post_job(1);
+    start_job(1);
+
+    // A slice that sends nothing until the held responses are back gets them after a quiet
+    // spell on the channel. The controller may return them at any time.
+    done_mask = 0;
+    quiet = mcycle;
+    returned = -1;
+    limit = mcycle + 60000;
+    while (!done_mask[1]) begin
+      @(posedge fclk);
+      service_irq(done_mask);
+      if (cmd_valid[1] === 1'b1)
+        quiet = mcycle;
+      if ((u_channel1.read_held || u_channel1.ack_held) && mcycle > quiet + 1000) begin
+        note("channel 1 quiet for 1000 cycles, held responses returned");
+        u_channel1.return_held_read(mcycle);
+        u_channel1.return_held_ack(mcycle);
+      end
+      if (returned < 0 && !u_channel1.read_held && !u_channel1.ack_held)
+        returned = mcycle;
+      if (returned >= 0 && mcycle > returned + 20000)
+        fatal("job 1 not done 20000 mclk cycles after the held responses were returned: the acknowledge of a write issued before the mclk resets must be dropped");
+      if (mcycle > limit)
+        fatal("job 1 not done within 60000 mclk cycles");
+    end
+    if (returned < 0)
+      fail("job 1 ended with responses still held in channel 1");
+    check_job(1, 1);
+    release_job(1);
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -2185,6 +2369,8 @@ module sorrento_ce_tb;
       "resets":   run_resets();
       "sweep":    run_sweep();
       "window":   run_window();
+      "arguments": run_arguments();
+      "heldread": run_heldread();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
 

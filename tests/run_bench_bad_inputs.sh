@@ -15,6 +15,9 @@ cases=(
   "reread_count_wrap|tests/bad_input/reread_count_wrap.diff|ratelat|re-read count fell"
   "slice_queue_wrap|tests/bad_input/slice_queue_wrap.diff|workload|tracker queue pointers read"
   "shared_source|tests/bad_input/shared_source.diff|cycles|rule 4 of the move protocol"
+  "args_while_busy|tests/bad_input/args_while_busy.diff|arguments|written while busy"
+  "epoch_reuse|tests/bad_input/epoch_reuse.diff|heldread|carries the response to a read issued before the mclk resets"
+  "epoch_reuse_ack|tests/bad_input/epoch_reuse_ack.diff|heldread|acknowledge of a write issued before the mclk resets must be dropped"
 )
 
 passed=0

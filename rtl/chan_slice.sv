@@ -45,6 +45,16 @@ module chan_slice
   output logic            ak_valid,
   output logic [TRKW-1:0] ak_trk,
 
+  // dirty marks, dropped copies and re-reads
+  input  logic            mark_valid,
+  input  logic [TRKW-1:0] mark_trk,
+  input  logic [3:0]      mark_sline,
+  output logic            drop_valid,
+  output logic [TRKW-1:0] drop_trk,
+  output logic [3:0]      drop_sline,
+  output logic            reread_valid,
+  output logic [TRKW-1:0] reread_trk,
+
   // channel port
   output logic            cmd_valid,
   input  logic            cmd_ready,
@@ -143,6 +153,8 @@ module chan_slice
   logic [15:0]     owned [NBLK];
   logic [15:0]     staged [NBLK];
   logic [15:0]     sending [NBLK];
+  logic [15:0]     stale [NBLK];
+  logic [15:0]     again [NBLK];
   logic [NBLK-1:0] blk_finished;
   logic [NBLK-1:0] older [NBLK];
   logic [NBLK-1:0] claim_oldest;
@@ -214,6 +226,7 @@ module chan_slice
   frame_t          rq_head_frame;
   logic [TRKW-1:0] rq_head_trk;
   logic [3:0]      rq_head_sline;
+  logic            rq_again [RQ_DEPTH];
 
   // write-out sequencer
   logic [NBLK-1:0] q_hit;
@@ -228,6 +241,19 @@ module chan_slice
   logic            w_load;
   logic [2:0]      w_next_blk;
   logic [3:0]      w_next_line;
+
+  // dirty marks and dropped copies
+  logic            mark_in;
+  logic [TRKW-1:0] mark_in_trk;
+  logic [3:0]      mark_in_sline;
+  logic [NBLK-1:0] mark_hit;
+  logic [15:0]     drop_cand [NBLK];
+  logic [NBLK-1:0] drop_pick_valid;
+  logic [3:0]      drop_pick_line [NBLK];
+  logic [NBLK-1:0] drop_ok;
+  logic            drop_go;
+  logic [2:0]      drop_blk;
+  logic [3:0]      drop_line;
 
   // read data input
   logic            rx_slot;
@@ -284,6 +310,7 @@ module chan_slice
   logic            out_data_load;
   logic            out_gclk;
   logic            cmd_gclk;
+  logic            cmd_again;
 
   // accept reports, stage 3 beside the registered answer
   logic [2:0]      ac_blk;
@@ -299,6 +326,10 @@ module chan_slice
   logic [15:0]     ack_set [NBLK];
   logic [15:0]     stage_set [NBLK];
   logic [15:0]     send_set [NBLK];
+  logic [15:0]     stale_set [NBLK];
+  logic [15:0]     drop_set [NBLK];
+  logic [15:0]     refuse_set [NBLK];
+  logic [15:0]     push_clr [NBLK];
 
   // oldest requesting block
   function automatic logic [NBLK-1:0] oldest(input logic [NBLK-1:0] request);
@@ -587,6 +618,7 @@ module chan_slice
   always_ff @(posedge clk) begin
     if (rq_push) begin
       read_queue[rq_wr_ptr] <= {blk_src[gr_blk[3]], blk_trk[gr_blk[3]], gr_sline[3]};
+      rq_again[rq_wr_ptr] <= again[gr_blk[3]][gr_sline[3]];
     end
   end
 
@@ -628,7 +660,7 @@ module chan_slice
   always_comb begin
     for (int b = 0; b < NBLK; b++) begin
       if (bound[b]) begin
-        write_cand[b] = staged[b] & ~sending[b] & (blk_yfree[b] | fresh_yfree[b]);
+        write_cand[b] = staged[b] & ~sending[b] & ~stale[b] & (blk_yfree[b] | fresh_yfree[b]);
       end else begin
         write_cand[b] = '0;
       end
@@ -644,6 +676,67 @@ module chan_slice
       end
       write_pick_line[b] <= first_line(write_cand[b]);
     end
+  end
+
+  // register the dirty marks
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      mark_in <= 1'b0;
+    end else begin
+      mark_in <= mark_valid;
+    end
+    mark_in_trk <= mark_trk;
+    mark_in_sline <= mark_sline;
+  end
+
+  // find the marked block
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      mark_hit[b] = mark_in && bound[b] && (blk_trk[b] == mark_in_trk);
+    end
+  end
+
+  // A dirty mark makes the copy of a claimed line stale, whether it is staged or still being
+  // read, so the copy is dropped once staged and never written. One line a cycle is dropped.
+  // A copy whose write has left staging is refused by the bank at acceptance instead.
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      drop_cand[b] = stale[b] & staged[b] & ~sending[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NBLK; b++) begin
+      if (stop) begin
+        drop_pick_valid[b] <= 1'b0;
+      end else begin
+        drop_pick_valid[b] <= (|drop_cand[b]) && !(drop_go && drop_blk == b[2:0]);
+      end
+      drop_pick_line[b] <= first_line(drop_cand[b]);
+    end
+  end
+
+  // Check the pick again, because the write sequencer may have taken the line just before
+  // it turned stale.
+  always_comb begin
+    for (int b = 0; b < NBLK; b++) begin
+      drop_ok[b] = drop_pick_valid[b] && !sending[b][drop_pick_line[b]];
+    end
+  end
+
+  assign drop_go = |drop_ok;
+  assign drop_blk = first_block(drop_ok);
+  assign drop_line = drop_pick_line[drop_blk];
+
+  // report dropped copies
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= drop_go;
+    end
+    drop_trk <= blk_trk[drop_blk];
+    drop_sline <= drop_line;
   end
 
   // Register read data as it arrives. The epoch check is made on the way in, so the staging
@@ -841,6 +934,7 @@ module chan_slice
     out_blk <= wq_head_blk;
     cmd_addr <= {pick_frame, pick_sline[3:2], CHAN, pick_sline[1:0]};
     cmd_tag <= {epoch, !take_read, pick_trk, pick_sline};
+    cmd_again <= take_read && rq_again[rq_rd_ptr];
   end
 
   // load the write data on its own gated clock
@@ -894,6 +988,17 @@ module chan_slice
     ak_trk <= wack_tag[9:4];
   end
 
+  // Report a re-read when the port takes it, so that a read lost from the queue to an engine
+  // stop is not counted.
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      reread_valid <= 1'b0;
+    end else begin
+      reread_valid <= cmd_valid && cmd_ready && !cmd_write && cmd_again;
+    end
+    reread_trk <= cmd_tag[9:4];
+  end
+
   // follow each accept report to its registered answer
   always_ff @(posedge clk) begin
     if (stop) begin
@@ -920,6 +1025,10 @@ module chan_slice
         ack_set[b][l] = ack_clr[b][l] && ac_clean;
         stage_set[b][l] = rx_accept && rx_last && rx_hit[b] && (rx_tag[3:0] == l[3:0]);
         send_set[b][l] = w_load && write_oldest[b] && (w_next_line == l[3:0]);
+        stale_set[b][l] = mark_hit[b] && (mark_in_sline == l[3:0]) && owned[b][l];
+        drop_set[b][l] = drop_go && (drop_blk == b[2:0]) && (drop_line == l[3:0]);
+        refuse_set[b][l] = ack_clr[b][l] && !ac_clean;
+        push_clr[b][l] = rq_push && (gr_blk[3] == b[2:0]) && (gr_sline[3] == l[3:0]);
       end
     end
   end
@@ -940,12 +1049,16 @@ module chan_slice
         owned[b] <= '0;
         staged[b] <= '0;
         sending[b] <= '0;
+        stale[b] <= '0;
+        again[b] <= '0;
       end else if (bind_go && bind_blk == b[2:0]) begin
         bound[b] <= 1'b1;
         done[b] <= '0;
         owned[b] <= '0;
         staged[b] <= '0;
         sending[b] <= '0;
+        stale[b] <= '0;
+        again[b] <= '0;
       end else begin
         if (blk_finished[b] || (q_dup && q_blk[3] == b[2:0])) begin
           bound[b] <= 1'b0;
@@ -957,9 +1070,11 @@ module chan_slice
         end else begin
           done[b] <= done[b] | ack_set[b];
         end
-        owned[b] <= (owned[b] | claim_set[b]) & ~deny_clr[b] & ~ack_clr[b];
-        staged[b] <= (staged[b] | stage_set[b]) & ~ack_clr[b];
+        owned[b] <= (owned[b] | claim_set[b]) & ~deny_clr[b] & ~ack_clr[b] & ~drop_set[b];
+        staged[b] <= (staged[b] | stage_set[b]) & ~ack_clr[b] & ~drop_set[b];
         sending[b] <= (sending[b] | send_set[b]) & ~ack_clr[b];
+        stale[b] <= (stale[b] | stale_set[b]) & ~deny_clr[b] & ~ack_clr[b] & ~drop_set[b];
+        again[b] <= (again[b] | drop_set[b] | refuse_set[b]) & ~push_clr[b];
       end
     end
   end

@@ -154,6 +154,14 @@ module sorrento_ce
   logic [3:0]           ac_ok;
   logic [3:0]           ak_valid;
   logic [3:0][TRKW-1:0] ak_trk;
+  logic [3:0]           mark_valid;
+  logic [TRKW-1:0]      mark_trk;
+  logic [3:0]           mark_sline;
+  logic [3:0]           drop_valid;
+  logic [3:0][TRKW-1:0] drop_trk;
+  logic [3:0][3:0]      drop_sline;
+  logic [3:0]           reread_valid;
+  logic [3:0][TRKW-1:0] reread_trk;
 
   // header queries
   logic [1:0]           q_valid;
@@ -407,6 +415,14 @@ module sorrento_ce
     .ac_ok          (ac_ok),
     .ak_valid       (ak_valid),
     .ak_trk         (ak_trk),
+    .mark_valid     (mark_valid),
+    .mark_trk       (mark_trk),
+    .mark_sline     (mark_sline),
+    .drop_valid     (drop_valid),
+    .drop_trk       (drop_trk),
+    .drop_sline     (drop_sline),
+    .reread_valid   (reread_valid),
+    .reread_trk     (reread_trk),
     .q_valid        (q_valid),
     .q_page         (q_page),
     .q_line_onehot  (q_line_onehot),
@@ -531,6 +547,14 @@ module sorrento_ce
     .ac_ok       (ac_ok[0]),
     .ak_valid    (ak_valid[0]),
     .ak_trk      (ak_trk[0]),
+    .mark_valid  (mark_valid[0]),
+    .mark_trk    (mark_trk),
+    .mark_sline  (mark_sline),
+    .drop_valid  (drop_valid[0]),
+    .drop_trk    (drop_trk[0]),
+    .drop_sline  (drop_sline[0]),
+    .reread_valid (reread_valid[0]),
+    .reread_trk  (reread_trk[0]),
     .cmd_valid   (ch0_cmd_valid),
     .cmd_ready   (ch0_cmd_ready),
     .cmd_write   (ch0_cmd_write),
@@ -578,6 +602,14 @@ module sorrento_ce
     .ac_ok       (ac_ok[1]),
     .ak_valid    (ak_valid[1]),
     .ak_trk      (ak_trk[1]),
+    .mark_valid  (mark_valid[1]),
+    .mark_trk    (mark_trk),
+    .mark_sline  (mark_sline),
+    .drop_valid  (drop_valid[1]),
+    .drop_trk    (drop_trk[1]),
+    .drop_sline  (drop_sline[1]),
+    .reread_valid (reread_valid[1]),
+    .reread_trk  (reread_trk[1]),
     .cmd_valid   (ch1_cmd_valid),
     .cmd_ready   (ch1_cmd_ready),
     .cmd_write   (ch1_cmd_write),
@@ -625,6 +657,14 @@ module sorrento_ce
     .ac_ok       (ac_ok[2]),
     .ak_valid    (ak_valid[2]),
     .ak_trk      (ak_trk[2]),
+    .mark_valid  (mark_valid[2]),
+    .mark_trk    (mark_trk),
+    .mark_sline  (mark_sline),
+    .drop_valid  (drop_valid[2]),
+    .drop_trk    (drop_trk[2]),
+    .drop_sline  (drop_sline[2]),
+    .reread_valid (reread_valid[2]),
+    .reread_trk  (reread_trk[2]),
     .cmd_valid   (ch2_cmd_valid),
     .cmd_ready   (ch2_cmd_ready),
     .cmd_write   (ch2_cmd_write),
@@ -672,6 +712,14 @@ module sorrento_ce
     .ac_ok       (ac_ok[3]),
     .ak_valid    (ak_valid[3]),
     .ak_trk      (ak_trk[3]),
+    .mark_valid  (mark_valid[3]),
+    .mark_trk    (mark_trk),
+    .mark_sline  (mark_sline),
+    .drop_valid  (drop_valid[3]),
+    .drop_trk    (drop_trk[3]),
+    .drop_sline  (drop_sline[3]),
+    .reread_valid (reread_valid[3]),
+    .reread_trk  (reread_trk[3]),
     .cmd_valid   (ch3_cmd_valid),
     .cmd_ready   (ch3_cmd_ready),
     .cmd_write   (ch3_cmd_write),

@@ -51,6 +51,16 @@ module tracker_bank
   input  logic [3:0]           ak_valid,
   input  logic [3:0][TRKW-1:0] ak_trk,
 
+  // dirty marks, dropped copies and re-reads
+  output logic [3:0]           mark_valid,
+  output logic [TRKW-1:0]      mark_trk,
+  output logic [3:0]           mark_sline,
+  input  logic [3:0]           drop_valid,
+  input  logic [3:0][TRKW-1:0] drop_trk,
+  input  logic [3:0][3:0]      drop_sline,
+  input  logic [3:0]           reread_valid,
+  input  logic [3:0][TRKW-1:0] reread_trk,
+
   // header queries, lane 0 Req and lane 1 RwD
   input  logic [1:0]           q_valid,
   input  page_t [1:0]          q_page,
@@ -145,6 +155,7 @@ module tracker_bank
   logic [NTRK-1:0][63:0]      busy;
   logic [NTRK-1:0][63:0]      yfree;
   logic [NTRK-1:0]            setw_q;
+  logic [NTRK-1:0]            marked;
 
   // slice requests, one cycle after the slices drove them
   logic [3:0][NTRK-1:0]       cl_sel;
@@ -157,8 +168,9 @@ module tracker_bank
   logic [3:0][3:0]            ac_sline_q;
   logic [3:0][IDW-1:0]        ok_idx;
   logic [3:0][3:0]            ok_sline;
-  logic [3:0]                 ac_seen;
-  logic [3:0]                 ac_seen_q;
+  logic [3:0][NTRK-1:0]       drop_sel;
+  logic [3:0][15:0]           drop_line;
+  logic [3:0][NTRK-1:0]       rr_sel;
   logic [3:0]                 cl_clash;
   logic [3:0]                 ac_clash;
   logic [3:0][NTRK-1:0]       ac_count;
@@ -259,8 +271,7 @@ module tracker_bank
 
   // re-read reports
   logic [3:0]                 rr_event;
-  logic [3:0][1:0]            ac_job;
-  logic [3:0][1:0]            ac_job_q;
+  logic [3:0][1:0]            rr_job;
   logic [3:0]                 rr_stage;
   logic [3:0][1:0]            rr_stage_job;
 
@@ -279,11 +290,15 @@ module tracker_bank
           ac_sel[c][t] <= 1'b0;
           ac_count[c][t] <= 1'b0;
           ak_sel[c][t] <= 1'b0;
+          drop_sel[c][t] <= 1'b0;
+          rr_sel[c][t] <= 1'b0;
         end else begin
           cl_sel[c][t] <= cl_valid[c] && (cl_trk[c] == TRKW'(t));
           ac_sel[c][t] <= ac_valid[c] && (ac_trk[c] == TRKW'(t));
           ac_count[c][t] <= ac_valid[c] && (ac_trk[c] == TRKW'(t));
           ak_sel[c][t] <= ak_valid[c] && (ak_trk[c] == TRKW'(t));
+          drop_sel[c][t] <= drop_valid[c] && (drop_trk[c] == TRKW'(t));
+          rr_sel[c][t] <= reread_valid[c] && (reread_trk[c] == TRKW'(t));
         end
         sq_sel[c][t] <= (sq_trk[c] == TRKW'(t));
         sq_frame_sel[c][t] <= (sq_trk[c] == TRKW'(t));
@@ -293,11 +308,7 @@ module tracker_bank
         ac_line[c][i] <= (ac_sline[c] == 4'(i));
         cl_pick_line[c][i] <= cl_valid[c] && (cl_sline[c] == 4'(i));
         ac_pick_line[c][i] <= ac_valid[c] && (ac_sline[c] == 4'(i));
-      end
-      if (stop_q) begin
-        ac_seen[c] <= 1'b0;
-      end else begin
-        ac_seen[c] <= ac_valid[c];
+        drop_line[c][i] <= (drop_sline[c] == 4'(i));
       end
       ac_idx[c] <= IDW'(ac_trk[c]);
       ac_sline_q[c] <= ac_sline[c];
@@ -672,6 +683,7 @@ module tracker_bank
     logic [63:0]     t_yfree;
     logic [63:0]     cl_vec;
     logic [63:0]     ac_vec;
+    logic [63:0]     drop_vec;
     localparam int HALF = (t < NTRK / 2) ? 0 : 1;
     logic [63:0]     upd_line;
     logic [63:0]     l1_vec;
@@ -714,12 +726,14 @@ module tracker_bank
     always_comb begin
       cl_vec = '0;
       ac_vec = '0;
+      drop_vec = '0;
       age_set = '0;
       free_set = '0;
       for (int c = 0; c < 4; c++) begin
         for (int i = 0; i < 16; i++) begin
           cl_vec[line_of(c, i)] = cl_sel[c][t] && claim_ok[t] && cl_line[c][i];
           ac_vec[line_of(c, i)] = ac_sel[c][t] && ac_line[c][i];
+          drop_vec[line_of(c, i)] = drop_sel[c][t] && drop_line[c][i];
           age_set[line_of(c, i)] = sd_out[c][t] && sd_out_line[c][i];
           free_set[line_of(c, i)] = sd_succ[c][t] && sd_out_line[c][i];
         end
@@ -767,7 +781,7 @@ module tracker_bank
       if (load_line[3]) begin
         t_busy <= '0;
       end else begin
-        t_busy <= (t_busy | grant) & ~ac_vec;
+        t_busy <= (t_busy | grant) & ~ac_vec & ~drop_vec;
       end
       if (load_line[4]) begin
         t_yfree <= '0;
@@ -890,6 +904,7 @@ module tracker_bank
     assign written[t] = t_written;
     assign aged[t] = t_aged;
     assign dirty[t] = t_dirty;
+    assign marked[t] = mark_q;
     assign busy[t] = t_busy;
     assign yfree[t] = t_yfree;
   end
@@ -908,12 +923,10 @@ module tracker_bank
     for (int c = 0; c < 4; c++) begin
       grant_d[c] = 1'b0;
       ok_d[c] = 1'b0;
-      ac_job[c] = '0;
       for (int t = 0; t < NTRK; t++) begin
         grant_d[c] = grant_d[c] | (cl_sel[c][t] && claim_ok[t]
                                    && (|(slice_lines(~written[t] & ~busy[t], c) & cl_pick_line[c])));
         ok_d[c] = ok_d[c] | (ac_sel[c][t] && (|(slice_lines(~dirty[t], c) & ac_pick_line[c])));
-        ac_job[c] = ac_job[c] | (page[t][11:10] & {2{ac_sel[c][t]}});
       end
     end
   end
@@ -929,21 +942,30 @@ module tracker_bank
     end
   end
 
+  // Pass every dirty mark to the line's slice, which drops the staged copy. A page is held
+  // by one tracker, so a mark names at most one.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (stop_q) begin
+        mark_valid[c] <= 1'b0;
+      end else begin
+        mark_valid[c] <= (|marked) && (setw_line[3:2] == 2'(c));
+      end
+    end
+    mark_trk <= TRKW'(index_of(marked));
+    mark_sline <= {setw_line[5:4], setw_line[1:0]};
+  end
+
   // Report re-reads, one a channel a cycle. Each channel has its own report line, so reports
   // from several channels in one cycle all reach the count.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      rr_event[c] = ac_seen_q[c] && !ac_ok[c];
+      rr_event[c] = |rr_sel[c];
+      rr_job[c] = '0;
+      for (int t = 0; t < NTRK; t++) begin
+        rr_job[c] = rr_job[c] | (page[t][11:10] & {2{rr_sel[c][t]}});
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stop_q) begin
-      ac_seen_q <= '0;
-    end else begin
-      ac_seen_q <= ac_seen;
-    end
-    ac_job_q <= ac_job;
   end
 
   always_ff @(posedge clk) begin
@@ -954,7 +976,7 @@ module tracker_bank
       rr_stage <= rr_event;
       reread_pulse <= rr_stage;
     end
-    rr_stage_job <= ac_job_q;
+    rr_stage_job <= rr_job;
     reread_job <= rr_stage_job;
   end
 

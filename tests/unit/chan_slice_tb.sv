@@ -38,6 +38,14 @@ module tb;
   logic            ac_ok;
   logic            ak_valid;
   logic [TRKW-1:0] ak_trk;
+  logic            mark_valid;
+  logic [TRKW-1:0] mark_trk;
+  logic [3:0]      mark_sline;
+  logic            drop_valid;
+  logic [TRKW-1:0] drop_trk;
+  logic [3:0]      drop_sline;
+  logic            reread_valid;
+  logic [TRKW-1:0] reread_trk;
   logic            cmd_valid;
   logic            cmd_ready;
   logic            cmd_write;
@@ -86,6 +94,14 @@ module tb;
     .ac_ok       (ac_ok),
     .ak_valid    (ak_valid),
     .ak_trk      (ak_trk),
+    .mark_valid  (mark_valid),
+    .mark_trk    (mark_trk),
+    .mark_sline  (mark_sline),
+    .drop_valid  (drop_valid),
+    .drop_trk    (drop_trk),
+    .drop_sline  (drop_sline),
+    .reread_valid (reread_valid),
+    .reread_trk  (reread_trk),
     .cmd_valid   (cmd_valid),
     .cmd_ready   (cmd_ready),
     .cmd_write   (cmd_write),
@@ -135,6 +151,10 @@ module tb;
   int          moves_done;
   int          done_cycle [NMOVE];
   int          rereads;
+  int          refusals;
+  int          drops;
+  int          reread_reports;
+  bit [15:0]   t_granted [NTRK];
 
   // channel memory, keyed by {line address, beat}
   logic [255:0] mem [bit [34:0]];
@@ -194,6 +214,9 @@ module tb;
   logic [3:0]      ac_sline_r;
   logic            ak_valid_r;
   logic [TRKW-1:0] ak_trk_r;
+  logic            drop_valid_r;
+  logic [TRKW-1:0] drop_trk_r;
+  logic [3:0]      drop_sline_r;
 
   always @(posedge clk) begin
     sq_trk_r <= sq_trk;
@@ -205,6 +228,9 @@ module tb;
     ac_sline_r <= ac_sline;
     ak_valid_r <= ak_valid && !m_stop;
     ak_trk_r <= ak_trk;
+    drop_valid_r <= drop_valid && !m_stop;
+    drop_trk_r <= drop_trk;
+    drop_sline_r <= drop_sline;
   end
 
   // answer queries from registers, two cycles after the query
@@ -233,6 +259,10 @@ module tb;
         cl_grant <= 1'b1;
         t_busy[t][l] = 1'b1;
         t_dirty[t][l] = 1'b0;
+        if (t_granted[t][l]) begin
+          rereads++;
+        end
+        t_granted[t][l] = 1'b1;
       end
     end
     if (ac_valid_r) begin
@@ -256,8 +286,21 @@ module tb;
         t_wtime[t][l] = cycle;
         ac_ok <= 1'b1;
       end else begin
-        rereads++;
+        refusals++;
       end
+    end
+    if (drop_valid_r) begin
+      t = drop_trk_r;
+      l = drop_sline_r;
+      if (!t_busy[t][l] || !t_dirty[t][l]) begin
+        $error("line %0d of tracker %0d dropped, busy %0d and dirty %0d", l, t, t_busy[t][l], t_dirty[t][l]);
+        errors++;
+      end
+      t_busy[t][l] = 1'b0;
+      drops++;
+    end
+    if (reread_valid && !m_stop) begin
+      reread_reports++;
     end
     if (ak_valid_r) begin
       t_outstanding[ak_trk_r]--;
@@ -326,6 +369,7 @@ module tb;
       t_written[t] = '0;
       t_busy[t] = '0;
       t_dirty[t] = '0;
+      t_granted[t] = '0;
       t_xfull[t] = '1;
       t_yfree[t] = '1;
       t_pred_w[t] = -1;
@@ -354,10 +398,16 @@ module tb;
     end
   end
 
-  // write host data to lines that are not yet at Y
+  // Write host data to lines that are not yet at Y, and pass each dirty mark to the slice
+  // a cycle later, as the bank does.
+  logic            mark_next;
+  logic [TRKW-1:0] mark_next_trk;
+  logic [3:0]      mark_next_sline;
+
   always @(posedge clk) begin
     int t;
     int l;
+    mark_next <= 1'b0;
     if (dirty_pct > 0 && $urandom_range(999) < dirty_pct && !m_stop) begin
       t = $urandom_range(NTRK - 1);
       l = $urandom_range(15);
@@ -367,8 +417,14 @@ module tb;
         end
         t_dirty[t][l] = 1'b1;
         t_recent_until[t] = cycle + AGE_CYCLES;
+        mark_next <= 1'b1;
+        mark_next_trk <= TRKW'(t);
+        mark_next_sline <= 4'(l);
       end
     end
+    mark_valid <= mark_next;
+    mark_trk <= mark_next_trk;
+    mark_sline <= mark_next_sline;
   end
 
   // channel controller model
@@ -518,6 +574,9 @@ module tb;
     errors = 0;
     cycle = 0;
     rereads = 0;
+    refusals = 0;
+    drops = 0;
+    reread_reports = 0;
     ready_pct = 100;
     read_latency = 24;
     jitter = 0;
@@ -559,9 +618,14 @@ module tb;
     dirty_pct = 30;
     plan_moves(80, 1'b1, 28'h200_0000);
     wait_moves(60000);
-    $display("[%0d] chain: %0d moves done, %0d lines read again", cycle, moves_done, rereads);
-    if (rereads == 0) begin
-      $error("no line was read again");
+    $display("[%0d] chain: %0d moves done, %0d lines read again, %0d copies dropped, %0d writes refused, %0d re-reads reported",
+             cycle, moves_done, rereads, drops, refusals, reread_reports);
+    if (rereads == 0 || drops == 0) begin
+      $error("no staged copy was dropped and read again");
+      errors++;
+    end
+    if (reread_reports != rereads) begin
+      $error("%0d re-reads reported, and %0d lines were read again", reread_reports, rereads);
       errors++;
     end
     dirty_pct = 0;

@@ -38,6 +38,14 @@ module tb;
   logic [3:0]           ac_ok;
   logic [3:0]           ak_valid = '0;
   logic [3:0][TRKW-1:0] ak_trk = '0;
+  logic [3:0]           mark_valid;
+  logic [TRKW-1:0]      mark_trk;
+  logic [3:0]           mark_sline;
+  logic [3:0]           drop_valid = '0;
+  logic [3:0][TRKW-1:0] drop_trk = '0;
+  logic [3:0][3:0]      drop_sline = '0;
+  logic [3:0]           reread_valid = '0;
+  logic [3:0][TRKW-1:0] reread_trk = '0;
   logic [1:0]           q_valid = '0;
   page_t [1:0]          q_page = '0;
   logic [1:0][63:0]     q_line_onehot = '0;
@@ -70,11 +78,29 @@ module tb;
   int cycle = 0;
   int errors = 0;
   int rereads = 0;
+  int marks = 0;
+  int mark_line = -1;
+  int mark_tracker = -1;
+  int reread_owner = -1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (|reread_pulse) begin
       rereads <= rereads + $countones(reread_pulse);
+      for (int c = 0; c < 4; c++) begin
+        if (reread_pulse[c]) begin
+          reread_owner <= reread_job[c];
+        end
+      end
+    end
+    if (|mark_valid) begin
+      marks <= marks + $countones(mark_valid);
+      for (int c = 0; c < 4; c++) begin
+        if (mark_valid[c]) begin
+          mark_line <= (mark_sline[3:2] << 4) | (c << 2) | mark_sline[1:0];
+          mark_tracker <= mark_trk;
+        end
+      end
     end
   end
 
@@ -165,6 +191,28 @@ module tb;
     ac_valid[c] = 1'b0;
     tick();
     ok = ac_ok[c];
+  endtask
+
+  // report a staged copy dropped by the slice
+  task automatic drop(input int trk, input int line);
+    int c;
+    c = slice_of(line);
+    drop_valid[c] = 1'b1;
+    drop_trk[c] = TRKW'(trk);
+    drop_sline[c] = 4'(sline_of(line));
+    tick();
+    drop_valid[c] = 1'b0;
+    tick();
+  endtask
+
+  // report a re-read taken by the port
+  task automatic reread(input int trk, input int line);
+    int c;
+    c = slice_of(line);
+    reread_valid[c] = 1'b1;
+    reread_trk[c] = TRKW'(trk);
+    tick();
+    reread_valid[c] = 1'b0;
   endtask
 
   task automatic acknowledge(input int trk);
@@ -297,7 +345,8 @@ module tb;
       fail("write of line 5 refused");
     end
 
-    // an RwD in the write's way marks the line dirty and forces a re-read
+    // An RwD in the write's way marks the line dirty, tells its slice and refuses the write.
+    // Only the read that follows counts as a re-read.
     $display("tracker_bank_tb: dirty line and re-read");
     claim(ta, 7, granted);
     if (!granted) begin
@@ -307,13 +356,22 @@ module tb;
     if (!hit || to_y) begin
       fail("RwD on a busy line is not sent to X");
     end
+    tick(2);
+    if (marks != 1 || mark_line != 7 || mark_tracker != ta) begin
+      fail($sformatf("%0d dirty marks passed on, the last for line %0d of tracker %0d", marks, mark_line, mark_tracker));
+    end
     accept(ta, 7, ok);
     if (ok) begin
       fail("write of a dirtied line accepted as clean");
     end
     tick(3);
-    if (rereads != 1) begin
-      fail($sformatf("%0d re-reads reported, expected 1", rereads));
+    if (rereads != 0) begin
+      fail($sformatf("%0d re-reads reported for a refused write", rereads));
+    end
+    reread(ta, 7);
+    tick(3);
+    if (rereads != 1 || reread_owner != 0) begin
+      fail($sformatf("%0d re-reads reported, expected 1 for job 0", rereads));
     end
     peek(ta, 7, w, yf, xf, bz, rc, vl);
     if (w || bz || !rc) begin
@@ -362,6 +420,35 @@ module tb;
     end
     if (!yf || cycle - written_cycle < AGE_CYCLES || cycle > due + 4) begin
       fail($sformatf("line 3 free for the successor after %0d cycles", cycle - written_cycle));
+    end
+
+    // A dropped copy leaves the line free of the engine, so a full RwD completes it at Y.
+    $display("tracker_bank_tb: dropped copy and full-line write");
+    do begin
+      peek(ta, 9, w, yf, xf, bz, rc, vl);
+      tick();
+    end while (rc);
+    claim(ta, 9, granted);
+    if (!granted) begin
+      fail("claim of line 9 refused");
+    end
+    query(1, 12'h005, 9, 1'b0, hit, to_y, dst);
+    query(1, 12'h005, 9, 1'b1, hit, to_y, dst);
+    if (!hit || to_y) begin
+      fail("full RwD to a dirty line with a copy outstanding took the Y exception");
+    end
+    drop(ta, 9);
+    peek(ta, 9, w, yf, xf, bz, rc, vl);
+    if (w || bz) begin
+      fail("dropped line still busy");
+    end
+    query(1, 12'h005, 9, 1'b1, hit, to_y, dst);
+    if (!hit || !to_y) begin
+      fail("full RwD to a dropped dirty line not sent to Y");
+    end
+    peek(ta, 9, w, yf, xf, bz, rc, vl);
+    if (!w) begin
+      fail("full RwD to a dropped line did not set the written bit");
     end
 
     // finish the first move and watch its release

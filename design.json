@@ -93,6 +93,7 @@
       "+test=swap",
       "+test=hazards",
       "+test=hazards +seed=2 +boundary=100",
+      "+test=dirty",
       "+test=mrst",
       "+test=mrst +seed=3 +rollback",
       "+test=resets",

@@ -105,6 +105,7 @@ module header_driver (
   int        result_of [int];
   bit [39:0] answer_of [int];
   longint    taken_at [int];
+  longint    taken_cycle [int];
   longint    last_due [bit [17:0]];
 
   // reset bookkeeping in hclk samples
@@ -590,8 +591,10 @@ module header_driver (
         if (hold)
           entry.outcome.allow_error = 1;
         pending[lane].push_back(entry);
-        if (entry.tag != 0)
+        if (entry.tag != 0) begin
           taken_at[entry.tag] = hcycle;
+          taken_cycle[entry.tag] = mcycle;
+        end
         taken_count++;
         drive_valid[lane] = 0;
       end

@@ -208,6 +208,7 @@ package sce_tb_pkg;
   bit [17:0]   recent_reads [$];
   int unsigned line_reads [bit [17:0]];
   longint      line_read_at [bit [17:0]];
+  longint      line_written_at [bit [17:0]];
   longint      repeat_reads [4];
 
   // A line that a job moves once is read again only for a re-read.
@@ -232,6 +233,8 @@ package sce_tb_pkg;
       end else begin
         line_reads[key] = 1;
       end
+    end else begin
+      line_written_at[key] = mcycle;
     end
   endfunction
 

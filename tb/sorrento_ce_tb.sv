@@ -238,6 +238,7 @@ module sorrento_ce_tb;
   bit     irq_high;
   longint irq_rise;
   bit     reread_irq_seen;
+  bit     dirty_picked [bit [17:0]];
 
   // mclk and hclk share rising edges
   initial begin
@@ -1230,6 +1231,232 @@ module sorrento_ce_tb;
     release_job(0);
   endtask
 
+  // Wait for a line of a job's outside subpage that the engine has read once and staged, and
+  // whose destination still holds a line of the occupant, so that its write is at least 37
+  // cycles away. The bench's notes are read half a phase after the edge, so that both
+  // simulators see the same state.
+  task automatic find_staged_line(int j, int latency, output bit [11:0] page, output bit [5:0] line,
+                                  output bit found);
+    bit [17:0] key;
+    bit [17:0] occupant;
+    bit        picked;
+    longint    wait_until;
+    longint    limit;
+    found = 0;
+    limit = mcycle + 4000;
+    while (!found && mcycle < limit && model.jobs[j].state == ST_ACTIVE) begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+      picked = 0;
+      for (int k = recent_reads.size() - 1; k >= 0 && !picked; k--) begin
+        key = recent_reads[k];
+        occupant = line_key(page_id(j, 1, key[14:6]), key[5:0]);
+        picked = int'(key[17:16]) == j && !key[15] && model.page_has_data(occupant[17:6]) && !dirty_picked.exists(key)
+                 && line_reads[key] == 1 && !line_written_at.exists(occupant);
+      end
+      if (!picked)
+        continue;
+
+      // wait for its data and up to 95 cycles more, then check that neither write has happened
+      dirty_picked[key] = 1;
+      wait_until = line_read_at[key] + longint'(latency) + 8 + longint'(rng_below(96));
+      while (mcycle < wait_until)
+        @(posedge mclk);
+      #(mclk_half * 0.5);
+      occupant = line_key(page_id(j, 1, key[14:6]), key[5:0]);
+      found = !line_written_at.exists(key) && !line_written_at.exists(occupant) && line_reads[key] == 1
+              && !model.busy(key[17:6], key[5:0]);
+      page = key[17:6];
+      line = key[5:0];
+    end
+    if (!found)
+      fail($sformatf("no staged line of job %0d waited for its destination", j));
+  endtask
+
+  // Write part of a staged line and check that the engine drops its copy. The line must not be
+  // written before it is read again, and the read must come no sooner than 35 cycles after the
+  // header (Sorrento-CE interface, Where requests meet). With full_after set, full-line writes
+  // follow, at least 12 cycles apart, until one completes the line at Y, after which the engine
+  // must leave the line alone.
+  task automatic dirty_staged_case(int j, int latency, bit full_after, output longint reread_at);
+    bit [11:0] page;
+    bit [5:0]  line;
+    bit [17:0] key;
+    bit [27:0] target_frame;
+    bit        found;
+    bit        at_y;
+    bit        written;
+    int        tag;
+    int        full_tag;
+    int        full_writes;
+    longint    taken;
+    longint    next_full;
+    longint    limit;
+    reread_at = -1;
+    find_staged_line(j, latency, page, line, found);
+    if (!found)
+      return;
+    key = line_key(page, line);
+    target_frame = model.jobs[j].target + 28'(page[8:0]);
+    tag = u_header.push(RWD, model.window_address(page, line), 1, 0);
+    while (!u_header.taken_cycle.exists(tag)) begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+    end
+    taken = u_header.taken_cycle[tag];
+    note($sformatf("partial RwD to %s line %0d, staged %0d cycles before", page_name(page), line,
+                   taken - line_read_at[key] - latency));
+
+    // follow the line until it is read again or completed at Y
+    at_y = 0;
+    written = 0;
+    full_tag = 0;
+    full_writes = 0;
+    next_full = taken + 12;
+    limit = taken + 3000;
+    while (line_reads[key] == 1 && !at_y && mcycle < limit) begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+      if (line_written_at.exists(key) && !written) begin
+        fail($sformatf("staged data of a dirty line was written: %s line %0d written %0d cycles after a partial RwD, before the line was read again (Sorrento-CE interface, Where requests meet)",
+                       page_name(page), line, line_written_at[key] - taken));
+        written = 1;
+      end
+      if (full_tag != 0 && u_header.finished_tag(full_tag)) begin
+        at_y = u_header.answer_of[full_tag][39:12] == target_frame;
+        full_tag = 0;
+      end
+      if (full_after && full_tag == 0 && !at_y && mcycle >= next_full) begin
+        full_tag = u_header.push(RWD, model.window_address(page, line), 0, 0);
+        full_writes++;
+        next_full = mcycle + 12;
+      end
+    end
+    if (full_tag != 0)
+      u_header.wait_tag(full_tag);
+
+    if (at_y) begin
+      note($sformatf("%s line %0d completed at Y by full-line RwD %0d, %0d cycles after the partial one",
+                     page_name(page), line, full_writes, mcycle - taken));
+      repeat (400) @(posedge mclk);
+      if (line_reads[key] != 1)
+        fail($sformatf("%s line %0d was read again after a full-line RwD completed it at Y", page_name(page), line));
+    end else if (line_reads[key] == 1) begin
+      fail($sformatf("%s line %0d was not read again within 3000 cycles of a partial RwD", page_name(page), line));
+    end else begin
+      reread_at = line_read_at[key];
+      note($sformatf("%s line %0d read again %0d cycles after the partial RwD", page_name(page), line, reread_at - taken));
+      if (reread_at - taken < 35)
+        fail($sformatf("%s line %0d read again %0d cycles after a partial RwD, sooner than 35 (Sorrento-CE interface, Where requests meet)",
+                       page_name(page), line, reread_at - taken));
+    end
+  endtask
+
+  // Write part of a line whose engine write waits in a stalled port, after its first beat. The
+  // write must not count, and the line must be read again no sooner than 35 cycles after the header.
+  task automatic dirty_port_case(int j);
+    port_stall_t stall;
+    bit [17:0]   key;
+    int          tag;
+    int          reads_before;
+    longint      taken;
+    longint      limit;
+    port_stalls.delete();
+    arm_stall(rng_below(4), 150, j);
+    limit = mcycle + 4000;
+    while (port_stalls.size() == 0 && mcycle < limit) begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+    end
+    if (port_stalls.size() == 0) begin
+      fail($sformatf("no write of job %0d reached a stalled port", j));
+      disarm_stalls();
+      return;
+    end
+    stall = port_stalls.pop_front();
+    key = line_key(stall.page, stall.line);
+    reads_before = line_reads[key];
+    tag = u_header.push(RWD, model.window_address(stall.page, stall.line), 1, 0);
+    u_header.wait_tag(tag);
+    taken = u_header.taken_cycle[tag];
+    if (!stalls_busy())
+      fail("the port stall ended before the partial RwD was accepted");
+    limit = mcycle + 3000;
+    while (line_reads[key] == reads_before && mcycle < limit) begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+    end
+    if (line_reads[key] == reads_before)
+      fail($sformatf("%s line %0d, written in the port window, was not read again", page_name(stall.page), stall.line));
+    else
+      note($sformatf("%s line %0d, written in the port window, read again %0d cycles after the partial RwD",
+                     page_name(stall.page), stall.line, line_read_at[key] - taken));
+    if (line_reads[key] != reads_before && line_read_at[key] - taken < 35)
+      fail($sformatf("%s line %0d read again %0d cycles after a partial RwD, sooner than 35 (Sorrento-CE interface, Where requests meet)",
+                     page_name(stall.page), stall.line, line_read_at[key] - taken));
+  endtask
+
+  // Run a chain at a long read latency with host writes only from the cases: partial writes to
+  // staged lines that wait for their destination, the same followed by full-line writes, and a
+  // partial write to a line in the port window. The re-read limit is 1, so the first re-read
+  // raises the interrupt, which must come after it.
+  task automatic run_dirty();
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    longint    reread_at;
+    longint    first_reread;
+    int        latency;
+    int        state;
+    int        held;
+    int        rereads;
+    bit [27:0] leftover;
+    if (!$value$plusargs("read_latency=%d", latency))
+      latency = 200;
+    arm_watchdog(80.0);
+    set_channels(latency, 16, 100);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    command_ok(OP_REREAD_LIMIT, 0, 1, 0, resp0, resp1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1 << IRQ_REREAD);
+    model.plan_job(0, 64, 0, none, none);
+    model.load_memory(0);
+    traffic(20, 0, 0, 20, 30, 0, 0, 4'b0001);
+    post_job(0);
+    start_job(0);
+
+    // partial writes alone, then followed by full-line writes
+    first_reread = -1;
+    for (int k = 0; k < 2; k++) begin
+      dirty_staged_case(0, latency, 0, reread_at);
+      if (first_reread < 0)
+        first_reread = reread_at;
+    end
+    if (first_reread >= 0) begin
+      repeat (100) @(posedge mclk);
+      if (!irq_high)
+        fail("no re-read interrupt within 100 cycles of a re-read at the limit of 1");
+      else if (irq_rise <= first_reread)
+        fail($sformatf("re-read interrupt at mclk %0d, before the first line was read again at %0d", irq_rise,
+                       first_reread));
+    end
+    for (int k = 0; k < 2; k++)
+      dirty_staged_case(0, latency, 1, reread_at);
+    dirty_port_case(0);
+
+    // finish the job and compare the count with the lines read again
+    u_ahb.write(REG_IRQ_STATUS, 32'h1 << IRQ_REREAD);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    wait_jobs(4'b0001, 60000, "dirty");
+    check_job(0, 1);
+    job_status(0, state, held, rereads, leftover);
+    $display("FIGURE dirty_rereads %0d", rereads);
+    if (rereads != repeat_reads[0])
+      fail($sformatf("job 0 counts %0d re-reads, and its lines were read again %0d times (Sorrento-CE interface, Registers)",
+                     rereads, repeat_reads[0]));
+    release_job(0);
+  endtask
+
   task automatic run_swap();
     longint cycles;
     arm_watchdog(200.0);
@@ -2060,6 +2287,7 @@ module sorrento_ce_tb;
       "ratelat":  run_ratelat();
       "swap":     run_swap();
       "rewrite":  run_rewrite();
+      "dirty":    run_dirty();
       "hazards":  run_hazards();
       "mrst":     run_mrst();
       "resets":   run_resets();

@@ -14,6 +14,8 @@ cases=(
   "poll_second_block|tests/bad_input/poll_second_block.diff|workload|became free, over 32"
   "reread_count_wrap|tests/bad_input/reread_count_wrap.diff|ratelat|re-read count fell"
   "slice_queue_wrap|tests/bad_input/slice_queue_wrap.diff|workload|tracker queue pointers read"
+  "dirty_staged_write|tests/bad_input/dirty_staged_write.diff|dirty|staged data of a dirty line was written"
+  "reread_count_refused|tests/bad_input/reread_count_refused.diff|dirty|re-reads, and its lines were read again"
 )
 
 passed=0

@@ -1231,12 +1231,12 @@ module sorrento_ce_tb;
     release_job(0);
   endtask
 
-  // Wait for a line of a job's outside subpage that the engine has read once and staged, and
-  // whose destination still holds a line of the occupant, so that its write is at least 37
-  // cycles away. The bench's notes are read half a phase after the edge, so that both
-  // simulators see the same state.
-  task automatic find_staged_line(int j, int latency, output bit [11:0] page, output bit [5:0] line,
-                                  output bit found);
+  // Wait for a line of a job's outside subpage that the engine has read once, and staged
+  // unless just_read is set, and whose destination still holds a line of the occupant, so
+  // that its write is at least 37 cycles away. The bench's notes are read half a phase after
+  // the edge, so that both simulators see the same state.
+  task automatic find_held_line(int j, int latency, bit just_read, output bit [11:0] page, output bit [5:0] line,
+                                output bit found);
     bit [17:0] key;
     bit [17:0] occupant;
     bit        picked;
@@ -1252,10 +1252,18 @@ module sorrento_ce_tb;
         key = recent_reads[k];
         occupant = line_key(page_id(j, 1, key[14:6]), key[5:0]);
         picked = int'(key[17:16]) == j && !key[15] && model.page_has_data(occupant[17:6]) && !dirty_picked.exists(key)
-                 && line_reads[key] == 1 && !line_written_at.exists(occupant);
+                 && line_reads[key] == 1 && !line_written_at.exists(occupant)
+                 && (!just_read || mcycle <= line_read_at[key] + 4);
       end
       if (!picked)
         continue;
+      if (just_read) begin
+        dirty_picked[key] = 1;
+        found = !model.busy(key[17:6], key[5:0]);
+        page = key[17:6];
+        line = key[5:0];
+        continue;
+      end
 
       // wait for its data and up to 95 cycles more, then check that neither write has happened
       dirty_picked[key] = 1;
@@ -1273,12 +1281,12 @@ module sorrento_ce_tb;
       fail($sformatf("no staged line of job %0d waited for its destination", j));
   endtask
 
-  // Write part of a staged line and check that the engine drops its copy. The line must not be
-  // written before it is read again, and the read must come no sooner than 35 cycles after the
-  // header (Sorrento-CE interface, Where requests meet). With full_after set, full-line writes
-  // follow, at least 12 cycles apart, until one completes the line at Y, after which the engine
-  // must leave the line alone.
-  task automatic dirty_staged_case(int j, int latency, bit full_after, output longint reread_at);
+  // Write part of a staged line, or of one whose read is still outstanding, and check that the
+  // engine drops its copy. The line must not be written before it is read again, and the read
+  // must come no sooner than 35 cycles after the header (Sorrento-CE interface, Where requests
+  // meet). With full_after set, full-line writes follow, at least 12 cycles apart, until one
+  // completes the line at Y, after which the engine must leave the line alone.
+  task automatic dirty_staged_case(int j, int latency, bit just_read, bit full_after, output longint reread_at);
     bit [11:0] page;
     bit [5:0]  line;
     bit [17:0] key;
@@ -1293,7 +1301,7 @@ module sorrento_ce_tb;
     longint    next_full;
     longint    limit;
     reread_at = -1;
-    find_staged_line(j, latency, page, line, found);
+    find_held_line(j, latency, just_read, page, line, found);
     if (!found)
       return;
     key = line_key(page, line);
@@ -1304,8 +1312,12 @@ module sorrento_ce_tb;
       #(mclk_half * 0.5);
     end
     taken = u_header.taken_cycle[tag];
-    note($sformatf("partial RwD to %s line %0d, staged %0d cycles before", page_name(page), line,
-                   taken - line_read_at[key] - latency));
+    if (just_read)
+      note($sformatf("partial RwD to %s line %0d, read %0d cycles before", page_name(page), line,
+                     taken - line_read_at[key]));
+    else
+      note($sformatf("partial RwD to %s line %0d, staged %0d cycles before", page_name(page), line,
+                     taken - line_read_at[key] - latency));
 
     // follow the line until it is read again or completed at Y
     at_y = 0;
@@ -1397,9 +1409,9 @@ module sorrento_ce_tb;
   endtask
 
   // Run a chain at a long read latency with host writes only from the cases: partial writes to
-  // staged lines that wait for their destination, the same followed by full-line writes, and a
-  // partial write to a line in the port window. The re-read limit is 1, so the first re-read
-  // raises the interrupt, which must come after it.
+  // staged lines that wait for their destination and to a line whose read is outstanding, the
+  // same followed by full-line writes, and a partial write to a line in the port window. The
+  // re-read limit is 1, so the first re-read raises the interrupt, which must come after it.
   task automatic run_dirty();
     bit [31:0] resp0;
     bit [31:0] resp1;
@@ -1427,8 +1439,8 @@ module sorrento_ce_tb;
 
     // partial writes alone, then followed by full-line writes
     first_reread = -1;
-    for (int k = 0; k < 2; k++) begin
-      dirty_staged_case(0, latency, 0, reread_at);
+    for (int k = 0; k < 3; k++) begin
+      dirty_staged_case(0, latency, k == 2, 0, reread_at);
       if (first_reread < 0)
         first_reread = reread_at;
     end
@@ -1441,7 +1453,7 @@ module sorrento_ce_tb;
                        first_reread));
     end
     for (int k = 0; k < 2; k++)
-      dirty_staged_case(0, latency, 1, reread_at);
+      dirty_staged_case(0, latency, 0, 1, reread_at);
     dirty_port_case(0);
 
     // finish the job and compare the count with the lines read again

@@ -18,6 +18,8 @@ cases=(
   "args_while_busy|tests/bad_input/args_while_busy.diff|arguments|written while busy"
   "epoch_reuse|tests/bad_input/epoch_reuse.diff|heldread|carries the response to a read issued before the mclk resets"
   "epoch_reuse_ack|tests/bad_input/epoch_reuse_ack.diff|heldread|acknowledge of a write issued before the mclk resets must be dropped"
+  "dirty_staged_write|tests/bad_input/dirty_staged_write.diff|dirty|staged data of a dirty line was written"
+  "reread_count_refused|tests/bad_input/reread_count_refused.diff|dirty|re-reads, and its lines were read again"
 )
 
 passed=0

@@ -294,9 +294,12 @@ takes read data and acknowledges in every cycle.
 
 The tag is {epoch, kind (0 read, 1 write), tracker[5:0], sline[3:0]}. The
 controller echoes it and must not depend on its layout, and tags in flight need
-not be unique. The slice drops a response whose epoch differs from its current
-one, which happens only to commands issued before an mclk reset. Every output
-of a channel port comes straight from a register.
+not be unique. The slice drops every response to a command issued before an
+mclk reset, at any latency. The epoch toggles at each mclk reset, so the next
+reset brings its earlier value back. If commands issued under that value are
+still unanswered when that reset begins, the slice sends no command and drops
+every response until they have all been answered. Every output of a channel
+port comes straight from a register.
 
 A slice issues a read only into reserved staging space. It writes line L of a
 destination only while the rules of the move protocol allow it, so the order of
@@ -434,10 +437,12 @@ registers are ignored with OKAY, a read of CMD returns 0, and unused bits read
 
 A command takes some tens of fclk cycles, including a decode stage of 2 mclk
 cycles. OPEN takes about 512 mclk cycles more, because it fills the 512
-occupant entries. A command reads ARG0 and ARG1 while it runs, so a write to
-them while busy is ignored, and you poll CMD_STATUS.busy for the end.
-CMD_STATUS.busy reads 1 from the transfer after the CMD write until the
-command ends. Bits outside a command's fields are ignored.
+occupant entries. A command reads ARG0 and ARG1 while it runs, and you poll
+CMD_STATUS.busy for the end. CMD_STATUS.busy reads 1 from the transfer after
+the CMD write until the command ends, which includes the time that a command
+waits for the handshake of one in flight at an fclk reset. ARG0 and ARG1
+ignore writes, with OKAY and without an interrupt, while busy reads 1. Bits
+outside a command's fields are ignored.
 CMD_STATUS.err is set when the op is unknown or
 not allowed in the job's state, and the command then changes nothing.
 After a STATUS, TABLE_READ or TRACKER_READ that ends with err = 0, RESP0 and
@@ -860,6 +865,11 @@ The block relies on the following from its neighbours.
    * - DDR channel controller
      - Accepts the second beat of a write within G = 32 mclk cycles of the
        first, also when an mclk reset is asserted between the two beats.
+   * - DDR channel controller
+     - Answers every engine command that it has accepted, with read data or an
+       acknowledge, also commands accepted before an mclk reset. A command
+       that is never answered stops its slice from the second mclk reset after
+       it.
    * - DDR channel controller
      - Is reset with ``por_n``, or has no engine command outstanding when
        ``por_n`` is asserted.

@@ -529,10 +529,13 @@ in that cycle or either of the two before. REPAIRED, which ends ABORTED in
 DONE, therefore raises no done bit.
 
 A job's re-read count (STATUS, RESP0[31:16]) is the number of times the engine
-has read a line of the job again because a host write made its copy stale. The
+has read a line of the job again because a host write made its copy stale. A
+re-read is counted at the mclk edge at which the channel port accepts its read
+command. A write refused because of a host write and a copy that the engine
+drops are not counted, nor is a re-read still queued at an mclk reset. The
 count stops at 65,535 and does not wrap, and only OPEN clears it. Every
 re-read counts, including those of several channels in one cycle. The mclk side
-raises the re-read level 3 cycles after every re-read that leaves a job's count
+raises the re-read level 6 cycles after the port accepts every re-read that leaves a job's count
 at or above a limit other than 0, a re-read at the stopped count of 65,535
 included, and REREAD_LIMIT lowers the level. The level stays low until
 REREAD_LIMIT's acknowledge has been taken by the AHB side, and a re-read at or
@@ -645,7 +648,9 @@ both choices return the same data.
      - table entry
    * - held, not written, not dirty
      - X
-     - X, sets dirty, staged data dropped, read again 35 to 70 cycles later
+     - X, sets dirty, the engine's copy (staged or still being read) is
+       dropped without being written, and the line is read again no sooner
+       than 35 cycles after the header
      - as a partial RwD
    * - held and written
      - Y
@@ -653,8 +658,8 @@ both choices return the same data.
      - Y
    * - held, not written, dirty
      - X
-     - X, line stays dirty, its re-read waits 35 to 70 cycles from this
-       header
+     - X, line stays dirty, and its re-read comes no sooner than 35 cycles
+       after this header
      - Y and sets written if the line at Y is free and the engine has nothing
        outstanding on it, otherwise as a partial RwD
    * - in the port window (the engine's write has left staging and is not
@@ -663,6 +668,15 @@ both choices return the same data.
      - X, sets dirty, the engine's write when accepted does not set written,
        and the line is read again
      - X, as a partial RwD, because the engine has a write outstanding
+
+The slice has each dirty mark at E0 + 12. A copy staged then, or arriving
+later from a read issued before the mark, is dropped and never written, and a
+write that the slice began by E0 + 13 is in the port window. No upper bound
+holds for the re-read, which waits for the mark to age (35 to 70 cycles after
+E0 + 9), for the slice's next query of the move, for its turn among claims and
+reads, and for a read still outstanding. In the bench's dirty run, staged
+copies were read again 56 to 127 cycles after the header and one still being
+read 218 to 220 cycles after it.
 
 A slice claims a line just before it queues the line's read, not when the
 port takes that read. With a stalled port, up to four other reads of the slice

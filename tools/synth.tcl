@@ -42,8 +42,10 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -filter {ref_name =~ ICG*} *]
 
 # Build
+# The higher effort also builds at the default and keeps the better. With the mended RTL it took
+# the starting utilization of the fixed L from 65.1% to 64.7%, inside the floorplan's 2 points.
 file mkdir $out_dir
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 
 # Write the netlist and reports

@@ -617,7 +617,10 @@ With unstalled ports, read data within 200 cycles and no host write to the
 line, a line whose data is already staged when its destination becomes free
 has the first beat of its write taken within 32 cycles of the end of the
 37-cycle wait if its move is one of the two oldest moves of the channel that
-still have lines to write, and within 60 cycles otherwise. At full rate a
+still have lines to write and no host write has reached a line of the older
+one, and within 60 cycles otherwise. A host write holds back the claims of a
+move while its mark is young, and that move's late lines then go ahead of the
+next move's. At full rate a
 chain step takes 64 cycles, of which the wait and the write's second beat take
 38, so a staged line waits 26 cycles for the slice. The query interval adds up
 to 4 cycles for the two oldest waiting blocks and up to 32 for the others, and

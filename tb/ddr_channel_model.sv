@@ -183,6 +183,23 @@ module ddr_channel_model #(
     return rank;
   endfunction
 
+  // Tell whether a host write reached a line of a move ahead of the page's. Such a move holds
+  // back its claims while the write is young, and its late lines then go ahead of later moves.
+  function automatic bit older_written(bit [11:0] page, longint cycle);
+    bit [17:0] key;
+    foreach (chain_moves[m]) begin
+      if (chain_moves[m].page == page && chain_moves[m].lines_left > 0)
+        return 0;
+      if (chain_moves[m].finished < 0 || chain_moves[m].finished + 6 > cycle)
+        for (int l = 0; l < 64; l++) begin
+          key = line_key(chain_moves[m].page, 6'(l));
+          if (model.version.exists(key) && model.version[key] != 0)
+            return 1;
+        end
+    end
+    return 0;
+  endfunction
+
   // Check the wait of a staged line for its destination, from the end of the 37-cycle wait
   // behind the write that moved the old content out to the first beat of its own write.
   function automatic void chain_write(bit [511:0] data, bit [33:0] address, longint now);
@@ -213,10 +230,10 @@ module ddr_channel_model #(
           && last_not_ready < free_cycle) begin
         wait_cycles = half_cycle - free_cycle;
         rank = chain_rank(page, free_cycle);
-        bound = rank < 2 ? CHAIN_WAIT_FIRST : CHAIN_WAIT_REST;
+        bound = (rank < 2 && !older_written(page, free_cycle)) ? CHAIN_WAIT_FIRST : CHAIN_WAIT_REST;
         chain_samples++;
-        if (wait_cycles > chain_worst[rank < 2 ? 0 : 1])
-          chain_worst[rank < 2 ? 0 : 1] = int'(wait_cycles);
+        if (wait_cycles > chain_worst[bound == CHAIN_WAIT_FIRST ? 0 : 1])
+          chain_worst[bound == CHAIN_WAIT_FIRST ? 0 : 1] = int'(wait_cycles);
         if (wait_cycles > bound)
           fail($sformatf("channel %0d: %s line %0d waited %0d cycles after its destination %h became free, over %0d with %0d older moves waiting",
                          CHANNEL, page_name(page), line, wait_cycles, address, bound, rank));

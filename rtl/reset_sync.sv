@@ -5,7 +5,8 @@ module reset_sync (
   input  logic por_n,
   input  logic rst_n,
   output logic clear,
-  output logic stop
+  output logic stop,
+  output logic stop_next
 );
 
   logic por_sync;
@@ -25,5 +26,8 @@ module reset_sync (
     clear <= ~por_sync;
     stop <= ~por_sync | ~rst_sync;
   end
+
+  // Give the stop a cycle early as well, for logic that must act in step with the registered stop.
+  assign stop_next = ~por_sync | ~rst_sync;
 
 endmodule

@@ -118,7 +118,9 @@ module sorrento_ce
   // domain resets
   logic m_clear;
   logic m_stop;
+  logic m_stop_next;
   logic h_clear;
+  logic h_clear_next;
   logic f_clear;
   logic f_por;
 
@@ -256,27 +258,30 @@ module sorrento_ce
 
   // reset synchronizers
   reset_sync u_mclk_reset (
-    .clk   (m_clk),
-    .por_n (por_n),
-    .rst_n (mrst_n),
-    .clear (m_clear),
-    .stop  (m_stop)
+    .clk       (m_clk),
+    .por_n     (por_n),
+    .rst_n     (mrst_n),
+    .clear     (m_clear),
+    .stop      (m_stop),
+    .stop_next (m_stop_next)
   );
 
   reset_sync u_hclk_reset (
-    .clk   (h_clk),
-    .por_n (por_n),
-    .rst_n (hrst_n),
-    .clear (),
-    .stop  (h_clear)
+    .clk       (h_clk),
+    .por_n     (por_n),
+    .rst_n     (hrst_n),
+    .clear     (),
+    .stop      (h_clear),
+    .stop_next (h_clear_next)
   );
 
   reset_sync u_fclk_reset (
-    .clk   (f_clk),
-    .por_n (por_n),
-    .rst_n (frst_n),
-    .clear (f_por),
-    .stop  (f_clear)
+    .clk       (f_clk),
+    .por_n     (por_n),
+    .rst_n     (frst_n),
+    .clear     (f_por),
+    .stop      (f_clear),
+    .stop_next ()
   );
 
   // register slave
@@ -439,7 +444,9 @@ module sorrento_ce
     .hclk              (h_clk),
     .m_clear           (m_clear),
     .m_stop            (m_stop),
+    .m_stop_next       (m_stop_next),
     .h_clear           (h_clear),
+    .h_clear_next      (h_clear_next),
     .por_n             (por_n),
     .mrst_n            (mrst_n),
     .hrst_n            (hrst_n),

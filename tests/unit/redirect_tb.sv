@@ -15,7 +15,9 @@ module tb;
   logic                   hrst_n = 1'b0;
   logic                   m_clear;
   logic                   m_stop;
+  logic                   m_stop_next;
   logic                   h_clear;
+  logic                   h_clear_next;
   logic                   h_unused;
   logic                   hdr_ready;
   logic                   hdr_req_valid = 1'b0;
@@ -46,19 +48,21 @@ module tb;
   frame_t [1:0]           r_dst;
 
   reset_sync u_msync (
-    .clk   (mclk),
-    .por_n (por_n),
-    .rst_n (mrst_n),
-    .clear (m_clear),
-    .stop  (m_stop)
+    .clk       (mclk),
+    .por_n     (por_n),
+    .rst_n     (mrst_n),
+    .clear     (m_clear),
+    .stop      (m_stop),
+    .stop_next (m_stop_next)
   );
 
   reset_sync u_hsync (
-    .clk   (hclk),
-    .por_n (por_n),
-    .rst_n (hrst_n),
-    .clear (h_unused),
-    .stop  (h_clear)
+    .clk       (hclk),
+    .por_n     (por_n),
+    .rst_n     (hrst_n),
+    .clear     (h_unused),
+    .stop      (h_clear),
+    .stop_next (h_clear_next)
   );
 
   redirect dut (.*);
@@ -112,6 +116,7 @@ module tb;
   logic [63:0] trk_written = {32'd0, 32'hffff_ffff};
   logic [63:0] trk_dirty = 64'h0000_0100_0000_0000;
   int          queries [2];
+  int          normal_queries [2];
 
   logic [1:0]       model_qv;
   logic [1:0]       model_match;
@@ -152,6 +157,7 @@ module tb;
     int          due;
     int          taken;
     bit          stopped;
+    bit          query;
   } answer_t;
 
   answer_t expect_q [2][$];
@@ -167,11 +173,13 @@ module tb;
     a.due = hcount + 6;
     a.taken = mcount;
     a.stopped = 1'b0;
+    a.query = 1'b0;
     job = addr[23:22];
     index = addr[21:12];
     line = addr[11:6];
     if (win_en && addr[39:24] == win_base) begin
       if (job_state[job] == JOB_ACTIVE || job_state[job] == JOB_DONE) begin
+        a.query = 1'b1;
         if ({job, index} == 12'h205 && (trk_written[line]
             || (lane == 1 && !partial && trk_dirty[line]))) begin
           a.addr = {28'h777_7000, addr[11:0]};
@@ -246,6 +254,9 @@ module tb;
     end else if (addr !== a.addr || err !== a.err) begin
       fail($sformatf("lane %0d answer %h err %b, expected %h err %b", lane, addr, err, a.addr, a.err));
     end
+    if (a.query && !a.stopped) begin
+      normal_queries[lane]++;
+    end
   endtask
 
   // Check the header slot phase. The first slot after power-on reset may be missed.
@@ -316,45 +327,62 @@ module tb;
     repeat (8) @(negedge hclk);
     win_en = 1'b1;
 
-    $display("redirect_tb: engine reset in mid-traffic");
-    fork
-      traffic(200, 80);
-      begin
-        repeat (60) @(negedge hclk);
-        mrst_n = 1'b0;
-        drop_edge = hcount;
-        wait (!hdr_ready);
-        if (hcount - drop_edge > 3) begin
-          fail($sformatf("ready fell %0d hclk cycles after mrst_n", hcount - drop_edge));
+    // Assert each reset several times, in both mclk cycles of an hclk cycle, so that it
+    // meets headers at every stage of the pipeline.
+    for (int episode = 0; episode < 8; episode++) begin
+      $display("redirect_tb: engine reset %0d in mid-traffic", episode);
+      fork
+        traffic(200, 80);
+        begin
+          repeat (60) @(negedge hclk);
+          #(100 + 714 * (episode % 2));
+          mrst_n = 1'b0;
+          drop_edge = hcount;
+          wait (!hdr_ready);
+          if (hcount - drop_edge > 3) begin
+            fail($sformatf("ready fell %0d hclk cycles after mrst_n", hcount - drop_edge));
+          end
+          repeat (40) @(negedge hclk);
+          mrst_n = 1'b1;
+          wait (hdr_ready);
+          $display("redirect_tb: ready back at %0d", hcount);
         end
-        repeat (40) @(negedge hclk);
-        mrst_n = 1'b1;
-        wait (hdr_ready);
-        $display("redirect_tb: ready back at %0d", hcount);
-      end
-    join
-    repeat (8) @(negedge hclk);
+      join
+      repeat (8) @(negedge hclk);
+    end
 
-    $display("redirect_tb: header reset in mid-traffic");
-    fork
-      traffic(200, 80);
-      begin
-        repeat (60) @(negedge hclk);
-        hrst_n = 1'b0;
-        drop_edge = hcount;
-        wait (!hdr_ready);
-        if (hcount - drop_edge > 3) begin
-          fail($sformatf("ready fell %0d hclk cycles after hrst_n", hcount - drop_edge));
+    for (int episode = 0; episode < 8; episode++) begin
+      $display("redirect_tb: header reset %0d in mid-traffic", episode);
+      fork
+        traffic(200, 80);
+        begin
+          repeat (60) @(negedge hclk);
+          #(100 + 714 * (episode % 2));
+          hrst_n = 1'b0;
+          drop_edge = hcount;
+          wait (!hdr_ready);
+          if (hcount - drop_edge > 3) begin
+            fail($sformatf("ready fell %0d hclk cycles after hrst_n", hcount - drop_edge));
+          end
+          repeat (40) @(negedge hclk);
+          hrst_n = 1'b1;
+          wait (hdr_ready);
         end
-        repeat (40) @(negedge hclk);
-        hrst_n = 1'b1;
-        wait (hdr_ready);
-      end
-    join
-    repeat (8) @(negedge hclk);
+      join
+      repeat (8) @(negedge hclk);
+    end
 
     if (expect_q[0].size() != 0 || expect_q[1].size() != 0) begin
       fail("headers left unanswered");
+    end
+
+    // A header lost to an hclk reset or answered during an engine stop must not reach the
+    // trackers, and every window header answered normally must.
+    for (int lane = 0; lane < 2; lane++) begin
+      if (queries[lane] != normal_queries[lane]) begin
+        fail($sformatf("lane %0d made %0d tracker queries for %0d window headers answered normally",
+                       lane, queries[lane], normal_queries[lane]));
+      end
     end
     if (errors == 0) begin
       $display("redirect_tb: PASS, %0d answers, %0d of them in flight at an engine stop", answered, stopped_answers);
@@ -365,7 +393,7 @@ module tb;
   end
 
   initial begin
-    #5000000;
+    #20000000;
     $error("redirect_tb: timeout");
     $finish;
   end

@@ -98,7 +98,8 @@
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=window +verilator+rand+reset+1",
-      "+test=rewrite +verilator+rand+reset+0"
+      "+test=rewrite +verilator+rand+reset+0",
+      "+test=unanswered"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,6 +44,7 @@ module header_driver (
   int       pair_percent;
   int       aim_percent;
   int       boundary_percent;
+  int       access_delay;
   bit [3:0] job_mask;
 
   // hot lines, each locked onto a line that the engine has just read
@@ -136,6 +137,7 @@ module header_driver (
     pair_percent = 0;
     aim_percent = 0;
     boundary_percent = 30;
+    access_delay = 0;
     job_mask = 0;
     for (int h = 0; h < 2; h++) begin
       hammer_on[h] = 0;
@@ -260,7 +262,11 @@ module header_driver (
 
     // The answer left the redirect two mclk edges before this sample, so a
     // delay of 29 puts the acceptance at the far end of the 32-cycle window.
-    delay = host_percent(boundary_percent) ? 29 : 1 + int'(host_below(29));
+    // A test can fix the delay instead.
+    if (access_delay > 0)
+      delay = access_delay;
+    else
+      delay = host_percent(boundary_percent) ? 29 : 1 + int'(host_below(29));
     due = mcycle + longint'(delay);
     key = line_key(entry.outcome.page, entry.outcome.line);
     if (last_due.exists(key) && last_due[key] > due)

@@ -2018,6 +2018,246 @@ module sorrento_ce_tb;
     expect_refused_window(0, "unloaded");
   endtask
 
+  // read latency of the runs with headers lost in flight, long enough that a read
+  // outlasts the header taken just after it
+  localparam int LOST_LATENCY = 40;
+
+  bit [17:0] lost_lines [$];
+
+  function automatic longint channel_writes(int channel);
+    case (channel)
+      0:       return u_channel0.writes;
+      1:       return u_channel1.writes;
+      2:       return u_channel2.writes;
+      default: return u_channel3.writes;
+    endcase
+  endfunction
+
+  // wait for the engine's first read of a line of a job
+  task automatic fresh_read(int j, output bit [11:0] page, output bit [5:0] line);
+    bit [17:0] key;
+    longint    limit;
+    limit = mcycle + 20000;
+    forever begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+      if (recent_reads.size() != 0) begin
+        key = recent_reads[recent_reads.size() - 1];
+        if (int'(key[17:16]) == j && line_read_at[key] == mcycle && line_reads[key] == 1) begin
+          page = key[17:6];
+          line = key[5:0];
+          return;
+        end
+      end
+      if (mcycle > limit)
+        fatal($sformatf("no first read of a line of job %0d within 20000 cycles", j));
+    end
+  endtask
+
+  // assert a reset a set number of mclk cycles after the hclk edge that takes a header
+  task automatic reset_after_take(int tag, real offset, bit mrst, output longint taken_cycle);
+    realtime edge_time;
+    int      waited;
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      edge_time = $realtime;
+      #(mclk_half * 0.1);
+      waited++;
+      if (waited > 2000)
+        fatal($sformatf("directed header %0d not taken after 2000 hclk cycles", tag));
+    end while (!u_header.taken_at.exists(tag));
+    taken_cycle = mcycle;
+    #(edge_time + offset * 2.0 * mclk_half - $realtime);
+    note($sformatf("%s reset asserted %0.1f cycles after the header was taken", mrst ? "mclk" : "hclk", offset));
+    if (mrst)
+      assert_resets(0, 1, 0, 0);
+    else
+      assert_resets(0, 0, 1, 0);
+  endtask
+
+  // release the reset at its minimum length and wait for hdr_ready
+  task automatic end_reset(bit mrst);
+    int waited;
+    repeat (64) @(posedge mclk);
+    #(mclk_half * 0.83);
+    if (mrst)
+      release_resets(0, 1, 0, 0);
+    else
+      release_resets(0, 0, 1, 0);
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 40)
+        fatal("hdr_ready did not rise after the reset");
+    end while (hdr_ready !== 1'b1);
+  endtask
+
+  // find the move of a page and read its source and the written bit of a line
+  task automatic read_move(int j, bit [11:0] page, bit [5:0] line, output int tracker, output bit [27:0] from_frame,
+                           output bit written);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    tracker = -1;
+    from_frame = 0;
+    written = 0;
+    for (int t = 0; t < ntrk && tracker < 0; t++) begin
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd0, 2'd0, 6'(t)}, 0, resp0, resp1);
+      if (resp0[0] && resp0[27:16] == page)
+        tracker = t;
+    end
+    if (tracker < 0)
+      return;
+    command_ok(OP_TRACKER_READ, j, {21'd0, 3'd1, 2'd0, 6'(tracker)}, 0, resp0, resp1);
+    from_frame = resp0[27:0];
+    command_ok(OP_TRACKER_READ, j, {21'd0, line[5] ? 3'd4 : 3'd3, 2'd0, 6'(tracker)}, 0, resp0, resp1);
+    written = resp0[line[4:0]];
+  endtask
+
+  // Send a partial RwD to a line whose engine read is in flight and lose it to an hclk
+  // reset. The line must not be read again.
+  task automatic lost_partial(int j, real offset);
+    bit [11:0] page;
+    bit [5:0]  line;
+    int        tag;
+    longint    taken_cycle;
+    longint    read_cycle;
+    fresh_read(j, page, line);
+    read_cycle = mcycle;
+    tag = u_header.push(RWD, model.window_address(page, line), 1, 0);
+    reset_after_take(tag, offset, 0, taken_cycle);
+    if (taken_cycle + 9 >= read_cycle + LOST_LATENCY)
+      fail($sformatf("partial RwD to %s line %0d taken %0d cycles after the read, too late for a read in flight",
+                     page_name(page), line, taken_cycle - read_cycle));
+    end_reset(0);
+    u_header.wait_tag(tag);
+    if (u_header.result_of[tag] != 3)
+      fail($sformatf("partial RwD to %s line %0d ended with result %0d, and hrst_n was asserted %0.1f cycles after its take",
+                     page_name(page), line, u_header.result_of[tag], offset));
+    lost_lines.push_back(line_key(page, line));
+  endtask
+
+  // Make a line dirty while the engine's write of it waits in a stalled port, then send a
+  // full-line RwD once the write is accepted, when the line could go to Y, and lose it to an
+  // hclk reset or have it answered with err in an mclk reset. Its written bit must stay clear.
+  task automatic lost_full(int j, real offset, bit mrst);
+    port_stall_t stall;
+    bit [27:0]   from_frame;
+    bit          written;
+    int          tracker;
+    int          partial_tag;
+    int          full_tag;
+    int          req_tag;
+    longint      taken_cycle;
+    longint      writes_before;
+    longint      limit;
+    string       what;
+
+    port_stalls.delete();
+    arm_stall(rng_below(4), 20, j);
+    limit = mcycle + 20000;
+    while (port_stalls.size() == 0) begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+      if (mcycle > limit)
+        fatal($sformatf("no engine write of job %0d within 20000 cycles", j));
+    end
+    stall = port_stalls.pop_front();
+    writes_before = channel_writes(stall.channel);
+    partial_tag = u_header.push(RWD, model.window_address(stall.page, stall.line), 1, 0);
+
+    // hold every port once the write is accepted, so that the engine cannot copy the line again
+    limit = mcycle + 200;
+    while (channel_writes(stall.channel) == writes_before) begin
+      @(posedge mclk);
+      #(mclk_half * 0.5);
+      if (mcycle > limit)
+        fatal($sformatf("stalled write of %s line %0d never accepted", page_name(stall.page), stall.line));
+    end
+    hold_ports(1);
+    full_tag = u_header.push(RWD, model.window_address(stall.page, stall.line), 0, 0);
+    reset_after_take(full_tag, offset, mrst, taken_cycle);
+    end_reset(mrst);
+
+    // check the answers and the line's written bit
+    u_header.wait_tag(partial_tag);
+    u_header.wait_tag(full_tag);
+    if (u_header.result_of[partial_tag] != 0)
+      fail($sformatf("partial RwD to %s line %0d ended with result %0d before the reset", page_name(stall.page),
+                     stall.line, u_header.result_of[partial_tag]));
+    if (u_header.result_of[full_tag] != (mrst ? 1 : 3))
+      fail($sformatf("full-line RwD to %s line %0d ended with result %0d, and %s was asserted %0.1f cycles after its take",
+                     page_name(stall.page), stall.line, u_header.result_of[full_tag], mrst ? "mrst_n" : "hrst_n", offset));
+    if (mrst)
+      expect_state(j, ST_ABORTED);
+    read_move(j, stall.page, stall.line, tracker, from_frame, written);
+    what = mrst ? "answered with err during an mclk reset" : "lost to an hclk reset";
+    if (tracker < 0)
+      fail($sformatf("no tracker holds %s after the reset", page_name(stall.page)));
+    else if (written)
+      fail($sformatf("full-line RwD to %s line %0d %s (%0.1f cycles after its take) set the written bit: a header %s changes no tracker state",
+                     page_name(stall.page), stall.line, what, offset, what));
+
+    // check that the first header after an hclk reset is answered normally and goes to X
+    if (!mrst && tracker >= 0) begin
+      req_tag = u_header.push(REQ, model.window_address(stall.page, stall.line), 0, 0);
+      u_header.wait_tag(req_tag);
+      if (u_header.result_of[req_tag] != 0 || u_header.answer_of[req_tag][39:12] != from_frame)
+        fail($sformatf("Req to %s line %0d after the lost RwD ended with result %0d at frame %h, and the line is at X, frame %h",
+                       page_name(stall.page), stall.line, u_header.result_of[req_tag],
+                       u_header.answer_of[req_tag][39:12], from_frame));
+    end
+    hold_ports(0);
+  endtask
+
+  // headers lost to an hclk reset or answered during an mclk reset
+  task automatic run_unanswered();
+    arm_watchdog(150.0);
+    set_channels(LOST_LATENCY, 40, 100);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    traffic(0, 0, 0, 0, 0, 0, 0, 4'b0111);
+    u_header.access_delay = 1;
+
+    // lose headers to hclk resets while the job runs on
+    model.plan_job(0, 32, 0, none, none);
+    model.load_memory(0);
+    post_job(0);
+    start_job(0);
+    lost_full(0, 1.3, 0);
+    lost_full(0, 3.3, 0);
+    lost_lines.delete();
+    for (int k = 0; k < 3; k++)
+      lost_partial(0, 1.3 + k);
+    wait_jobs(4'b0001, 60000, "unanswered");
+    foreach (lost_lines[k])
+      if (line_reads[lost_lines[k]] != 1)
+        fail($sformatf("%s line %0d was read %0d times after a partial RwD to it was lost to an hclk reset: a header lost to an hclk reset changes no tracker state",
+                       page_name(lost_lines[k][17:6]), lost_lines[k][5:0], line_reads[lost_lines[k]]));
+    check_job(0, 1);
+    release_job(0);
+
+    // Answer a header with err in an mclk reset whose stop is first seen at E8, then at E9,
+    // each aborting a job, and recover the job.
+    for (int k = 0; k < 2; k++) begin
+      model.plan_job(k + 1, 8, 0, none, none);
+      model.load_memory(k + 1);
+      post_job(k + 1);
+      start_job(k + 1);
+      lost_full(k + 1, 4.6 + 0.7 * k, 1);
+      quiet_headers();
+      u_header.drain();
+      recover_job(k + 1, 0);
+      expect_state(k + 1, ST_DONE);
+      check_job(k + 1, 0);
+      traffic(0, 0, 0, 0, 0, 0, 0, 4'b0111);
+      release_job(k + 1);
+    end
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -2065,6 +2305,7 @@ module sorrento_ce_tb;
       "resets":   run_resets();
       "sweep":    run_sweep();
       "window":   run_window();
+      "unanswered": run_unanswered();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
 

@@ -14,6 +14,7 @@ cases=(
   "poll_second_block|tests/bad_input/poll_second_block.diff|workload|became free, over 32"
   "reread_count_wrap|tests/bad_input/reread_count_wrap.diff|ratelat|re-read count fell"
   "slice_queue_wrap|tests/bad_input/slice_queue_wrap.diff|workload|tracker queue pointers read"
+  "header_query_ungated|tests/bad_input/header_query_ungated.diff|unanswered|changes no tracker state"
 )
 
 passed=0

@@ -59,7 +59,6 @@ module redirect_lane
   logic             st_pass;
   logic             st_err;
   logic             rewrite;
-  logic             query;
 
   // carry the header beside the core
   always_ff @(posedge hclk) begin
@@ -144,17 +143,16 @@ module redirect_lane
 
   // Match the tracker pages in the cycle that ends at E8, only for a header that will be
   // answered normally, because the RwD update at E9 is final. The hclk clear at E8 and the
-  // engine stop seen at E8 and E9 are taken a cycle early from the reset synchronizers.
+  // engine stop seen at E8 are taken a cycle early from the reset synchronizers, and the
+  // trackers drop a query whose stop is seen at E9.
   always_ff @(posedge mclk) begin
     if (m_stop) begin
-      query <= 1'b0;
+      q_valid <= 1'b0;
     end else begin
-      query <= hphase && in_window && ((state == JOB_ACTIVE) || (state == JOB_DONE)) && core_ok[3]
-               && p_valid[3] && !h_clear && !h_clear_next && !m_stop_next;
+      q_valid <= hphase && in_window && ((state == JOB_ACTIVE) || (state == JOB_DONE)) && core_ok[3]
+                 && p_valid[3] && !h_clear && !h_clear_next && !m_stop_next;
     end
   end
-
-  assign q_valid = query && !m_stop_next;
 
   assign q_page = p_addr[3][23:12];
 

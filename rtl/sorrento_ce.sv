@@ -383,6 +383,7 @@ module sorrento_ce
     .clk            (m_clk),
     .m_clear        (m_clear),
     .m_stop         (m_stop),
+    .m_stop_next    (m_stop_next),
     .alloc_valid    (alloc_valid),
     .alloc_page     (alloc_page),
     .alloc_src      (alloc_src),

@@ -8,6 +8,7 @@ module tracker_bank
   input  logic                 clk,
   input  logic                 m_clear,
   input  logic                 m_stop,
+  input  logic                 m_stop_next,
 
   // allocation from the walker
   input  logic                 alloc_valid,
@@ -323,12 +324,14 @@ module tracker_bank
   // Match the header pages a cycle ahead of the line sample. The registered match is masked
   // with the valid bit again in the sample cycle, which drops a tracker released meanwhile.
   // The destination select has a copy of the match of its own, to keep its load off the hit.
+  // The valid also drops a header that will see the engine stop at E9 and be answered with
+  // err. That stop comes a cycle early from the synchronizer, into these two registers only.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (stop_q) begin
         qv[k] <= 1'b0;
       end else begin
-        qv[k] <= q_valid[k];
+        qv[k] <= q_valid[k] && !m_stop_next;
       end
       for (int t = 0; t < NTRK; t++) begin
         qm[k][t] <= q_valid[k] && valid[t] && (page[t] == qpage[k]);

@@ -138,10 +138,13 @@ module tb;
     end
   end
 
+  // count the queries that the trackers take, without one whose stop is seen at E9
   always @(posedge mclk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (q_valid[lane]) begin
-        queries[lane]++;
+        if (!m_stop_next) begin
+          queries[lane]++;
+        end
         if (hphase) begin
           fail("tracker page match outside the cycle that ends at an even edge");
         end

@@ -8,6 +8,7 @@ module tb;
   logic                 clk = 1'b0;
   logic                 m_clear = 1'b1;
   logic                 m_stop = 1'b1;
+  logic                 m_stop_next = 1'b0;
   logic                 alloc_valid = 1'b0;
   page_t                alloc_page = '0;
   frame_t               alloc_src = '0;

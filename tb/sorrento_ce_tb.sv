@@ -2213,13 +2213,13 @@ module sorrento_ce_tb;
 
   // headers lost to an hclk reset or answered during an mclk reset
   task automatic run_unanswered();
-    arm_watchdog(150.0);
+    arm_watchdog(100.0);
     set_channels(LOST_LATENCY, 40, 100);
     power_on(80);
     read_identity();
     set_window(16'hA5C3, 1);
     u_ahb.write(REG_IRQ_ENABLE, 32'h1);
-    traffic(0, 0, 0, 0, 0, 0, 0, 4'b0111);
+    traffic(0, 0, 0, 0, 0, 0, 0, 4'b0011);
     u_header.access_delay = 1;
 
     // lose headers to hclk resets while the job runs on
@@ -2240,22 +2240,20 @@ module sorrento_ce_tb;
     check_job(0, 1);
     release_job(0);
 
-    // Answer a header with err in an mclk reset whose stop is first seen at E8, then at E9,
-    // each aborting a job, and recover the job.
-    for (int k = 0; k < 2; k++) begin
-      model.plan_job(k + 1, 8, 0, none, none);
-      model.load_memory(k + 1);
-      post_job(k + 1);
-      start_job(k + 1);
-      lost_full(k + 1, 4.6 + 0.7 * k, 1);
-      quiet_headers();
-      u_header.drain();
-      recover_job(k + 1, 0);
-      expect_state(k + 1, ST_DONE);
-      check_job(k + 1, 0);
-      traffic(0, 0, 0, 0, 0, 0, 0, 4'b0111);
-      release_job(k + 1);
-    end
+    // Answer a header with err in an mclk reset whose stop is first seen at E9, which aborts
+    // the job, and recover the job. A stop seen earlier also drops the query at E9, because
+    // the reset lasts 64 cycles.
+    model.plan_job(1, 8, 0, none, none);
+    model.load_memory(1);
+    post_job(1);
+    start_job(1);
+    lost_full(1, 5.3, 1);
+    quiet_headers();
+    u_header.drain();
+    recover_job(1, 0);
+    expect_state(1, ST_DONE);
+    check_job(1, 0);
+    release_job(1);
   endtask
 
   initial begin

@@ -102,7 +102,8 @@
       "+test=rewrite +verilator+rand+reset+0",
       "+test=cycles",
       "+test=arguments",
-      "+test=heldread"
+      "+test=heldread",
+      "+test=unanswered"
     ]
   },
   "spec": "doc/interface.rst",

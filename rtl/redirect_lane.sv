@@ -8,7 +8,9 @@ module redirect_lane
   input  logic            mclk,
   input  logic            hclk,
   input  logic            m_stop,
+  input  logic            m_stop_next,
   input  logic            h_clear,
+  input  logic            h_clear_next,
   input  logic            hphase,
 
   // headers on hclk
@@ -150,12 +152,16 @@ module redirect_lane
     end
   end
 
-  // match the tracker pages in the cycle that ends at E8
+  // Match the tracker pages in the cycle that ends at E8, only for a header that will be
+  // answered normally, because the RwD update at E9 is final. The hclk clear at E8 and the
+  // engine stop seen at E8 are taken a cycle early from the reset synchronizers, and the
+  // trackers drop a query whose stop is seen at E9.
   always_ff @(posedge mclk) begin
     if (m_stop) begin
       q_valid <= 1'b0;
     end else begin
-      q_valid <= hphase && in_window && ((state == JOB_ACTIVE) || (state == JOB_DONE)) && core_ok[3];
+      q_valid <= hphase && in_window && ((state == JOB_ACTIVE) || (state == JOB_DONE)) && core_ok[3]
+                 && p_valid[3] && !h_clear && !h_clear_next && !m_stop_next;
     end
   end
 

@@ -20,6 +20,7 @@ cases=(
   "epoch_reuse_ack|tests/bad_input/epoch_reuse_ack.diff|heldread|acknowledge of a write issued before the mclk resets must be dropped"
   "dirty_staged_write|tests/bad_input/dirty_staged_write.diff|dirty|staged data of a dirty line was written"
   "reread_count_refused|tests/bad_input/reread_count_refused.diff|dirty|re-reads, and its lines were read again"
+  "header_query_ungated|tests/bad_input/header_query_ungated.diff|unanswered|changes no tracker state"
 )
 
 passed=0

@@ -162,6 +162,22 @@ foreach controller {u_clock_ctrl_a u_clock_ctrl_b} {
 }
 puts "cts: $moved controller inverters moved, each now [$inverter_cell getName]"
 
+# Delay the hclk tree to the mclk tree
+# hclk has a fifth of mclk's sinks, so its tree came out about 70 ps shorter at SS (40 ps at
+# FF), and every hclk to mclk path took that skew as hold padding: a lane's table row into a
+# Req table's ce_in carried eight delay cells, 330 ps at SS, and missed setup by 70 ps at
+# global route (run t4). Buffers after the hclk controller's root gate bring its insertion
+# up to mclk's. The two clocks share their edges at the ports.
+set hclk_root_cell BUFx12f_ASAP7_75t_SL
+set hclk_root_buffers [env_or CTS_HCLK_ROOT_BUFFERS 3]
+set hclk_root_net [[$block findITerm u_clock_ctrl_b.u_root_or/Y] getNet]
+for {set count 0} {$count < $hclk_root_buffers} {incr count} {
+  insert_buffer -net [$hclk_root_net getName] -buffer_cell $hclk_root_cell \
+    -buffer_name hclk_root_delay -net_name hclk_root_delay_net
+}
+detailed_placement
+puts "cts: $hclk_root_buffers $hclk_root_cell buffers after the hclk root gate"
+
 # Time behind the tree
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again.
 read_constraints 1

@@ -27,6 +27,9 @@ set sram_margin [env_or HOLD_ECO_SRAM_MARGIN 10]
 # took 179 ps at SS into an SRAM address pin with room for 150 and missed setup by 41 ps
 # in sign-off (run r3b).
 set sram_delay_cell [env_or HOLD_ECO_SRAM_CELL HB1xp67_ASAP7_75t_R]
+# A scan endpoint with less setup room than the scan cell needs takes the small cell, down
+# to this room. scan_out[15] was left 39 ps short of hold at FF with 146 ps of room (run t1).
+set small_room [env_or HOLD_ECO_SMALL_ROOM 60]
 
 proc worst_slack_at {pin delay scenes} {
   set worst ""
@@ -83,9 +86,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach pin $missing {
     set name [get_full_name $pin]
     set setup [worst_slack_at $pin max [sta::scenes]]
+    set small 0
     if {$setup ne "" && $setup < $setup_room} {
-      lappend skipped "$name (setup [format %.1f $setup] ps)"
-      continue
+      if {[sram_endpoint $pin] || $setup < $small_room} {
+        lappend skipped "$name (setup [format %.1f $setup] ps)"
+        continue
+      }
+      set small 1
     }
     if {[string match scan_out* $name]} {
       set loads [list [get_ports $name]]
@@ -94,6 +101,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     if {[sram_endpoint $pin]} {
       set prefix hold_sram
+      set cell $sram_delay_cell
+    } elseif {$small} {
+      set prefix hold_scan
       set cell $sram_delay_cell
     } else {
       set prefix hold_scan
@@ -112,7 +122,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "hold_eco: $padded delay cells in all"
 foreach entry [lsort -unique $skipped] {
-  puts "hold_eco: left without padding, setup under $setup_room ps: $entry"
+  puts "hold_eco: left without padding, setup under the room for a delay cell: $entry"
 }
 
 # Place the new cells and route their nets

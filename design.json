@@ -93,17 +93,12 @@
       "+test=swap",
       "+test=hazards",
       "+test=hazards +seed=2 +boundary=100",
-      "+test=dirty",
       "+test=mrst",
       "+test=mrst +seed=3 +rollback",
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=window +verilator+rand+reset+1",
-      "+test=rewrite +verilator+rand+reset+0",
-      "+test=cycles",
-      "+test=arguments",
-      "+test=heldread",
-      "+test=unanswered"
+      "+test=window +verilator+rand+reset+1 +defects",
+      "+test=rewrite +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/interface.rst",

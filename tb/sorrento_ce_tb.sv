@@ -308,13 +308,21 @@ module sorrento_ce_tb;
     endcase
   endfunction
 
+  // Arming the watchdog again replaces the earlier limit, so that the parts of one run keep
+  // their own limits.
+  process watchdog;
+
   task automatic arm_watchdog(real limit_us);
+    if (watchdog != null)
+      watchdog.kill();
     fork
       begin
+        watchdog = process::self();
         #(limit_us * 1000.0);
         fatal($sformatf("watchdog: run still going after %0.1f us", limit_us));
       end
     join_none
+    #0;
   endtask
 
   // set every channel
@@ -2797,6 +2805,42 @@ module sorrento_ce_tb;
     release_job(1);
   endtask
 
+  // Run the checks of the release 1.1 defects one after another in one run. Each part powers
+  // the block on again, and the settings of the models that a part changes are put back.
+  task automatic end_part();
+    quiet_headers();
+    u_header.access_delay = 0;
+    set_latency_ranges(0, 0);
+    free_line_checks(0);
+    ack_latency_of.delete();
+    u_channel1.hold_next_read = 0;
+    u_channel1.hold_next_ack = 0;
+    recent_lines.delete();
+    recent_reads.delete();
+    line_reads.delete();
+    line_read_at.delete();
+    line_written_at.delete();
+    for (int j = 0; j < 4; j++)
+      repeat_reads[j] = 0;
+  endtask
+
+  task automatic run_defects();
+    note("part cycles");
+    run_cycles();
+    end_part();
+    note("part dirty");
+    run_dirty();
+    end_part();
+    note("part arguments");
+    run_arguments();
+    end_part();
+    note("part heldread");
+    run_heldread();
+    end_part();
+    note("part unanswered");
+    run_unanswered();
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -2849,8 +2893,16 @@ module sorrento_ce_tb;
       "arguments": run_arguments();
       "heldread": run_heldread();
       "unanswered": run_unanswered();
+      "defects":  run_defects();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
+
+    // +defects runs the defect checks after the run, which keeps the sign-off bench at
+    // twelve runs
+    if ($test$plusargs("defects") && test != "defects") begin
+      end_part();
+      run_defects();
+    end
 
     u_header.enabled = 0;
     u_header.drain();

@@ -14,13 +14,13 @@ cases=(
   "poll_second_block|tests/bad_input/poll_second_block.diff|workload|became free, over 32"
   "reread_count_wrap|tests/bad_input/reread_count_wrap.diff|ratelat|re-read count fell"
   "slice_queue_wrap|tests/bad_input/slice_queue_wrap.diff|workload|tracker queue pointers read"
-  "shared_source|tests/bad_input/shared_source.diff|cycles|rule 4 of the move protocol"
-  "args_while_busy|tests/bad_input/args_while_busy.diff|arguments|written while busy"
-  "epoch_reuse|tests/bad_input/epoch_reuse.diff|heldread|carries the response to a read issued before the mclk resets"
-  "epoch_reuse_ack|tests/bad_input/epoch_reuse_ack.diff|heldread|acknowledge of a write issued before the mclk resets must be dropped"
-  "dirty_staged_write|tests/bad_input/dirty_staged_write.diff|dirty|staged data of a dirty line was written"
-  "reread_count_refused|tests/bad_input/reread_count_refused.diff|dirty|re-reads, and its lines were read again"
-  "header_query_ungated|tests/bad_input/header_query_ungated.diff|unanswered|changes no tracker state"
+  "shared_source|tests/bad_input/shared_source.diff|window|rule 4 of the move protocol"
+  "args_while_busy|tests/bad_input/args_while_busy.diff|window|written while busy"
+  "epoch_reuse|tests/bad_input/epoch_reuse.diff|window|carries the response to a read issued before the mclk resets"
+  "epoch_reuse_ack|tests/bad_input/epoch_reuse_ack.diff|window|acknowledge of a write issued before the mclk resets must be dropped"
+  "dirty_staged_write|tests/bad_input/dirty_staged_write.diff|window|staged data of a dirty line was written"
+  "reread_count_refused|tests/bad_input/reread_count_refused.diff|window|re-reads, and its lines were read again"
+  "header_query_ungated|tests/bad_input/header_query_ungated.diff|window|changes no tracker state"
 )
 
 passed=0

@@ -109,8 +109,9 @@ earlier than e + G + D.
 3. An RwD for a line whose written bit is clear goes to X and sets the dirty
    bit. If the line's data has already left staging when the mark arrives, that
    write does not count, and the slice sets the written bit at the write's
-   acceptance only when no such mark arrived. Staged data of a dirty line is
-   dropped, and the line is read again at least G + D cycles after the header.
+   acceptance only when no such mark arrived. The bank passes every mark to the
+   line's slice, which drops the staged data of a dirty line without writing
+   it, and the line is read again at least G + D cycles after the header.
    A full-line RwD (not a partial one) to a dirty line goes to Y instead and
    sets the written bit, provided that the move that empties Y has finished
    that line and the slice has no read, staged data or port write outstanding
@@ -121,7 +122,9 @@ earlier than e + G + D.
    which raises an interrupt at a limit that you set.
 4. A move writes line L of Y only after the move that empties Y has set its
    written bit for L at least G + D cycles earlier, so that host reads routed
-   to the old content have reached the controller. Moves along one chain
+   to the old content have reached the controller. A cycle inside the target
+   can leave two held moves with the same X, so the move that empties Y is
+   the one whose X has not been filled again since. Moves along one chain
    therefore overlap line by line rather than page by page. A move must also
    read line L of X only after the move that fills X has set its written bit
    for L. Rule 6 makes this hold without a check, because no live move fills
@@ -339,7 +342,7 @@ slots and the others are update slots.
      - table entry captured, tracker page match registered
    * - E9
      - line bits sampled in the cycle that ends at E9, result registered, RwD
-       updates committed
+       updates committed for a header that will be answered normally
    * - E10
      - hclk output register loads the answer
 
@@ -530,8 +533,9 @@ reset that must keep state, which is why the power-on reset is a separate pin.
 act on local registered copies of the stop and clear signals, one cycle after
 the synchronizer. The walker, the slices (staging, block bindings and queues),
 the redirect core and the command handshake are cleared, and the channel
-epoch toggles, so responses
-tagged before the reset are dropped. The trackers, the job parameters, the
+epoch toggles, so responses tagged before the reset are dropped. A slice whose
+epoch returns to a value with commands still unanswered sends nothing until
+they have been answered and dropped. The trackers, the job parameters, the
 tables and the inverse maps are frozen. Valid trackers are marked aborted, and
 jobs in LOADING or ACTIVE go to ABORTED. ``hdr_ready`` falls, and headers
 already taken are answered in their slots, unchanged with the error flag set.
@@ -543,7 +547,9 @@ redirect that kept answering from the frozen state would let a host write land
 on a copy that the recovery later overwrites.
 
 ``hrst_n`` empties the header lanes and ``frst_n`` resets the AHB-Lite slave
-and its registers. Neither touches the mclk state. Their effects on the ports
+and its registers. A header queries the trackers only when its answer will be
+given normally, so the lanes and the tracker bank also read the reset
+synchronizers a cycle ahead of the registered stop. Neither touches the mclk state. Their effects on the ports
 are given in *Sorrento-CE interface*, section Resets.
 
 Every reset must be held low for at least 64 mclk cycles (45.7 ns). The

@@ -182,22 +182,30 @@ margin at SS is +40.8 ps.
 
 | Command | What it does |
 |---|---|
-| `make test` | unit tests, clock controller testbench, four-state reset check and the testbench in four states (the test command that CI runs) |
+| `make test` | unit tests, clock controller testbench, four-state reset check, the testbench in four states, the testbench with its first access after a reset one fclk edge early (which must fail) and the testbench on known defects (each must fail); the test command that CI runs |
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make floorplan place cts route hold finish` | the layout flow, one database a stage in `build/layout/`; `hold` pads scan paths and SRAM inputs that miss hold |
 | `make ci-flow` | the flow through the hold stage, failing on a router violation, then the floorplan and scan check |
 | `make equivalence` | proves the routed netlist equal to the RTL |
 | `make check-clock-tree check-vt-share check-scan check-clock-ctrl-netlist check-xprop check-shift-exceptions check-power-sources` | the project's own checks of what sign-off does not measure |
+| `make mutant-check` | the controllers' testbench on the clock controller mutant that survived release 1.1's bench, which it must fail |
 | `make trigger-sequence` | the clock controllers' trigger sequence on the routed netlist with the layout's delays at SS and FF |
 | `make views`, `make views-check`, `make pin-table` | the hand-off views and their read-back, and the integration notes' pin table |
-| `make eco`, `make eco-synth`, `make eco-checks` | the ECO of release 1.1: the patched copy in `build/eco/` and its synthesis, the ECO on the routed database into `build/eco/layout/`, and the project's checks on it |
-| `make eco-equivalence`, `make eco-equivalence-base` | proves the ECO's routed netlist equal to the patched RTL, and shows 1.0's routed netlist different from it at the edited pins alone |
-| `make powerup-probe PROBE_NETLIST=<netlist>` | 100 random power-ups of a netlist, each held to the 5-cycle bound on channel commands after `por_n` |
-| `make signoff` | from a clean checkout: the layout to GDS, the pictures and the ECO, then side by side the sign-off run of `signoff/sorrento_ce_eco.toml` and every project check, the trigger sequence, the probe and the views on the ECO's database; `SIGNOFF_FLAGS=--release` for a release run. It took 2 h 3 min in run rel11 with 8 threads (2 h 2 min in rel11a) |
+| `make powerup-probe PROBE_NETLIST=<netlist>`, `make powerup-probe-bad` | 100 random power-ups of a netlist, each held to the 5-cycle bound on channel commands after `por_n`; the same on the RTL without the enable's power-up set, which must fail |
+| `make rate-table` | the interface's table of cycles a move against read latency, from the bench's ratelat run |
+| `make project-checks` | every project check above on the routed layout |
+| `make signoff` | from a clean checkout: the layout to GDS with the pictures, then side by side the sign-off run of `signoff/sorrento_ce.toml` and `make project-checks`; `SIGNOFF_FLAGS=--release` for a release run |
 | `make power-sources` | copies the flow's bump feed points into `signoff/power_sources.toml`, the sign-off power sources (a generated file) |
 | `make cell-breakdown`, `make power-split POWER_SIGNOFF=<run folder>` | the layout's cells by kind, and sign-off's power by kind of cell |
 | `make model`, `make model-faults` | the protocol models, and their deliberately broken variants (outside CI) |
-| `make picture`, `make eco-picture` | the floorplan picture of 1.0's layout (440 pixels wide), its clock tree picture and congestion map; the floorplan picture of the ECO's layout, which is doc/sorrento_ce.png (generated files) |
+| `make picture` | the floorplan picture of the layout (440 pixels wide, copied to doc/sorrento_ce.png), its clock tree picture and congestion map (generated files) |
+
+The functional ECO of release 1.1 is no longer part of the build or CI, since its change
+is now in the RTL. Its patch, scripts and configuration stay in the tree (`eco/`,
+`flow/eco.tcl`, `scripts/eco_edits.py`, `scripts/cut_pins.py`, `tools/eco_tools.mk`,
+`tools/eco_points.py`, `signoff/sorrento_ce_eco.toml`) and run at commit `8c9c74b`, with
+`make eco` and `make signoff` there. `scripts/eco_copy.py` still makes the patched copies
+of the mutant and power-up checks.
 
 The design is described in doc/: the *Sorrento-CE specification*, the *Sorrento-CE
 interface*, the *Sorrento-CE design review* and the *Sorrento-CE integration notes*. Run

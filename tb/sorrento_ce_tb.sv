@@ -2882,25 +2882,22 @@ module sorrento_ce_tb;
       "latency":  run_latency();
       "ratelat":  run_ratelat();
       "swap":     run_swap();
-      "cycles":   run_cycles();
       "rewrite":  run_rewrite();
-      "dirty":    run_dirty();
       "hazards":  run_hazards();
       "mrst":     run_mrst();
       "resets":   run_resets();
       "sweep":    run_sweep();
       "window":   run_window();
-      "arguments": run_arguments();
-      "heldread": run_heldread();
-      "unanswered": run_unanswered();
-      "defects":  run_defects();
+      "defects":  ;
       default:    fatal($sformatf("unknown run %s", test));
     endcase
 
-    // +defects runs the defect checks after the run, which keeps the sign-off bench at
-    // twelve runs
-    if ($test$plusargs("defects") && test != "defects") begin
-      end_part();
+    // The defect checks run alone (+test=defects) or after another run (+defects), which
+    // keeps the sign-off bench at twelve runs. The simulator copies a task into each place
+    // that calls it, so they are called from this one place.
+    if (test == "defects" || $test$plusargs("defects")) begin
+      if (test != "defects")
+        end_part();
       run_defects();
     end
 

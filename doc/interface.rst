@@ -572,7 +572,7 @@ for seeds 1, 2 and 3), and the job's re-reads are given in parentheses. The
 listed ``ratelat`` run holds the rate at 420 cycles without host writes to the
 bound of 65 cycles a move.
 
-.. list-table:: Cycles a move against read latency (run ``ratelat``)
+.. list-table:: Cycles a move against read latency (run ``ratelat``, ``make rate-table`` at commit ``07911c8``)
    :header-rows: 1
    :widths: 20 25 55
 
@@ -581,26 +581,26 @@ bound of 65 cycles a move.
      - With host writes, seeds 1, 2 and 3 (re-reads)
    * - 100 cycles
      - 64.00
-     - 64.00 (1), 64.00 (1), 64.00 (2)
+     - 64.00 (1), 64.00 (1), 64.00 (1)
    * - 200 cycles
      - 64.00
-     - 64.00 (2), 64.00 (2), 64.00 (2)
+     - 64.00 (1), 64.00 (2), 64.00 (2)
    * - 280 cycles
      - 64.00
-     - 64.00 (1), 64.00 (2), 64.00 (2)
+     - 64.00 (1), 63.93 (2), 64.00 (2)
    * - 350 cycles
      - 64.00
-     - 64.00 (2), 64.00 (1), 67.96 (3)
+     - 64.00 (1), 64.00 (2), 64.59 (2)
    * - 420 cycles
      - 64.59
-     - 64.60 (2), 65.02 (1), 71.33 (3)
+     - 64.60 (1), 64.78 (2), 71.03 (2)
    * - 448 cycles
      - 68.00
-     - 68.07 (1), 72.03 (2), 68.01 (2)
+     - 67.96 (1), 71.60 (2), 86.05 (5)
 
 At 420 cycles a staging block is held for nearly all the 512 cycles that full
 rate allows, so a re-read, which holds its block for another read latency,
-delays every later move of the chain. In the run with seed 2 its one re-read
+delays every later move of the chain. In the run with seed 2 its two re-reads
 made the job take 14,310 cycles from START to the done flag, against 13,774
 without host writes.
 
@@ -626,8 +626,8 @@ chain step takes 64 cycles, of which the wait and the write's second beat take
 to 4 cycles for the two oldest waiting blocks and up to 32 for the others, and
 the registered choice of block up to 2. The workload and swap runs check both
 bounds on every channel. In the workload run the longest waits were 30 cycles
-for the two oldest moves and 34 for later ones, and in the swap run 26 cycles,
-with no later move waiting (two-state simulator).
+under the 32-cycle bound and 46 under the 60-cycle one, and in the swap run 26
+cycles under each (two-state simulator, commit ``07911c8``).
 
 Where requests meet
 -------------------

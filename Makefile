@@ -187,7 +187,7 @@ CLOCK_CTRL_MUTANT := tests/bad_input/func_clear_por_inverted.diff
 mutant-check:
 	$(PYTHON) scripts/eco_copy.py --out $(BUILD)/clock_ctrl_mutant $(CLOCK_CTRL_MUTANT)
 	scripts/expect_fail.sh "controllers' testbench on the clock controller mutant" "^FAIL: .*root B" \
-	  sh -c 'CLOCK_CTRL=$(BUILD)/clock_ctrl_mutant/rtl/clock_ctrl.sv tests/run_clock_ctrl.sh; status=$$?; \
+	  sh -c 'BUILD=$(BUILD) CLOCK_CTRL=$(BUILD)/clock_ctrl_mutant/rtl/clock_ctrl.sv tests/run_clock_ctrl.sh; status=$$?; \
 	    grep "^FAIL: .*root B" $(BUILD)/tests/clock_ctrl_tb.log; exit $$status'
 
 # Project checks of what the sign-off command does not measure, on the routed layout
@@ -198,7 +198,7 @@ project-checks: finish
 	$(MAKE) check-vt-share
 	$(MAKE) check-scan
 	$(MAKE) check-clock-ctrl-netlist
-	tests/run_clock_ctrl.sh
+	BUILD=$(BUILD) tests/run_clock_ctrl.sh
 	$(MAKE) mutant-check
 	$(MAKE) check-xprop
 	$(MAKE) check-shift-exceptions

@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 . tools/sim.sh
 
 controller="${CLOCK_CTRL:-rtl/clock_ctrl.sv}"
-log="build/tests/clock_ctrl_tb.log"
-mkdir -p build/tests
+log="${BUILD:-build}/tests/clock_ctrl_tb.log"
+mkdir -p "${BUILD:-build}/tests"
 
 echo "clock_ctrl: simulating clock_ctrl_tb with $controller"
 fourstate_test clock_ctrl_tb \

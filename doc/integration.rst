@@ -24,7 +24,10 @@ release 1.1*). Its release run rel11 rebuilt 1.0's layout, applied the ECO and
 passed every sign-off check of the ECO's configuration with ``--release``
 (*Sign-off runs*, section rel11). The ECO added two gates beside the
 controllers and moved no cell, so the outline, pins, abstract and timing given
-here hold for 1.1, within 0.2 ps of clock insertion.
+here hold for 1.1, within 0.2 ps of clock insertion. The RTL has been mended
+since 1.1 and is laid out again from the RTL with the same outline and pins, but
+that layout is not released, and its views have not been written, so every
+figure here is release 1.1's.
 
 Outline and pins
 ----------------

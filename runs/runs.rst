@@ -32,6 +32,12 @@ rel1           e428ba6    GDS, sign-off  +82.0     0         -0.8      11 [2]_  
 eco1           24515f1    ECO, GDS       +82.0     0         -0.8      n/a       0       44,029       eco.rst
 rel11a         90a5a84    ECO, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       eco.rst, signoff.rst
 rel11          8c9c74b    ECO, sign-off  +82.0     0         -0.8      11 [2]_   0       44,029       eco.rst, signoff.rst
+b0             53f2ecd    global route   -102.2    -1.88     +0.0      12        n/a     n/a          closure_mends.rst
+t1             39f463a    GDS, slack     -1.9      n/a       +0.1      11 [2]_   0       n/a          closure_mends.rst
+t2             1ef3ba9    global route   -108.3    n/a       +0.1      6         n/a     n/a          closure_mends.rst
+t3             72cba4b    global route   -397.6    n/a       -70.7     2,710     n/a     n/a          closure_mends.rst
+t4             7abf298    detailed route -30.5     n/a       n/a       5         0       n/a          closure_mends.rst
+t5             6b0ab0b    GDS, slack     +4.2      0         +4.6      10 [2]_   0       n/a          closure_mends.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -88,3 +94,11 @@ on rel11a's build) recorded the new count (*Sign-off runs*, section rel11a). Run
 release 1.1, the same from a clean checkout of ``8c9c74b`` (section rel11). The
 area column is the cell area with the macros; the ECO's two gates add 0.2 um2, below its
 rounding.
+
+Runs b0 and t1 to t5 lay out the RTL again after release 1.1 (*Closure of the mended
+RTL*). Their WNS is the flow's reading at global route for b0 to t3 and after detailed
+routing for t4 and t5, and t1's and t5's layouts were judged by sign-off's slack and
+electrical checks (``--only slack,electrical -j 4``): t1 read setup +51.2 ps and missed
+output hold at ``scan_out[15]`` in shift mode by 39 ps, t5 read setup +50.0 ps and missed
+hold at one synchronizer stage by 0.4 ps in shift and capture mode. The same commit as
+t5 with eight threads gave t5's DEF byte for byte.

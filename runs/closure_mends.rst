@@ -1,0 +1,103 @@
+Closure of the mended RTL
+=========================
+
+The mends after release 1.1 (*RTL mends after release 1.1*) change the RTL in the tracker
+bank, the slices, the register slave and the redirect lanes, so the block is laid out again
+from the RTL with the flow of release 1.0. All runs are from an empty layout folder with
+``make finish``, eight threads unless noted, and the flow's timer reads the worst slack over
+the slow and fast corners in functional mode.
+
+===== ============ ================================================ ========== ========= ========
+Run   Commit       Change                                           Tree (ps)  Global    Overflow
+                                                                               route
+                                                                               (ps)
+===== ============ ================================================ ========== ========= ========
+b0    ``53f2ecd``  release 1.1's RTL, flow of 1.0                   -158.5     -102.2    12
+t1    ``39f463a``  b0 with one table select and row for each table  -94.5      -1.9      11
+t2    ``1ef3ba9``  t1 with the predecessor mend                     -196.0     -108.3    6
+t3    ``72cba4b``  t2 with the register and slice mends, and        -244.9     -397.6    2,710
+                   regions for the slices' port cells (not kept)
+t4    ``7abf298``  t3's RTL at the higher synthesis effort, no      -185.6     -69.6     5
+                   regions
+t5    ``6b0ab0b``  the merged RTL, hclk tree delayed to mclk's      -61.3      +1.1      10
+                   (six threads)
+===== ============ ================================================ ========== ========= ========
+
+b0: the table reads
+-------------------
+
+Release 1.1's RTL, laid out from the RTL instead of by ECO, stopped before detailed routing
+at -102.2 ps, on hclk to mclk paths from the lanes' ``p_addr[3]`` registers into the Req and
+RwD tables' ``ce_in`` and ``addr_in`` pins. One register drove the same pin of all four
+tables of a lane, so its net ran across the tables, and the hold padding on it added to
+every table's path. This is the path class of run fz2 (*Closure of the read-credit RTL*).
+Each lane now gives each table its own registered job decode and row (commit ``39f463a``).
+Run t1 then reached global route at -1.9 ps, routed with 0 violations, and sign-off's slack
+and electrical checks (``--only slack,electrical -j 4``) read setup +51.2 ps at SS. They
+failed output hold in shift mode at ``scan_out[15]`` by 14 to 39 ps: the hold stage had
+left that port unpadded, because its 146 ps of setup room was under the 150 ps that the
+scan delay cell needs. The stage now pads such an end with the small delay cell when it
+has 60 ps of room.
+
+t2 and t3: the channel ports
+----------------------------
+
+With the predecessor mend (14 registers), run t2 placed slice 0's port registers up to
+100 um from their pins: ``ch0_rdata_tag[2]`` into ``rx_tag`` read -196 ps after the tree,
+and ``ch0_cmd_ready`` into slice 0's output clock gate -108.3 ps at global route. Run t3
+kept each slice's port cells (921 a slice) in a region under its staging pair. That strip
+is 23 um high, and global route overflowed 2,710 gcells with -397.6 ps, so the regions were
+dropped.
+
+t4 and t5: the hclk tree
+------------------------
+
+Run t4 (with every mend but the header gate) read -69.6 ps at global route on a lane's
+table select into ``g_table[3].u_tab_req.u_ram/ce_in``. The path carried eight delay cells
+(330 ps at SS) for hold. At FF the launching hclk register was clocked at 155.4 ps and the
+SRAM at 241.8 ps, so the path needed 136 ps to meet the SRAM's 50 ps hold:
+
+.. code-block:: text
+
+   u_redirect.u_req.tab_sel[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)   208.39  488.26 v
+   hold48973/Y (HB1xp67_ASAP7_75t_R)                              56.82  545.08 v
+   ...
+   hold65928/Y (HB1xp67_ASAP7_75t_SL)                             56.86 1029.73 ^
+   u_job_ctrl.g_table[3].u_tab_req.u_ram/ce_in (fakeram_256x128)        1045.72 ^
+   -73.12   slack (VIOLATED)
+
+The hclk tree has a fifth of mclk's sinks and came out about 70 ps shorter at SS. Three
+BUFx12f after the hclk controller's root gate bring its insertion up to mclk's (commit
+``6b0ab0b``). Run t5 read -61.3 ps after the tree and +1.1 ps at global route, and after
+detailed routing (0 violations) +4.2 ps of setup and +4.6 ps of hold by the flow's timer.
+Run t4 was routed anyway and read -30.5 ps after detailed routing, and was stopped in its
+hold stage.
+
+t5 at sign-off
+--------------
+
+The same commit with eight threads (run t6, the threads of CI and ``make signoff``) gave
+t5's routed and final DEFs byte for byte. Sign-off's slack and electrical checks on t5
+(``signoff run signoff/sorrento_ce.toml --only slack,electrical -j 4``, 1,501 s) passed
+electrical and setup in every mode, and failed hold at one endpoint:
+
+.. code-block:: text
+
+   FAIL  slack        55 of 57 items passed, 1501 s
+           fail hold/shift/FF: -0.00037 ns (at least 0), u_fclk_reset.u_sync.q[0]$_DFF_P_/QN to u_fclk_reset.clear$_DFF_P_/D; 1 of 59712 endpoints miss, by 0.00037 ns in all
+           fail hold/capture/FF: -0.00037 ns (at least 0), u_fclk_reset.u_sync.q[0]$_DFF_P_/QN to u_fclk_reset.clear$_DFF_P_/D; 1 of 60903 endpoints miss, by 0.00037 ns in all
+
+============ ============= ============= ============= ============= ============= =============
+Mode         Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold SS (ps)  Hold TT (ps)  Hold FF (ps)
+============ ============= ============= ============= ============= ============= =============
+func         +51.6         +158.2        +206.2        +25.0         +17.3         +9.3
+capture      +50.0         +156.4        +204.7        +3.5          +2.4          -0.4
+shift        +144.0        +327.5        +427.5        +3.5          +2.4          -0.4
+============ ============= ============= ============= ============= ============= =============
+
+The routed repair runs in the functional scenes, and the hold stage padded only scan ends
+and SRAM inputs in the test scenes, so a functional register input that the test modes
+clock differently was left 0.4 ps short. The hold stage now also pads every register input
+under 1 ps of hold in a test scene, with the small delay cell where setup leaves 60 ps
+(run t5b, from t5's routed database: 378 delay cells in four rounds instead of 106, 752
+nets routed again, 0 violations).

@@ -97,7 +97,22 @@ shift        +144.0        +327.5        +427.5        +3.5          +2.4       
 
 The routed repair runs in the functional scenes, and the hold stage padded only scan ends
 and SRAM inputs in the test scenes, so a functional register input that the test modes
-clock differently was left 0.4 ps short. The hold stage now also pads every register input
-under 1 ps of hold in a test scene, with the small delay cell where setup leaves 60 ps
-(run t5b, from t5's routed database: 378 delay cells in four rounds instead of 106, 752
-nets routed again, 0 violations).
+clock differently was left 0.4 ps short. Two changes of the hold stage were tried from
+t5's routed database, and neither was kept:
+
+- Run t5b padded every register input under 1 ps of hold in a test scene, in every round,
+  with the small delay cell where setup left 60 ps: 378 delay cells instead of 106, and
+  setup then missed by 77.5 ps in func and 80.6 ps in capture at SS, from
+  ``ch0_rdata[117]`` into ``u_slice0.rx_data[117]`` (25 endpoints). The later rounds read
+  placement estimates, which put 261 functional ends under the margin.
+- Run t5c took such inputs in the first round only and with the full setup room: 117 delay
+  cells. The synchronizer stage was not among them, and still missed by 0.4 ps, and setup
+  missed by 2.6 ps in capture at SS from ``ch1_rdata[226]``.
+
+The layout of the committed flow is t5's, with the hold miss listed in ``signoff/pending``.
+Not run on it: a whole sign-off run, and the project checks after the controllers'
+testbench (equivalence, power-up probe, trigger sequence, views). The project checks that
+ran on t5 passed: floorplan and scan (starting utilization 64.7%, placed 67.8%, 16 chains),
+clock trees (mclk 303.9 to 335.1 ps and hclk 280.2 to 294.8 ps at SS in func, skew 31.2 and
+14.6 ps), SLVT share 21.5%, a scan shift through all 16 chains, and the controllers on the
+routed netlist.

@@ -38,6 +38,8 @@ t2             1ef3ba9    global route   -108.3    n/a       +0.1      6        
 t3             72cba4b    global route   -397.6    n/a       -70.7     2,710     n/a     n/a          closure_mends.rst
 t4             7abf298    detailed route -30.5     n/a       n/a       5         0       n/a          closure_mends.rst
 t5             6b0ab0b    GDS, slack     +4.2      0         +4.6      10 [2]_   0       n/a          closure_mends.rst
+t5b            6b0ab0b    GDS, slack     n/a       n/a       n/a       10 [2]_   0       n/a          closure_mends.rst
+t5c            6b0ab0b    GDS, slack     n/a       n/a       n/a       10 [2]_   0       n/a          closure_mends.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -101,4 +103,6 @@ routing for t4 and t5, and t1's and t5's layouts were judged by sign-off's slack
 electrical checks (``--only slack,electrical -j 4``): t1 read setup +51.2 ps and missed
 output hold at ``scan_out[15]`` in shift mode by 39 ps, t5 read setup +50.0 ps and missed
 hold at one synchronizer stage by 0.4 ps in shift and capture mode. The same commit as
-t5 with eight threads gave t5's DEF byte for byte.
+t5 with eight threads gave t5's DEF byte for byte. Runs t5b and t5c repeated t5's hold
+stage with two wider paddings, which sign-off's slack check read at -80.6 and -2.6 ps of
+setup, and were not kept.

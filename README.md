@@ -81,11 +81,15 @@ starting utilization to 65.1%, past the check's 2 points), the hclk tree is dela
 three buffers to mclk's insertion, and the hold stage pads scan ends short of setup room
 with the small delay cell. Run t5 routed with 0 violations and read setup +50.0 ps in
 sign-off's slack check, and missed hold by 0.4 ps at FF in capture and shift mode at one
-synchronizer stage (`u_fclk_reset.u_sync.q[0]` to `u_fclk_reset.clear`). The hold stage
-now also pads any register input that misses hold in a test mode (run t5b).
+synchronizer stage (`u_fclk_reset.u_sync.q[0]` to `u_fclk_reset.clear`). Two wider
+paddings of the hold stage (runs t5b and t5c) cost setup at the channel input registers
+and were not kept, so that miss is open in `signoff/pending`, where CI's slack check
+allows it.
 
 Open:
 
+- Hold at FF in capture and shift mode misses by 0.4 ps at one synchronizer stage
+  (`signoff/pending`).
 - The release run of the mended RTL (`make signoff SIGNOFF_FLAGS=--release`) has not been
   made, nor a whole sign-off run of this layout with `--record`, so `runs/signoff.csv`
   still holds release 1.1's figures and a whole run now fails its record check. The

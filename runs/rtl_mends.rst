@@ -147,6 +147,15 @@ starting utilization of the fixed L to 65.06%, past the floorplan check's 2 poin
 Not run or open
 ---------------
 
+- Sign-off's bench and coverage checks passed on commit ``07911c8`` (run dev_function,
+  ``--only lock,design,bench,coverage,mutants -j 6``, whose mutants check stopped with an
+  error: the window run failed on the RTL as the mutant flow reads it, at the held-response
+  check, which the heldread part had left armed for the unanswered part; commit
+  ``87829f1`` clears it). Run dev_mutants (``--only mutants -j 6``, 1,145 s) then passed
+  both bars. Survivor 8 is ``por_n`` inverted at controller B's functional clear, which
+  ``make mutant-check`` catches. Survivor 26 is bit 13 of tracker 4's ``yd`` (dirty, free
+  and not busy) stuck at 1, so a full-line RwD to a dirty line could go to Y while the
+  engine still holds the line. No bench part reaches it yet.
 - The random-job mode of ``cycles`` is not among the listed runs.
 - The chan_slice unit bench has no case of two stops in a row, and the tracker bank's has
   no case of two trackers with the same source.

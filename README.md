@@ -94,6 +94,11 @@ Open:
   made, nor a whole sign-off run of this layout with `--record`, so `runs/signoff.csv`
   still holds release 1.1's figures and a whole run now fails its record check. The
   project checks of this layout have not been run to the end.
+- Sign-off's mutants check on commit `87829f1` (`--only mutants`, run dev_mutants) passed
+  its two bars, with survivors 8 (`por_n` inverted at controller B's functional clear,
+  which `make mutant-check` catches) and 26 (bit 13 of tracker 4's free-and-dirty vector
+  `yd` stuck at 1, the full-line RwD exception), for which a better test is still to be
+  written. Its bench and coverage checks passed on `07911c8` (run dev_function).
 - The bench takes 80 s in the two-state build on a loaded machine, against 28 s in rel11;
   sign-off notes over 40 s as slowing the gate and mutant checks.
 - The bench's stimulus is not the same in the two simulators, so their figures are not

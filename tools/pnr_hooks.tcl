@@ -25,3 +25,13 @@ proc pnr_after_route {} {
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc $::layout_dir/route_drc.rpt]
 }
+
+# Time as sign-off does, for the hold stage's last padding
+proc pnr_plain_timing {} {
+  set_signoff_aim -off
+}
+
+# Time with the aim again before the database is written, since the database keeps it
+proc pnr_aimed_timing {} {
+  set_signoff_aim -ports 0
+}

@@ -16,7 +16,7 @@ write_def $layout_dir/6_final.def
 write_verilog $layout_dir/6_final.v
 
 # Extract and time
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $layout_dir/6_final.spef
 report_tns
 report_wns

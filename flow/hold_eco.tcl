@@ -55,7 +55,10 @@ proc sram_endpoint {pin} {
   return [string match fakeram* [get_property $cell ref_name]]
 }
 
-extract_parasitics -ext_model_file $extract_rules
+# The timer sees extracted wires only when they are handed to it (-for_timing); without
+# that, the first round timed the routed layout without wires and later rounds on placement
+# estimates.
+extract_parasitics -ext_model_file $extract_rules -for_timing
 set padded 0
 set skipped {}
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -118,9 +121,42 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$count == 0} {
     break
   }
-  estimate_parasitics -placement
+  # The new cells' nets are not routed yet and read as bare pins until the final route
+  extract_parasitics -ext_model_file $extract_rules -for_timing
 }
 puts "hold_eco: $padded delay cells in all"
+
+# Pad register paths that sign-off reads short
+# The router's timer, aimed at sign-off, hastens early edges by the worst coupling, so it
+# reads some register paths in the test modes 30 to 40 ps short that sign-off reads within
+# a ps of zero, and the rounds above cannot single them out. Timed without that margin it read
+# u_fclk_reset.clear at +1.1 ps in capture at FF, where sign-off read -0.4 ps (run t7), so
+# these endpoints get the small delay cell under a margin of 3 ps. Paths from ports are
+# left out, since the plain reading keeps the virtual clocks' latency.
+set plain_margin [env_or HOLD_ECO_PLAIN_MARGIN 3]
+run_hook pnr_plain_timing
+set plain_pins {}
+foreach path_end [find_timing_paths -path_delay min -scenes [sta::scenes] -slack_max $plain_margin \
+    -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  set start [get_property $path_end startpoint]
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port] || [get_property $start is_port] || $name in $plain_pins} {
+    continue
+  }
+  set setup [worst_slack_at $pin max [sta::scenes]]
+  set slack [format %.1f [get_property $path_end slack]]
+  if {$setup ne "" && $setup < $small_room} {
+    lappend skipped "$name (setup [format %.1f $setup] ps)"
+    continue
+  }
+  puts "hold_eco: $name reads $slack ps of hold without coupling margin"
+  insert_buffer -buffer_cell $sram_delay_cell -load_pins [list $pin] \
+    -buffer_name hold_plain -net_name hold_plain_net
+  lappend plain_pins $name
+}
+run_hook pnr_aimed_timing
+puts "hold_eco: [llength $plain_pins] delay cells at register paths read without coupling margin"
 foreach entry [lsort -unique $skipped] {
   puts "hold_eco: left without padding, setup under the room for a delay cell: $entry"
 }
@@ -129,7 +165,7 @@ foreach entry [lsort -unique $skipped] {
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^hold_(scan|sram)} [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^hold_(scan|sram|plain)} [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -141,7 +177,7 @@ foreach inst $locked {
 global_route -start_incremental
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^hold_(scan|sram)} [$inst getName]]} {
+  if {![regexp {^hold_(scan|sram|plain)} [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -178,7 +214,7 @@ if {[file exists $layout_dir/hold_eco_drc.rpt]} {
 puts "hold_eco: detailed route with $violations violations"
 
 # Time the result on extracted wires
-extract_parasitics -ext_model_file $extract_rules
+extract_parasitics -ext_model_file $extract_rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_modes

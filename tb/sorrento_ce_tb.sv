@@ -2805,8 +2805,180 @@ module sorrento_ce_tb;
     release_job(1);
   endtask
 
-  // Run the checks of the release 1.1 defects one after another in one run. Each part powers
-  // the block on again, and the settings of the models that a part changes are put back.
+  move_t held_moves [$];
+
+  // read the written bits of one tracker
+  task automatic read_written(int j, int tracker, output bit [63:0] written);
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    command_ok(OP_TRACKER_READ, j, {21'd0, 3'd3, 2'd0, 6'(tracker)}, 0, resp0, resp1);
+    written[31:0] = resp0;
+    command_ok(OP_TRACKER_READ, j, {21'd0, 3'd4, 2'd0, 6'(tracker)}, 0, resp0, resp1);
+    written[63:32] = resp0;
+  endtask
+
+  // read every valid tracker of a job into held_moves
+  task automatic read_held_moves(int j);
+    move_t     move;
+    bit [31:0] resp0;
+    bit [31:0] resp1;
+    held_moves.delete();
+    for (int t = 0; t < ntrk; t++) begin
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd0, 2'd0, 6'(t)}, 0, resp0, resp1);
+      if (!resp0[0] || resp0[3:2] != 2'(j))
+        continue;
+      move.tracker = t;
+      move.page = resp0[27:16];
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd1, 2'd0, 6'(t)}, 0, resp0, resp1);
+      move.from_frame = resp0[27:0];
+      command_ok(OP_TRACKER_READ, j, {21'd0, 3'd2, 2'd0, 6'(t)}, 0, resp0, resp1);
+      move.to_frame = resp0[27:0];
+      read_written(j, t, move.written);
+      held_moves.push_back(move);
+    end
+  endtask
+
+  // Send a full-line RwD to every line of every page that the trackers hold, twice, with
+  // every port held so that the engine writes no line. The first write finds its line neither
+  // dirty nor written and must go to X without setting the written bit. The second finds it
+  // dirty: where another held move still empties its Y, the line at Y is not free and the
+  // write must go to X again. On a move whose Y is free it may go to Y, and the written bits
+  // must then name exactly the lines sent there (Sorrento-CE interface, Where requests meet).
+  task automatic run_fullwrite();
+    int        state;
+    int        held;
+    int        rereads;
+    int        tags [$];
+    int        tag;
+    int        first;
+    int        to_y_count;
+    int        free_moves;
+    bit        y_taken [$];
+    bit [63:0] to_y [$];
+    bit [63:0] written;
+    bit [27:0] leftover;
+    bit [27:0] frame;
+    longint    limit;
+
+    arm_watchdog(60.0);
+    set_channels(16, 16, 100);
+    power_on(80);
+    read_identity();
+    set_window(16'hA5C3, 1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    traffic(0, 0, 0, 0, 0, 0, 0, 4'b0001);
+    model.plan_job(0, 32, 0, none, none);
+    model.load_memory(0);
+    post_job(0);
+
+    // start with every port held, so that the trackers fill and no line is copied
+    hold_ports(1);
+    start_job(0);
+    limit = mcycle + 4000;
+    do begin
+      repeat (200) @(posedge mclk);
+      job_status(0, state, held, rereads, leftover);
+    end while (held < ntrk && mcycle < limit);
+    if (held < ntrk)
+      fail($sformatf("job 0 holds %0d of %0d trackers with every port held", held, ntrk));
+    read_held_moves(0);
+    free_moves = 0;
+    foreach (held_moves[m]) begin
+      y_taken.push_back(0);
+      to_y.push_back(0);
+      foreach (held_moves[k])
+        if (k != m && held_moves[k].from_frame == held_moves[m].to_frame)
+          y_taken[m] = 1;
+      if (!y_taken[m])
+        free_moves++;
+      if (held_moves[m].written != 0)
+        fail($sformatf("tracker %0d reads written bits %h before any write was accepted", held_moves[m].tracker,
+                       held_moves[m].written));
+    end
+    note($sformatf("%0d trackers held with every port held, %0d of them with a free Y", held_moves.size(), free_moves));
+
+    // first write of each line, to X
+    tags.delete();
+    foreach (held_moves[m])
+      for (int l = 0; l < 64; l++)
+        tags.push_back(u_header.push(RWD, model.window_address(held_moves[m].page, 6'(l)), 0, 0));
+    foreach (held_moves[m])
+      for (int l = 0; l < 64; l++) begin
+        tag = tags[64 * m + l];
+        u_header.wait_tag(tag);
+        frame = u_header.answer_of[tag][39:12];
+        if (u_header.result_of[tag] != 0)
+          fail($sformatf("full-line RwD to %s line %0d ended with result %0d", page_name(held_moves[m].page), l,
+                         u_header.result_of[tag]));
+        else if (frame != held_moves[m].from_frame)
+          fail($sformatf("full-line RwD to %s line %0d (tracker %0d), neither dirty nor written, went to frame %h, not to X at %h",
+                         page_name(held_moves[m].page), l, held_moves[m].tracker, frame, held_moves[m].from_frame));
+      end
+    foreach (held_moves[m]) begin
+      read_written(0, held_moves[m].tracker, written);
+      if (written != 0)
+        fail($sformatf("tracker %0d reads written bits %h after full-line RwDs to clean lines", held_moves[m].tracker,
+                       written));
+    end
+    note($sformatf("%0d full-line RwDs to clean lines checked", tags.size()));
+
+    // Write each line again, the moves whose Y is still to be emptied first. A line sent to Y
+    // on a move with a free Y frees that line of the next move 35 cycles later.
+    for (int pass = 1; pass >= 0; pass--) begin
+      tags.delete();
+      foreach (held_moves[m])
+        if (y_taken[m] == pass)
+          for (int l = 0; l < 64; l++)
+            tags.push_back(u_header.push(RWD, model.window_address(held_moves[m].page, 6'(l)), 0, 0));
+      first = 0;
+      foreach (held_moves[m]) begin
+        if (y_taken[m] != pass)
+          continue;
+        for (int l = 0; l < 64; l++) begin
+          tag = tags[first + l];
+          u_header.wait_tag(tag);
+          frame = u_header.answer_of[tag][39:12];
+          if (u_header.result_of[tag] != 0)
+            fail($sformatf("full-line RwD to %s line %0d ended with result %0d", page_name(held_moves[m].page), l,
+                           u_header.result_of[tag]));
+          else if (frame == held_moves[m].to_frame && !y_taken[m])
+            to_y[m][l] = 1;
+          else if (frame != held_moves[m].from_frame && y_taken[m])
+            fail($sformatf("full-line RwD to dirty %s line %0d (tracker %0d), whose Y at %h is still to be emptied, went to frame %h, not to X at %h",
+                           page_name(held_moves[m].page), l, held_moves[m].tracker, held_moves[m].to_frame, frame,
+                           held_moves[m].from_frame));
+          else if (frame != held_moves[m].from_frame)
+            fail($sformatf("full-line RwD to dirty %s line %0d (tracker %0d) went to frame %h, neither X at %h nor Y at %h",
+                           page_name(held_moves[m].page), l, held_moves[m].tracker, frame, held_moves[m].from_frame,
+                           held_moves[m].to_frame));
+        end
+        first += 64;
+      end
+    end
+
+    // the written bits name the lines sent to Y
+    to_y_count = 0;
+    foreach (held_moves[m]) begin
+      read_written(0, held_moves[m].tracker, written);
+      if (written != to_y[m])
+        fail($sformatf("tracker %0d reads written bits %h, and full-line RwDs went to Y on lines %h", held_moves[m].tracker,
+                       written, to_y[m]));
+      to_y_count += $countones(to_y[m]);
+    end
+    note($sformatf("second full-line RwDs: %0d of %0d lines went to Y", to_y_count, 64 * held_moves.size()));
+    if (to_y_count == 0 && free_moves != 0)
+      fail("no full-line RwD to a dirty line of a move with a free Y went to Y");
+
+    // let the job finish and check its pages
+    hold_ports(0);
+    wait_jobs(4'b0001, 60000, "fullwrite");
+    check_job(0, 1);
+    release_job(0);
+  endtask
+
+  // Run the checks of the release 1.1 defects, then the routing of full-line writes, one after
+  // another in one run. Each part powers the block on again, and the settings of the models
+  // that a part changes are put back.
   task automatic end_part();
     quiet_headers();
     u_header.access_delay = 0;
@@ -2842,6 +3014,9 @@ module sorrento_ce_tb;
     end_part();
     note("part unanswered");
     run_unanswered();
+    end_part();
+    note("part fullwrite");
+    run_fullwrite();
   endtask
 
   initial begin

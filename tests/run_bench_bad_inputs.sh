@@ -21,6 +21,7 @@ cases=(
   "dirty_staged_write|tests/bad_input/dirty_staged_write.diff|window|staged data of a dirty line was written"
   "reread_count_refused|tests/bad_input/reread_count_refused.diff|window|re-reads, and its lines were read again"
   "header_query_ungated|tests/bad_input/header_query_ungated.diff|window|changes no tracker state"
+  "clean_line_to_y|tests/bad_input/clean_line_to_y.diff|window|neither dirty nor written"
 )
 
 passed=0

@@ -40,6 +40,8 @@ t4             7abf298    detailed route -30.5     n/a       n/a       5        
 t5             6b0ab0b    GDS, slack     +4.2      0         +4.6      10 [2]_   0       n/a          closure_mends.rst
 t5b            6b0ab0b    GDS, slack     n/a       n/a       n/a       10 [2]_   0       n/a          closure_mends.rst
 t5c            6b0ab0b    GDS, slack     n/a       n/a       n/a       10 [2]_   0       n/a          closure_mends.rst
+t7             c717663    GDS, slack     +4.2      0         n/a       10 [2]_   0       n/a          closure_mends.rst
+t7b            c717663    GDS, slack     +4.2      0         n/a       10 [2]_   0       46,648       closure_mends.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -105,4 +107,8 @@ output hold at ``scan_out[15]`` in shift mode by 39 ps, t5 read setup +50.0 ps a
 hold at one synchronizer stage by 0.4 ps in shift and capture mode. The same commit as
 t5 with eight threads gave t5's DEF byte for byte. Runs t5b and t5c repeated t5's hold
 stage with two wider paddings, which sign-off's slack check read at -80.6 and -2.6 ps of
-setup, and were not kept.
+setup, and were not kept. Runs t7 and t7b have t5's routed database and a hold stage that times
+extracted wires; t7b's last pass, timed as sign-off times, pads two register paths, and
+sign-off's slack check read setup +48.5 ps and hold +9.4 ps at worst. Their hold column is
+left empty, since the flow's timer then read all six scenes with the aim on, which is not
+sign-off's reading (*Closure of the mended RTL*, section t7).

@@ -243,3 +243,52 @@ and part of ``make eco-checks`` in the release run rel11) repeats this and must 
 reports that the testbench passed and fails, as it should. It runs in ``make eco-checks``
 and CI. The sign-off check still counts the draw as a survivor, since only a bench of the
 top counts there; a run of the top-level bench that catches it is open.
+
+dev_mutants and survivor 26
+---------------------------
+
+Run dev_mutants (``--only mutants -j 6`` on ``87829f1``, 1,145 s) drew the mended RTL's
+mutants and passed both bars, 28 of 30 caught over all modules and 20 of 20 in control
+logic. Survivor 8 is the clock controller draw of rel11, which ``make mutant-check``
+catches. Survivor 26 needed a better test:
+
+.. code-block:: text
+
+   survivor 26 (all): rtl/tracker_bank.sv:753: u_tracker_bank.g_trk[4].yd[13] stuck at 1 (Yosys's $and, pin Y, bit 13 of 64)
+
+With ``yd`` stuck at 1, a full-line RwD to line 13 of tracker 4's page takes the Y
+exception (to Y, written bit set) whether or not the line is dirty, idle and free at Y.
+The header driver accepted an answer in any frame of the job, X or Y, and when the line is
+clean and free the host's whole line lands at Y with the right data, so neither the data
+check nor the frames showed it. The window run's defect parts now end with a part
+(``fullwrite``) that holds every channel port, starts a job of 64 chained moves, waits
+until all 14 trackers are held and reads them with TRACKER_READ. It then sends a full-line
+RwD to each of the 64 lines of every held page (896 headers), each of which must go to the
+tracker's X and leave its written bit clear, and a second round to the now dirty lines,
+which must go to X on the 13 moves whose Y is not free, while on the one move with a free Y
+the written bits must equal exactly the lines answered at Y. The job then finishes and its
+data are checked. The part adds about 50,000 mclk cycles and 2 to 3.5 s to the window run.
+
+Shown on copies of the RTL with the draw applied by hand (window run, two-state, commit
+``6cc745c``):
+
+=============================== ======== =======================================================
+RTL                             Result   First error
+=============================== ======== =======================================================
+tracker 4, line 13 stuck at 1   fail     full-line RwD to job 0 occupant 9 line 13 (tracker 4),
+                                         neither dirty nor written, went to frame 02905bd, not
+                                         to X at 0082009
+tracker 9, line 40 stuck at 1   fail     full-line RwD to job 0 subpage 54 line 40 (tracker 9),
+                                         neither dirty nor written, went to frame 0082036, not
+                                         to X at 02666aa
+as committed                    pass     896 full-line RwDs to clean lines checked; second
+                                         full-line RwDs: 48 of 896 lines went to Y
+=============================== ======== =======================================================
+
+The four-state build gives the same verdicts, and ``tests/run_bench_bad_inputs.sh`` has the
+first copy as its case ``clean_line_to_y``. The throughput runs' figures are unchanged
+(workload 65,735 cycles, latency 155 a move, ratelat 64.59, swap 50,760). Not covered: on
+the move with a free Y the second round cannot tell which lines the engine has claimed,
+so a fault that never sends such a line to Y is caught only if no line at all goes there.
+Sign-off's mutants check with the new part is that of the release run (*Sign-off runs*,
+section rel12).

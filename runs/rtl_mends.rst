@@ -154,8 +154,9 @@ Not run or open
   ``87829f1`` clears it). Run dev_mutants (``--only mutants -j 6``, 1,145 s) then passed
   both bars. Survivor 8 is ``por_n`` inverted at controller B's functional clear, which
   ``make mutant-check`` catches. Survivor 26 is bit 13 of tracker 4's ``yd`` (dirty, free
-  and not busy) stuck at 1, so a full-line RwD to a dirty line could go to Y while the
-  engine still holds the line. No bench part reaches it yet.
+  and not busy) stuck at 1, so a full-line RwD to that line goes to Y even when it is
+  clean, busy or not yet free at Y. The window run's ``fullwrite`` part catches it since
+  ``6cc745c`` (*Mutant runs*, section dev_mutants and survivor 26).
 - The random-job mode of ``cycles`` is not among the listed runs.
 - The chan_slice unit bench has no case of two stops in a row, and the tracker bank's has
   no case of two trackers with the same source.

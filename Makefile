@@ -30,7 +30,7 @@ PLACE_INPUTS := $(LAYOUT)/2_floorplan.sum $(FLOW_COMMON) flow/place.tcl flow/sca
 CTS_INPUTS := $(LAYOUT)/3_place.sum $(FLOW_COMMON) flow/modes.tcl flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT)/4_cts.sum $(FLOW_COMMON) flow/route.tcl
 HOLD_INPUTS := $(LAYOUT)/5_route.sum $(FLOW_COMMON) flow/modes.tcl flow/hold_eco.tcl
-FINISH_INPUTS := $(LAYOUT)/5_2_hold.sum $(FLOW_COMMON) flow/modes.tcl flow/finish.tcl
+FINISH_INPUTS := $(LAYOUT)/5_2_hold.sum $(FLOW_COMMON) flow/modes.tcl flow/finish.tcl flow/scan_en_eco.tcl
 
 # Each stage keeps the hashes of its inputs in a sum file, which is rewritten only when
 # they change. A stage is redone when that content changes, whatever the files' dates.

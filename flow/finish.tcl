@@ -5,6 +5,9 @@ source flow/modes.tcl
 read_stage 5_2_hold 1
 read_test_modes
 
+# Give the clock controllers' scan_en loads a branch of their own
+source flow/scan_en_eco.tcl
+
 # Close the last gaps in the rows
 filler_placement {FILLER_* FILLERxp5_*}
 global_connect

@@ -165,3 +165,27 @@ now on extracted wires and with the aim on, reads -155.8 ps of setup and -54.2 p
 the worst over the six scenes, both at ports: ``u_ahb_regs.data_addr[0]`` to
 ``ahb_hrdata[11]``, which sign-off reads at +144.0 ps in shift mode at SS, and
 ``scan_out[15]``, which it reads at +25.1 ps of hold at FF.
+
+t8: the controllers' scan_en branch
+-----------------------------------
+
+The trigger sequence failed at SS on t7b's layout: ``scan_en`` reached the clock
+controllers through a chain of 20 repair buffers, 1,178.6 ps from the port at SS against
+230.2 ps for ``test_trig_a`` (*Capture trigger sequence with layout delays*, section Runs
+trigger_t7b and trigger_t8). Every mode holds ``scan_en`` constant by case analysis, so no
+timing check bounds that tree. Since ``7fb5771`` the finish stage moves the controllers'
+six loads of the tree onto the port's net behind two buffers and routes only the four nets
+it touched:
+
+.. code-block:: text
+
+   scan_en_eco: buffers scan_en_ctrl_far114506 (BUFx6f_ASAP7_75t_R) and scan_en_ctrl_near114505 (BUFx4f_ASAP7_75t_R)
+   scan_en_eco: 4 nets to route again
+   scan_en_eco: detailed route with 0 violations
+   scan_en_eco: scan_en_ctrl_far114506 at 105.408 223.29 um
+   scan_en_eco: scan_en_ctrl_near114505 at 133.974 151.2 um
+
+Run t8 is that finish stage on t7b's hold stage, in a scratch folder. The branch gives
+164.1 ps at SS, and the trigger sequence passes at both corners. The finish stage's own
+report reads the same worst slacks as t7b's (-155.8 ps of setup, -54.2 ps of hold, both at
+ports), since the moved loads are untimed in every mode.

@@ -8,8 +8,10 @@ simulates both controllers on the routed netlist of run main7 with the layout's 
 SS and FF. It counts the pulses at the root pins ``u_clock_ctrl_a.u_root_or/Y`` and
 ``u_clock_ctrl_b.u_root_or/Y`` and at the tree input that each of them drives.
 
-The last run, trigger_main9 (last section), passes at both corners on the layout of run
-main9, with both defects below fixed. The sections up to it describe main7 and main8.
+Run trigger_main9 passed at both corners on the layout of run main9, with both defects
+below fixed; the sections up to it describe main7 and main8. The layout of the mended RTL
+(run t7b) failed at SS on the controllers' scan_en branch, and run trigger_t8 (last
+section) passes at both corners on the layout that mends it.
 
 The pairs are right at every trigger phase, back to back and around ``scan_en``, at both
 corners. The run still fails at both corners, for two reasons that the check without
@@ -384,3 +386,64 @@ Controller B at SS, trigger on the clock edge, one column every 178 ps:
       1665192  root_b   0
       1665895  root_b   1
       1666620  root_b   0
+
+Runs trigger_t7b and trigger_t8: the controllers' scan_en branch
+---------------------------------------------------------------
+
+``make trigger-sequence`` on the layout of run t7b (the mended RTL's layout, rebuilt byte for
+byte in the main build folder) passed at FF and failed at SS with 6 failures, all in
+controller A:
+
+.. code-block:: text
+
+   controller A: 0 pulses in 0 trains, expected one pair (trigger 714 ps after scan_en falls at 8212234 ps)
+   controller A: 1 pulses, expected none, first at 9815129 ps (scan_en rises 714 ps before the trigger at 9796234 ps)
+   controller A: the pulse gate passes 1 pulses, first at 9815052 ps (scan_en rises 714 ps before the trigger at 9796234 ps)
+   controller A: root pulse at 9815843 ps follows no source edge (shift after capture at 9815734 ps)
+   controller A: the pulse gate passes 1 pulses, first at 9815766 ps (shift after capture at 9815734 ps)
+   controller A: the pulse gate passes 2 pulses, first at 13435032 ps (trigger 357 ps after test_mode rises at 13432234 ps)
+
+The router's timer, reading t7b's DEF and SPEF at SS with the ports driven as in the SDF
+step, gave these unconstrained arrivals at controller A's synchronizer stage
+(``u_trigger_sync.meta``; controller B's are within 3 ps of them):
+
+=============== ================ ================
+Port            t7b (ps)         t8 (ps)
+=============== ================ ================
+``test_mode``   162.4            162.4
+``scan_en``     1,178.6          164.1
+``test_trig_a`` 230.2            230.2
+=============== ================ ================
+
+On t7b, ``scan_en`` reached the synchronizer, the test gate and the test-side clear of both
+controllers through a chain of 20 repair buffers, since every mode holds ``scan_en``
+constant by case analysis and no check times its tree. Its fall arrived 950 ps after a
+trigger raised at the same moment, more than controller A's period, so a trigger a cycle
+after ``scan_en`` fell found capture still shut, and ``scan_en`` rising reached the gate too
+late to stop the pair in shift. Controller B's period of 1,428 ps covered the difference.
+In run trigger_t7b every trigger from 535 ps before to 535 ps after ``scan_en`` falls gave no
+pulse at controller A (rule either).
+
+Since ``7fb5771`` the finish stage moves the six controller loads of the ``scan_en`` tree
+onto the port's net behind two new buffers, one halfway and one at the loads, and routes
+only the four nets it touched. Run t8 applied it to t7b's hold stage in a scratch folder
+(0 router violations), and run trigger_t8 on that layout passed at both corners:
+
+================================= =========== =========== =========== ===========
+Figure                            A, SS       B, SS       A, FF       B, FF
+================================= =========== =========== =========== ===========
+port to root, functional (ps)     109         100         60          55
+same path summed in the SDF (ps)  110.2       100.2       60.8        56.3
+tclk to root in shift (ps)        364         355         171         169
+pair period (ps)                  714         1,428       714         1,428
+high, low, high (ps)              366/348/366 722/706/722 360/354/360 716/712/716
+trigger to first pulse (ps)       2,075-2,784 4,285-5,708 2,070-2,779 4,260-5,683
+pair windows passed               161 of 161  304 of 304  161 of 161  304 of 304
+failures                          0           0           0           0
+================================= =========== =========== =========== ===========
+
+With the branch, every trigger from 535 ps before to 535 ps after ``scan_en`` falls gives
+its pair at controller A, and ``scan_en`` rising up to 357 ps after a trigger stops it in
+shift (recorded outside the procedure). The other outcomes outside the procedure are as in
+run trigger_main9.
+

@@ -1,8 +1,9 @@
 name,figure,value
-sorrento_ce,bench_assembly_cycles,65700
+sorrento_ce,bench_assembly_cycles,65735
+sorrento_ce,bench_dirty_rereads,4
 sorrento_ce,bench_latency_job_cycles,50448
 sorrento_ce,bench_move_cycles,155
-sorrento_ce,bench_ratelat_job_cycles,191537
+sorrento_ce,bench_ratelat_job_cycles,203403
 sorrento_ce,bench_ratelat_move_cycles,64.59
 sorrento_ce,bench_swap_assembly_cycles,50760
 sorrento_ce,cell_area_um2,19789.9
@@ -15,6 +16,6 @@ sorrento_ce,max_delays_ns,0.714
 sorrento_ce,period_ns,0.714
 sorrento_ce,power_mw,202.413
 sorrento_ce,setup_slack_ns,0.040773
-sorrento_ce,synth_cells,100764
+sorrento_ce,synth_cells,109034
 sorrento_ce,timed_endpoints,176664
 sorrento_ce,wire_length_um,1.21472e+06

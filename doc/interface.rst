@@ -613,21 +613,28 @@ tracker. It queries the oldest of its blocks that still wait for destination
 lines every second cycle, the next one every fourth cycle, and each bound block
 in turn in every fourth cycle, so at least every 32 cycles.
 
-With unstalled ports, read data within 200 cycles and no host write to the
-line, a line whose data is already staged when its destination becomes free
-has the first beat of its write taken within 32 cycles of the end of the
-37-cycle wait if its move is one of the two oldest moves of the channel that
-still have lines to write and no host write has reached a line of the older
-one, and within 60 cycles otherwise. A host write holds back the claims of a
-move while its mark is young, and that move's late lines then go ahead of the
-next move's. At full rate a
-chain step takes 64 cycles, of which the wait and the write's second beat take
-38, so a staged line waits 26 cycles for the slice. The query interval adds up
-to 4 cycles for the two oldest waiting blocks and up to 32 for the others, and
-the registered choice of block up to 2. The workload and swap runs check both
-bounds on every channel. In the workload run the longest waits were 30 cycles
-under the 32-cycle bound and 46 under the 60-cycle one, and in the swap run 26
-cycles under each (two-state simulator, commit ``07911c8``).
+With unstalled ports, read data within 200 cycles, and no host write to the
+line or to any move ahead of its move in the chain, a line whose data is
+already staged when its destination becomes free has the first beat of its
+write taken within 32 cycles of the end of the 37-cycle wait if its move is one
+of the two oldest moves of the channel that still have lines to write, and
+within 60 cycles otherwise. Moves are old in the order in which the tracker
+bank allocated them. At full rate a chain step takes 64 cycles, of which the
+wait and the write's second beat take 38, so a staged line waits 26 cycles for
+the slice. The query interval adds up to 4 cycles for the two oldest waiting
+blocks and up to 32 for the others, and the registered choice of block up to
+2. In the workload run the longest waits were 30 cycles under the 32-cycle
+bound and 46 under the 60-cycle one, and in the swap run 26 cycles under each
+(two-state simulator, commit ``07911c8``).
+
+A host write holds back the claims of a move while its mark is young, and that
+move's lines come late. The slice writes the oldest block's free lines first
+and, at full rate, one line every 4 cycles, so each late line of an older move
+that comes free ahead of a younger move's line adds 4 cycles to that line's
+wait. The late lines also free the next move's destination late, so the delay
+passes down the chain, and the bounds above do not hold for the moves behind a
+host write. In the workload runs with bench seeds 7 and 11 such lines waited up
+to 42 and 35 cycles (*Chain-step waits in the workload run*).
 
 Where requests meet
 -------------------

@@ -26,8 +26,9 @@ passed every sign-off check of the ECO's configuration with ``--release``
 controllers and moved no cell, so the outline, pins, abstract and timing given
 here hold for 1.1, within 0.2 ps of clock insertion. The RTL has been mended
 since 1.1 and is laid out again from the RTL with the same outline and pins, but
-that layout is not released, and its views have not been written, so every
-figure here is release 1.1's.
+that layout is not released. Its views were built and read back in run main12
+(*Block views for chip integration*, section Run views_main12) with the same outline
+and pins, but every figure here is release 1.1's.
 
 Outline and pins
 ----------------

@@ -154,10 +154,12 @@ Mode         Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold SS (ps)  Hold TT (ps
 ============ ============= ============= ============= ============= ============= =============
 func         +52.1         +158.1        +206.1        +25.0         +17.3         +10.0
 capture      +48.5         +156.2        +204.7        +18.8         +15.6         +9.4
-shift        +219.7        +376.4        +466.5        +18.8         +15.6         +10.0
+shift        +144.0        +327.5        +427.5        +18.8         +15.6         +10.0
 ============ ============= ============= ============= ============= ============= =============
 
-The worst setup in capture mode is ``ch1_cmd_ready`` into ``u_slice1.read_wait[1]``, and the
+The shift row was first written as +219.7, +376.4 and +466.5 ps of setup. The slack check
+of run rec13 on t7b's layout read +144.0, +327.5 and +427.5 ps, as t5 did, and so did run
+main12 on the layout with the controllers' scan_en branch, so the row now gives those. The worst setup in capture mode is ``ch1_cmd_ready`` into ``u_slice1.read_wait[1]``, and the
 worst hold ``ch1_rdata[74]`` into ``u_slice1.rx_data[74]`` at FF. The committed flow
 (``c717663``), run again from the floorplan in another build folder, gave t7b's final DEF
 byte for byte. The two rows of ``signoff/pending`` were removed. The final stage's own report,

@@ -42,6 +42,9 @@ t5b            6b0ab0b    GDS, slack     n/a       n/a       n/a       10 [2]_  
 t5c            6b0ab0b    GDS, slack     n/a       n/a       n/a       10 [2]_   0       n/a          closure_mends.rst
 t7             c717663    GDS, slack     +4.2      0         n/a       10 [2]_   0       n/a          closure_mends.rst
 t7b            c717663    GDS, slack     +4.2      0         n/a       10 [2]_   0       46,648       closure_mends.rst
+t8             7fb5771    GDS, trigger   +4.2      0         n/a       10 [2]_   0       n/a          closure_mends.rst
+rec13          c717663    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       chain_step.rst
+main12         a758f71    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -111,4 +114,10 @@ setup, and were not kept. Runs t7 and t7b have t5's routed database and a hold s
 extracted wires; t7b's last pass, timed as sign-off times, pads two register paths, and
 sign-off's slack check read setup +48.5 ps and hold +9.4 ps at worst. Their hold column is
 left empty, since the flow's timer then read all six scenes with the aim on, which is not
-sign-off's reading (*Closure of the mended RTL*, section t7).
+sign-off's reading (*Closure of the mended RTL*, section t7). Run t8 adds the finish stage's branch
+for the clock controllers' ``scan_en`` loads to t7b's hold stage in a scratch folder, and
+its trigger sequence passes. Run rec13 is sign-off's placement, slack, routing and power
+checks on t7b's layout (stopped before its exceptions check ended), whose power check
+failed on the bench's chain-step check (*Chain-step waits in the workload run*). Run main12
+is ``make signoff SIGNOFF_FLAGS=--record`` on the same layout with the branch (*Sign-off
+runs*, section main12).

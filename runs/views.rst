@@ -402,3 +402,23 @@ capture FF     clock to output, early 1,305 -0.4  -0.5 (ch2_wdata[41])       +0.
 The largest differences are again the early clock-to-output of the AHB read data in func,
 which the model reads early (safe for hold at the top), and ``ch1_cmd_ready`` hold at SS,
 which it reads 4.7 ps worse than flat.
+
+Run views_main12
+----------------
+
+``make views`` and ``make -j3 views-check`` within run main12 (``make signoff
+SIGNOFF_FLAGS=--record`` on ``a758f71``, the mended RTL's layout with the controllers'
+``scan_en`` branch) built every view and passed every read-back: the GDS and abstract
+checks, the boundary comparison, and the endpoints under the flattened and the sign-off
+SDC. ``make pin-table`` wrote the integration notes' pin table unchanged, since the
+outline and pins are those of the fixed floorplan. The models needed 1 shift in each SS and
+TT model and 2 in each FF model. The endpoint comparison read the same worst slacks with
+both SDCs within 1.0 ps:
+
+.. code-block:: text
+
+   compare_endpoints: func SS worst setup: 51.42 ps with the sign-off SDC, 52.42 ps with the resolved one
+   compare_endpoints: func FF worst hold: 9.96 ps with the sign-off SDC, 9.96 ps with the resolved one
+   compare_endpoints: shift SS worst setup: 143.99 ps with the sign-off SDC, 143.99 ps with the resolved one
+
+These views are not released. The integration notes still give release 1.1's figures.

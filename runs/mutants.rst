@@ -290,5 +290,5 @@ first copy as its case ``clean_line_to_y``. The throughput runs' figures are unc
 (workload 65,735 cycles, latency 155 a move, ratelat 64.59, swap 50,760). Not covered: on
 the move with a free Y the second round cannot tell which lines the engine has claimed,
 so a fault that never sends such a line to Y is caught only if no line at all goes there.
-Sign-off's mutants check with the new part is that of the release run (*Sign-off runs*,
-section rel12).
+Sign-off's mutants check of run main12 (*Sign-off runs*, section main12), with the new
+part, passed both bars with survivor 8 alone, which ``make mutant-check`` catches.

@@ -626,3 +626,91 @@ against ``runs/signoff.csv`` with the count of excepted endpoints renewed by run
 ``u_job_ctrl.g_inv[2].u_inv.u_ram``) and 1.40% on VSS, power at TT on the workload is
 202.1 mW, and the bench's 12 runs took 28.0 s. The mutants check drew the same
 set as rel11a, with the same survivor (*Mutant runs*, section rel11).
+
+main12: the mended RTL's layout with every project check
+---------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in the main checkout at ``a758f71``:
+the layout of t7b with the finish stage's ``scan_en`` branch for the clock controllers,
+the whole sign-off run with ``--record``, and ``make project-checks`` beside it. It is not
+a release run, and its build folder was not empty, so only the finish stage was built
+again. Every project check passed (exit 0 after 4,485 s), among them the floorplan and scan
+check, the clock tree, the trigger sequence at SS and FF, the equivalence check of the
+routed netlist, the power-up probes and the views. The sign-off run, in the order its
+checks ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  placement    4 of 4 items passed, 75 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  structure    7 of 7 items passed, 112 s
+           note: unread inputs that are listed: 17
+   PASS  grid         7 of 7 items passed, 158 s
+   PASS  equiv        6 of 6 items passed, 593 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  crossings    12 of 12 items passed, 631 s
+           note: declared related, and left to timing where the SDC times them together: mclk, hclk
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/ahb_*, other/u_*
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  lvs          7 of 7 items passed, 701 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  coverage     3 of 3 items passed, 1687 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+   PASS  rtl          7 of 7 items passed, 2359 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 3 of 91725 compare points rest on 20000 random cycles (u_tracker_bank.job_count[17], u_tracker_bank.job_count[25], u_tracker_bank.job_count[9])
+   OPEN  power        0 of 1 items passed, 3041 s
+   ERROR ir           0 of 1 items passed, 3041 s
+   PASS  parasitics   3 of 3 items passed, 3372 s
+   PASS  electrical   19 of 19 items passed, 3372 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        57 of 57 items passed, 3384 s
+           note: paths that touch fakeram7_256x32, fakeram_256x128 are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 3385 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  bench        18 of 18 items passed, 3482 s
+           note: the runs took 86 s in all; over 40 s makes gatesim and mutants slow
+   PASS  macros       11 of 11 items passed, 3798 s
+   PASS  routing      6 of 6 items passed, 5377 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  gatesim      24 of 24 items passed, 5921 s
+   PASS  drc          3 of 3 items passed, 7339 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
+           note: the deck ran on 180 of the die's 900 windows; --seed draws others
+           note: 171577 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 7525 s
+           note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 8 (all): rtl/clock_ctrl.sv:102: u_fclk_reset.u_sync.d[0] inverted at pin A of u_clock_ctrl_b.u_func_clear
+
+The four checks of the constraint audit (exceptions, constrained, clocks and sdc) had run
+for over two hours without an answer when the run was stopped at 19:49 by the machine's clock, after 12,400 s, so run main12
+has no verdict and wrote no record. The power check is OPEN on its row in
+``signoff/pending``: the workload on the final netlist fails the bench's chain-step check
+(*Chain-step waits in the workload run*). The ir check ended in ERROR at the same time,
+since it takes the same activity. Run rec14 (``--only placement,routing,slack --record -j
+4``, on the same layout) recorded cell area 22,409 um2, wire length 1,298,780 um, setup
++48.6 ps and hold +9.4 ps.
+
+Worst slack over all paths by mode and corner (``worst`` rows of timing/MODE/CORNER/sta.tsv):
+
+============== ============= ============= ============= ============= ============= =============
+Mode           Setup SS (ps) Setup TT (ps) Setup FF (ps) Hold SS (ps)  Hold TT (ps)  Hold FF (ps)
+============== ============= ============= ============= ============= ============= =============
+func           +52.1         +158.1        +206.1        +25.0         +17.3         +10.0
+capture        +48.6         +156.1        +204.7        +18.8         +15.6         +9.4
+shift          +144.0        +327.5        +427.5        +18.8         +15.6         +10.0
+============== ============= ============= ============= ============= ============= =============
+
+The bench's runs took 86 s here, on a machine shared with the project checks, against 57 s
+in run rec_bench. The mutants check drew 11 replacements for mutants set aside by rule and
+left survivor 8 alone (*Mutant runs*).

@@ -19,39 +19,40 @@ from a clean checkout (*Sign-off runs*, section rel11). Release 1.0 was commit `
 (run rel1). Since 1.1, five defects of its RTL have been mended, with a testbench part for
 each that fails on 1.1's RTL, the testbench's first access after a reset has been
 corrected, and the interface, specification and integration notes have been corrected.
-The mended RTL is laid out from the RTL again, since the changes are too wide for an ECO.
-That layout and its sign-off are not finished: its release run has not been made, so the
-current commit is not signed off (see Status).
+The mended RTL is laid out from the RTL again, since the changes are too wide for an ECO
+(*Closure of the mended RTL*). Its run main12 (`make signoff SIGNOFF_FLAGS=--record`) passed every project check and every sign-off check that ended but power and ir, whose workload run failed. Its constraint audit had not ended after 12,400 s and was stopped, so the run has no verdict (*Sign-off runs*, section main12). The
+current commit is not signed off and release 1.2 has not been made, because the power
+check's workload on the final netlist fails the bench's chain-step check (see Status).
 
 ## Targets and results
 
 The second column is release 1.1 (run rel11, *Sign-off runs*, section rel11). The third is
-the mended RTL's layout, run t5 (*Closure of the mended RTL*): sign-off's slack and
-electrical checks (`--only slack,electrical`), the first project checks of `make
-project-checks` on it, and the bench of commit `07911c8`. Rows that only a whole sign-off
-run or the later project checks measure are not yet measured there.
+the mended RTL's layout in run main12: `make signoff SIGNOFF_FLAGS=--record` on commit
+`a758f71`, that is the sign-off run (stopped in its constraint audit) and every project
+check on one layout (*Sign-off runs*, section main12), with the bench figures of run
+rec_bench.
 
-| Target | Limit | Release 1.1 (rel11) | Mended RTL (t5) |
+| Target | Limit | Release 1.1 (rel11) | Mended RTL (main12) |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func / capture / shift | 0 ps | +40.8 / +40.8 / +69.8 ps | +51.6 / +50.0 / +144.0 ps |
-| Hold at SS and FF, every mode | 0 ps | +23.2 / +9.8 ps in each mode | func +25.0 / +9.3 ps; capture and shift +3.5 / -0.4 ps (one synchronizer stage) |
-| mclk insertion from the port, SS / FF, func | 380 ps | 304.9 to 337.7 / 191.2 to 212.1 ps | 303.9 to 335.1 / 188.8 to 207.1 ps |
-| hclk insertion, SS / FF, func | 380 ps | 247.5 to 256.5 / 156.1 to 166.2 ps | 280.2 to 294.8 / 179.5 to 188.8 ps |
-| Clock skew, mclk / hclk, worst of modes and corners | 60 ps | 32.8 / 10.0 ps | 31.2 / 14.6 ps (`make check-clock-tree`) |
-| Static IR drop per rail, at the bump feed points | 2.5% | VDD 2.26%, VSS 1.40% | not measured yet |
-| Power at TT, workload test | estimate | 202.1 mW | not measured yet |
+| Setup, SS 0.63 V 100 C, 5% OCV, func / capture / shift | 0 ps | +40.8 / +40.8 / +69.8 ps | +52.1 / +48.6 / +144.0 ps |
+| Hold at SS and FF, every mode | 0 ps | +23.2 / +9.8 ps in each mode | func +25.0 / +10.0, capture +18.8 / +9.4, shift +18.8 / +10.0 ps |
+| mclk insertion from the port, SS / FF, func | 380 ps | 304.9 to 337.7 / 191.2 to 212.1 ps | 303.5 to 335.1 / 188.8 to 207.1 ps |
+| hclk insertion, SS / FF, func | 380 ps | 247.5 to 256.5 / 156.1 to 166.2 ps | 280.2 to 294.8 / 179.5 to 188.9 ps |
+| Clock skew, mclk / hclk, worst of modes and corners | 60 ps | 32.8 / 10.0 ps | 31.7 / 14.6 ps (`make check-clock-tree`) |
+| Static IR drop per rail, at the bump feed points | 2.5% | VDD 2.26%, VSS 1.40% | not measured: the ir check ended with the power check, whose workload failed (run main12, `signoff/pending`) |
+| Power at TT, workload test | estimate | 202.1 mW | not measured: the workload fails on the final netlist (`signoff/pending`) |
 | SLVT share of cells | 28% | 16.9% | 21.5% (`make check-vt-share`) |
 | Starting utilization | 63% | 62.6% of the fixed L (placed 65.1%) | 64.7%, within the check's 2 points (placed 67.8%) (`make check-floorplan`) |
 | Scan chains, none ending on a synchronizer first stage | 16 | 16, none | 16, none, and a shift through all 16 (`make check-floorplan`, `make check-scan`) |
 | Die area of the fixed outline | 87,320 um2 | 87,310 um2 | 87,310 um2 (the outline is unchanged) |
 | Header rewrite | 6 hclk cycles | 5 hclk cycles | 5 hclk cycles, bench, every run |
-| 2 MB assembly, unstalled ports | 66,000 mclk cycles | 65,700 | 65,735 (bench `+test=workload`, two-state) |
+| 2 MB assembly, unstalled ports | 66,000 mclk cycles | 65,700 | 65,735 (bench `+test=workload`) |
 | j XOR 1 permutation (768 moves) | 66,000 mclk cycles | 50,760 | 50,760 (bench `+test=swap`) |
 | Steady rate at 420 cycles of read latency | 65 mclk cycles a move, no host writes | 64.59 | 64.59 (bench `+test=ratelat`) |
 | Trackers | 12 to 40 | 14 | 14 |
-| Cells | 85,000 planned | 101,022 synthesized | 109,478 synthesized |
+| Cells | 85,000 planned | 101,022 synthesized | 109,034 synthesized |
 | Router violations | 0 | 0 | 0 |
-| Coverage, mutants, equivalence, LVS, trigger sequence, views | as in sign-off and the project checks | all passed | not run yet on this layout |
+| Coverage, mutants, equivalence, LVS, trigger sequence, views | as in sign-off and the project checks | all passed | coverage, mutants (survivor 8, which `make mutant-check` catches), equivalence and LVS passed in sign-off; the equivalence check, trigger sequence, views and every other project check passed |
 
 ## Status
 
@@ -69,7 +70,8 @@ Done since release 1.1 (*RTL mends after release 1.1*):
   edge and compared with CMD_STATUS or a register just written.
 - Each defect has a part of the testbench, run behind the window run (`+defects`, since
   sign-off allows twelve runs), and a bad input in `tests/run_bench_bad_inputs.sh` that
-  puts release 1.1's code back and must fail it. All 11 bad inputs are caught, and the 12
+  puts release 1.1's code back and must fail it. The script's twelfth bad input is mutant
+  26 of sign-off's mutants check, which the route check of full-line RwDs now catches. The 12
   runs pass in both simulators.
 - The throughput figures were measured again, and the interface's rate table changed where
   host writes cause re-reads (`make rate-table`).
@@ -79,34 +81,40 @@ setup by 102 ps at global route, on the lanes' table reads. Each table now has i
 registered select and row, synthesis runs at the higher effort (the mends took the
 starting utilization to 65.1%, past the check's 2 points), the hclk tree is delayed by
 three buffers to mclk's insertion, and the hold stage pads scan ends short of setup room
-with the small delay cell. Run t5 routed with 0 violations and read setup +50.0 ps in
-sign-off's slack check, and missed hold by 0.4 ps at FF in capture and shift mode at one
-synchronizer stage (`u_fclk_reset.u_sync.q[0]` to `u_fclk_reset.clear`). Two wider
-paddings of the hold stage (runs t5b and t5c) cost setup at the channel input registers
-and were not kept, so that miss is open in `signoff/pending`, where CI's slack check
-allows it.
+with the small delay cell. The hold stage now times extracted wires and pads two register
+paths that sign-off read 0.4 ps short (run t7b). The finish stage gives the clock
+controllers' `scan_en` loads a branch of their own, since the repair had left them behind
+20 buffers, 1,178 ps from the port at SS, and the trigger sequence failed at SS (run t8,
+*Capture trigger sequence with layout delays*). Mutant 26, which survived the bench, is
+now caught by a route check of full-line RwDs to every held line (*Mutant runs*).
 
 Open:
 
-- Hold at FF in capture and shift mode misses by 0.4 ps at one synchronizer stage
-  (`signoff/pending`).
-- The release run of the mended RTL (`make signoff SIGNOFF_FLAGS=--release`) has not been
-  made, nor a whole sign-off run of this layout with `--record`, so `runs/signoff.csv`
-  still holds release 1.1's figures and a whole run now fails its record check. The
-  project checks of this layout have not been run to the end.
-- Sign-off's mutants check on commit `87829f1` (`--only mutants`, run dev_mutants) passed
-  its two bars, with survivors 8 (`por_n` inverted at controller B's functional clear,
-  which `make mutant-check` catches) and 26 (bit 13 of tracker 4's free-and-dirty vector
-  `yd` stuck at 1, the full-line RwD exception), for which a better test is still to be
-  written. Its bench and coverage checks passed on `07911c8` (run dev_function).
-- The bench takes 80 s in the two-state build on a loaded machine, against 28 s in rel11;
-  sign-off notes over 40 s as slowing the gate and mutant checks.
-- The bench's stimulus is not the same in the two simulators, so their figures are not
-  compared in CI.
+- Sign-off's power check fails: its workload run on the final netlist fails the bench's
+  chain-step check, a line waiting 34 cycles where the check allows 32 (run rec13, listed
+  in `signoff/pending`), so power is not measured. The RTL fails the same check with bench
+  seeds 7 and 11. Traces show the design right and the check wrong: it ranks moves by their
+  first read and looks for host writes only at the older move, while the slice orders them
+  by allocation and a host write delays every move behind it in the chain (*Chain-step
+  waits in the workload run*). The interface now says that the bounds do not hold behind a
+  host write. The check is still to be mended, and then the release run of 1.2 made.
+- Sign-off's exceptions, constrained, clocks and sdc checks were not judged on this
+  layout: run main12 was stopped after they had run over two hours. CI's early run judges
+  them on the placed layout.
+- Run main12 is not a release run. `runs/signoff.csv` holds the bench, size, placement,
+  routing and slack figures of this layout (runs rec_bench, rec_size and rec14), and still
+  release 1.1's power, exception and endpoint counts.
+- The bench's stimulus is not the same in the two simulators, nor between the RTL and a
+  netlist in the same simulator (the bench samples at the clock edge), so their figures are
+  not compared in CI.
+- The bench's 12 runs take 57 s in sign-off (run rec_bench), and sign-off notes over 40 s
+  as slowing its gatesim and mutants checks.
 - Sign-off's power adds the specification's per-SRAM estimates to what the SRAM models
   already state (*Power of the routed block*).
 - The equivalence check holds `scan_en` at 0 and does not check glitches or clock
-  crossings.
+  crossings. Every mode holds `scan_en` constant by case analysis, so no timing check
+  bounds its tree; the trigger sequence with the layout's delays is the check of the
+  controllers' branch.
 - The weaknesses listed in *RTL mends after release 1.1*, section Not run or open.
 
 CI runs, on a clean checkout: sign-off's lock, design, bench, coverage and mutants checks;

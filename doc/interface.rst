@@ -623,9 +623,11 @@ bank allocated them. At full rate a chain step takes 64 cycles, of which the
 wait and the write's second beat take 38, so a staged line waits 26 cycles for
 the slice. The query interval adds up to 4 cycles for the two oldest waiting
 blocks and up to 32 for the others, and the registered choice of block up to
-2. In the workload run the longest waits were 30 cycles under the 32-cycle
-bound and 46 under the 60-cycle one, and in the swap run 26 cycles under each
-(two-state simulator, commit ``07911c8``).
+2. In the workload runs with bench seeds 1 to 12 the longest waits were 30
+cycles under the 32-cycle bound and 26 under the 60-cycle one, and in the swap
+run 26 under the 32-cycle bound, with no wait of a later move outside the reach
+of a host write (two-state simulator, run cs16 in *Chain-step waits in the
+workload run*).
 
 A host write holds back the claims of a move while its mark is young, and that
 move's lines come late. The slice writes the oldest block's free lines first

@@ -401,8 +401,9 @@ module sorrento_ce_tb;
   endfunction
 
   function automatic void report_chain_steps();
-    note($sformatf("chain step: %0d waits checked, longest %0d, %0d, %0d and %0d cycles for the two oldest moves with no host write to a move ahead, %0d, %0d, %0d and %0d for the others",
+    note($sformatf("chain step: %0d waits checked (%0d behind a host write not judged), longest %0d, %0d, %0d and %0d cycles for the two oldest moves, %0d, %0d, %0d and %0d for the others",
                    u_channel0.chain_samples + u_channel1.chain_samples + u_channel2.chain_samples + u_channel3.chain_samples,
+                   u_channel0.chain_unjudged + u_channel1.chain_unjudged + u_channel2.chain_unjudged + u_channel3.chain_unjudged,
                    u_channel0.chain_worst[0], u_channel1.chain_worst[0], u_channel2.chain_worst[0], u_channel3.chain_worst[0],
                    u_channel0.chain_worst[1], u_channel1.chain_worst[1], u_channel2.chain_worst[1], u_channel3.chain_worst[1]));
     if (u_channel0.chain_samples == 0 || u_channel1.chain_samples == 0 || u_channel2.chain_samples == 0 ||

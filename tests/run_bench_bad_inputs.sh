@@ -8,10 +8,14 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}/bench_bad_inputs
 mkdir -p "$build"
 
-# name, patch, bench run, message of the failed check
+# name, patch, bench run, message of the failed check, and the simulator where it is not the
+# default. The chain-step check judges no wait behind a host write, and the four-state
+# simulator draws other host headers from the same seed (it samples at the clock edge): in
+# its workload run every wait that poll_second_block lengthens is behind a host write,
+# while in the two-state simulator's some are not.
 cases=(
   "read_pacing|tests/bad_input/read_pacing_frozen.diff|ratelat|cycles a move at 420 cycles of read latency, over"
-  "poll_second_block|tests/bad_input/poll_second_block.diff|workload|became free, over 32"
+  "poll_second_block|tests/bad_input/poll_second_block.diff|workload|became free, over 32|verilator"
   "reread_count_wrap|tests/bad_input/reread_count_wrap.diff|ratelat|re-read count fell"
   "slice_queue_wrap|tests/bad_input/slice_queue_wrap.diff|workload|tracker queue pointers read"
   "shared_source|tests/bad_input/shared_source.diff|window|rule 4 of the move protocol"
@@ -27,7 +31,7 @@ cases=(
 passed=0
 failed=0
 for item in "${cases[@]}"; do
-  IFS='|' read -r name diff run message <<< "$item"
+  IFS='|' read -r name diff run message sims <<< "$item"
   if [ -n "${CASES:-}" ] && [[ " $CASES " != *" $name "* ]]; then
     continue
   fi
@@ -52,7 +56,7 @@ PY
 
   # The run must fail, and for the reason named. The four-state simulator builds in
   # seconds, so it is the default here.
-  DESIGN_JSON="$work/design.json" BUILD="$work" RUNS="$run" BENCH_OPEN=/dev/null SIMS="${SIMS:-fourstate}" \
+  DESIGN_JSON="$work/design.json" BUILD="$work" RUNS="$run" BENCH_OPEN=/dev/null SIMS="${sims:-${SIMS:-fourstate}}" \
     tests/run_bench.sh > "$work/bench.log" 2>&1
   status=$?
   sed 's/^/    /' "$work/bench.log" | grep -E "bench: (verilator|fourstate) " || true

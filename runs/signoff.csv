@@ -14,7 +14,7 @@ sorrento_ce,exceptions,27
 sorrento_ce,hold_slack_ns,0.009362
 sorrento_ce,max_delays_ns,0.714
 sorrento_ce,period_ns,0.714
-sorrento_ce,power_mw,202.413
+sorrento_ce,power_mw,210.577
 sorrento_ce,setup_slack_ns,0.04856
 sorrento_ce,synth_cells,109034
 sorrento_ce,timed_endpoints,176664

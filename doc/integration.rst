@@ -11,24 +11,18 @@ what you need to place the block in the chip and to test it there. Chip
 integration takes the block from its hand-off views alone (section Hand-off
 views).
 
-Every figure below names the run that made it. Run main9 is ``make signoff``
-(layout, project checks, trigger sequence, views) and the whole sign-off run
-from a clean checkout of commit ``0623f60``. It is recorded in *Sign-off runs*,
-*Block views for chip integration* and *Capture trigger sequence with layout
-delays*, and its layout's closure in *Closure of the read-credit RTL*. Run
-rel1, the release run of 1.0 from a clean checkout of commit ``e428ba6``,
-rebuilt the same layout, repeated every figure of main9 given here, and passed
-every sign-off check with ``--release`` (*Sign-off runs*, section rel1). Release
-1.1 is that layout with one functional ECO in the two clock controllers (*ECO of
-release 1.1*). Its release run rel11 rebuilt 1.0's layout, applied the ECO and
-passed every sign-off check of the ECO's configuration with ``--release``
-(*Sign-off runs*, section rel11). The ECO added two gates beside the
-controllers and moved no cell, so the outline, pins, abstract and timing given
-here hold for 1.1, within 0.2 ps of clock insertion. The RTL has been mended
-since 1.1 and is laid out again from the RTL with the same outline and pins, but
-that layout is not released. Its views were built and read back in run main12
-(*Block views for chip integration*, section Run views_main12) with the same outline
-and pins, but every figure here is release 1.1's.
+Every figure below names the run that made it. The layout described here is
+that of the RTL mended after release 1.1, laid out again from the RTL with the
+outline and pins of releases 1.0 and 1.1 (*Closure of the mended RTL*). Run
+main12 is ``make signoff SIGNOFF_FLAGS=--record`` on commit ``a758f71``:
+layout, project checks, trigger sequence, views and the sign-off run, which was
+stopped in its constraint audit and had failed its power and IR checks on the
+testbench's chain-step check, since mended (*Sign-off runs*, section main12).
+Runs rec15 (constraint audit) and rec17 (power and IR drop) judged main12's
+layout again with the mended testbench, and both passed. The views were built
+and read back in run views_main12 (*Block views for chip integration*, section
+Run views_main12). Releases 1.0 (run rel1) and 1.1 (run rel11) were the
+layout of the RTL before the mends, with the same outline and pins.
 
 Outline and pins
 ----------------
@@ -64,8 +58,10 @@ Signal pins sit on these edges only:
        to reach them
 
 The table below is written by ``make pin-table`` from the abstract of the
-views of run main9, one row for each port and edge, with the span of its pins
-along that edge.
+views of run main12, one row for each port and edge, with the span of its pins
+along that edge. The ports keep the edges and layers of the table above, but
+the spans of their pins, and which of the two layers some pins use, differ
+from release 1.1's.
 
 .. include:: integration_pins.rst
 
@@ -84,7 +80,7 @@ in ``capture``.
 Each clock's tree starts at its port. Balance the chip's clocks to the
 channel controllers and the CXL controller against these insertion delays from
 the port to the block's registers and SRAMs (``make check-clock-tree``, run
-main9, func mode):
+main12, func mode):
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +91,12 @@ main9, func mode):
      - FF, earliest to latest
      - Limit
    * - mclk
-     - 304.9 to 337.7 ps
-     - 191.2 to 212.1 ps
+     - 303.5 to 335.1 ps
+     - 188.8 to 207.1 ps
      - 380 ps insertion, 60 ps skew
    * - hclk
-     - 247.5 to 256.5 ps
-     - 156.1 to 166.1 ps
+     - 280.2 to 294.8 ps
+     - 179.5 to 188.9 ps
      - 380 ps insertion, 60 ps skew
 
 The Liberty models carry each tree's insertion as ``min_clock_tree_path`` and
@@ -157,14 +153,14 @@ block its 2.5%.
      - Value
      - Run
    * - Static drop, VDD, at the feed points
-     - 2.26% (15.8 mV of 0.7 V)
-     - sign-off ir, main9
+     - 2.47% (17.3 mV of 0.7 V)
+     - sign-off ir, rec17
    * - Static drop, VSS, at the feed points
-     - 1.40% (9.8 mV)
-     - sign-off ir, main9
+     - 1.61% (11.2 mV)
+     - sign-off ir, rec17
    * - Power at TT, workload test
-     - 202.1 mW, of which the SRAMs 138.9 mW and the clock 16.2 mW
-     - sign-off power, rel1 (*Sign-off runs*, section rel1)
+     - 210.6 mW, of which the SRAMs 138.9 mW and the clock 17.7 mW
+     - sign-off power, rec17 (*Sign-off runs*, section rec15 and rec17)
 
 The SRAM figures in the power are estimates: the SRAMs' typical-only models and
 the specification's per-SRAM estimates added on top of them (*Sorrento-CE
@@ -177,7 +173,7 @@ Test
 ``scan_en`` is 1 in ``shift`` and 0 in ``capture``, and the test controller
 changes it only while tclk is low. The block has 16 scan chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``, each in one clock domain, stitched
-by location in layout (run main9, ``make check-scan`` shifted all 16):
+by location in layout (run main12, ``make check-scan`` shifted all 16):
 
 .. list-table::
    :header-rows: 1
@@ -189,22 +185,22 @@ by location in layout (run main9, ``make check-scan`` shifted all 16):
      - Note
    * - 0 to 12
      - mclk
-     - 1,916
+     - 2,032
      -
    * - 13
      - mclk
-     - 1,909
+     - 2,025
      - inverting
    * - 14
      - hclk
-     - 508
+     - 580
      -
    * - 15
      - fclk
      - 259
      - inverting
 
-A load or unload takes 1,916 tclk cycles (19.2 us at 100 MHz). An inverting
+A load or unload takes 2,032 tclk cycles (20.3 us at 100 MHz). An inverting
 chain gives out the complement of what was shifted in. The order of the cells
 in a chain is known only from the final netlist of the views.
 
@@ -220,7 +216,7 @@ Each pattern captures in one domain:
 - mclk: shift in with ``scan_en`` = 1, lower ``scan_en`` while tclk is low,
   raise ``test_trig_a`` once. Controller A gives exactly two mclk pulses, one
   to launch and one to capture, 2.1 to 2.8 ns after the trigger at SS (run
-  main9). Wait at least six mclk cycles after the trigger, then raise
+  main12). Wait at least six mclk cycles after the trigger, then raise
   ``scan_en`` and shift out.
 - hclk: as for mclk with ``test_trig_b``; its pair of hclk pulses comes 4.3 to
   5.7 ns after the trigger, and the wait is six hclk cycles.
@@ -232,10 +228,10 @@ asynchronous and ignored in ``shift``. Keep a trigger low for at least three
 cycles of its controller's clock after a rising edge, since a trigger that
 arrives while the pair is still going is lost. ``test_mode`` and ``scan_en``
 may rise together at test entry: capture counts only a cycle after the
-synchronized ``test_mode``, so no pair comes at entry (run main9, trigger
+synchronized ``test_mode``, so no pair comes at entry (run main12, trigger
 sequence). Leave test mode from ``shift``, at least six cycles of each
 controller's clock after its last trigger: ``test_mode`` falling while a pair
-is under way cuts a pulse short (run main9, trigger sequence, recorded outside
+is under way cuts a pulse short (run main9 on release 1.0's layout, trigger sequence, recorded outside
 the procedure), and ``scan_en`` rising within six cycles of a trigger merges
 the pair with the first tclk pulse.
 

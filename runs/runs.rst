@@ -45,6 +45,8 @@ t7b            c717663    GDS, slack     +4.2      0         n/a       10 [2]_  
 t8             7fb5771    GDS, trigger   +4.2      0         n/a       10 [2]_   0       n/a          closure_mends.rst
 rec13          c717663    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       chain_step.rst
 main12         a758f71    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
+rec15          a758f71    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
+rec17          a758f71    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -120,4 +122,6 @@ its trigger sequence passes. Run rec13 is sign-off's placement, slack, routing a
 checks on t7b's layout (stopped before its exceptions check ended), whose power check
 failed on the bench's chain-step check (*Chain-step waits in the workload run*). Run main12
 is ``make signoff SIGNOFF_FLAGS=--record`` on the same layout with the branch (*Sign-off
-runs*, section main12).
+runs*, section main12). Runs rec15 (constraint audit) and rec17 (power and IR drop, with the bench's
+mended chain-step check of ``fa5d3df``) judged main12's layout in its build folder and
+recorded their figures (*Sign-off runs*, section rec15 and rec17).

@@ -714,3 +714,45 @@ shift          +144.0        +327.5        +427.5        +18.8         +15.6    
 The bench's runs took 86 s here, on a machine shared with the project checks, against 57 s
 in run rec_bench. The mutants check drew 11 replacements for mutants set aside by rule and
 left survivor 8 alone (*Mutant runs*).
+
+rec15 and rec17: the constraint audit, power and IR drop of main12's layout
+---------------------------------------------------------------------------
+
+Both ran on main12's build folder, unchanged (the layout of ``a758f71``). Run rec15 was ``signoff run signoff/sorrento_ce.toml --only
+exceptions,constrained,clocks,sdc --record -j 8`` and took 6,206 s. The audit's openroad
+run took 56 minutes in func mode, 59 in capture and 103 in shift, one thread each, so the
+shift audit sets the length of a whole sign-off run. Every item passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 6206 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/crossings.sdc:11, constraints/crossings.sdc:18, constraints/crossings.sdc:24, constraints/crossings.sdc:32
+   PASS  clocks       24 of 24 items passed, 6206 s
+   PASS  constrained  26 of 26 items passed, 6207 s
+           note: timed by set_max_delay alone, with no port budget: frst_n, hrst_n, mrst_n, por_n, test_trig_a and 1 more
+   PASS  sdc          32 of 32 items passed, 6209 s
+   figures: timed_endpoints=1.8689e+05 exceptions=27 excepted_endpoints=6792 max_delays_ns=0.714
+
+The mended RTL has more timed endpoints than 1.1 (186,886 against 176,664) and 48 more
+excepted ones (6,792 against 6,744), under the same 27 exceptions.
+
+Run rec16 (``--only power,ir --record -j 6``) ran with a first form of the mended
+chain-step check in the working tree, and passed power (210.6 mW) with
+both rows still in ``signoff/pending``, which failed both checks as listed items that pass.
+The rows were removed and run rec17, the same command with the committed check of
+``fa5d3df``, passed both:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 1856 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_256x32, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 2183 s
+           note: static, with ideal supplies: VDD at the 162 points of power.sources; VSS at the 162 points of power.sources
+   figures: power_mw=210.58
+
+The power at TT on the workload is 210.6 mW (internal 127.5, switching 19.9, leakage 3.2),
+of which the SRAMs 138.9 mW and the clock 17.7 mW; release 1.1 read 202.4 mW. The static
+drop is 2.474% (17.3 mV) on VDD, at an SRAM clock buffer, and 1.605% (11.2 mV) on VSS,
+against 2.5% each: VDD has 0.026 points of margin. Both runs wrote their figures to
+``runs/signoff.csv``.

@@ -410,8 +410,10 @@ Run views_main12
 SIGNOFF_FLAGS=--record`` on ``a758f71``, the mended RTL's layout with the controllers'
 ``scan_en`` branch) built every view and passed every read-back: the GDS and abstract
 checks, the boundary comparison, and the endpoints under the flattened and the sign-off
-SDC. ``make pin-table`` wrote the integration notes' pin table unchanged, since the
-outline and pins are those of the fixed floorplan. The models needed 1 shift in each SS and
+SDC. ``make pin-table`` wrote a pin table that differs from the one that the integration
+notes then held (release 1.1's, run main9): the ports keep their edges, but their spans
+and layers along each edge moved. An earlier version of this record called the table
+unchanged, which was wrong; the notes now include the table of these views. The models needed 1 shift in each SS and
 TT model and 2 in each FF model. The endpoint comparison read the same worst slacks with
 both SDCs within 1.0 ps:
 
@@ -421,4 +423,4 @@ both SDCs within 1.0 ps:
    compare_endpoints: func FF worst hold: 9.96 ps with the sign-off SDC, 9.96 ps with the resolved one
    compare_endpoints: shift SS worst setup: 143.99 ps with the sign-off SDC, 143.99 ps with the resolved one
 
-These views are not released. The integration notes still give release 1.1's figures.
+These views are not released. The integration notes give this layout's figures.

@@ -292,3 +292,16 @@ the move with a free Y the second round cannot tell which lines the engine has c
 so a fault that never sends such a line to Y is caught only if no line at all goes there.
 Sign-off's mutants check of run main12 (*Sign-off runs*, section main12), with the new
 part, passed both bars with survivor 8 alone, which ``make mutant-check`` catches.
+
+rel12 and survivor 28
+---------------------
+
+Sign-off's mutants check of run rel12 (release 1.2, *Sign-off runs*, section rel12) passed
+both bars with two survivors: survivor 8, which ``make mutant-check`` catches, and survivor
+28, ``rtl/chan_slice.sv:480``, ``u_slice0.stop`` inverted in ``watch_mask[1] <=
+watch_second``. That mutant keeps slice 0 from querying its second waiting block outside a
+stop, which lengthens the waits of the second-oldest move's lines. The bench's chain-step
+check judges no wait behind a host write since ``fa5d3df``, and sign-off's runs of the
+mutant passed. The bad input ``poll_second_block.diff``, a like change, fails the two-state
+workload run of ``tests/run_bench_bad_inputs.sh``. Survivor 28 has no better test yet: it is
+open, and the design is unchanged.

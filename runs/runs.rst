@@ -47,6 +47,7 @@ rec13          c717663    GDS, sign-off  +4.2      0         n/a       10 [2]_  
 main12         a758f71    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
 rec15          a758f71    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
 rec17          a758f71    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
+rel12          3988fae    GDS, sign-off  +4.2      0         n/a       10 [2]_   0       46,648       signoff.rst
 ============== ========== ============== ========= ========= ========= ========= ======= ============ =====================
 
 .. [1] the synthesis estimate at NTRK = 32, ideal clocks
@@ -124,4 +125,7 @@ failed on the bench's chain-step check (*Chain-step waits in the workload run*).
 is ``make signoff SIGNOFF_FLAGS=--record`` on the same layout with the branch (*Sign-off
 runs*, section main12). Runs rec15 (constraint audit) and rec17 (power and IR drop, with the bench's
 mended chain-step check of ``fa5d3df``) judged main12's layout in its build folder and
-recorded their figures (*Sign-off runs*, section rec15 and rec17).
+recorded their figures (*Sign-off runs*, section rec15 and rec17). Run rel12 is release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``3988fae`` with an empty build folder, which rebuilt main12's layout byte for
+byte and passed every project check and every sign-off check (*Sign-off runs*, section
+rel12).

@@ -19,7 +19,10 @@ layout, project checks, trigger sequence, views and the sign-off run, which was
 stopped in its constraint audit and had failed its power and IR checks on the
 testbench's chain-step check, since mended (*Sign-off runs*, section main12).
 Runs rec15 (constraint audit) and rec17 (power and IR drop) judged main12's
-layout again with the mended testbench, and both passed. The views were built
+layout again with the mended testbench, and both passed. Release 1.2 is this
+layout: its release run rel12 rebuilt it byte for byte from a clean checkout of
+commit ``3988fae`` and passed every sign-off and project check (*Sign-off
+runs*, section rel12). The views were built
 and read back in run views_main12 (*Block views for chip integration*, section
 Run views_main12). Releases 1.0 (run rel1) and 1.1 (run rel11) were the
 layout of the RTL before the mends, with the same outline and pins.

@@ -239,6 +239,13 @@ signoff: finish picture
 rate-table:
 	scripts/rate_table.sh | tee $(BUILD)/rate_table.txt
 
+# Throughput and chain-step waits against the read latency and its spread, from a copy of
+# the bench with runs/latency_spread_bench.diff (record: Throughput against the read latency)
+.PHONY: latency-spread
+latency-spread:
+	@mkdir -p $(BUILD)
+	scripts/latency_spread.sh > $(BUILD)/latency_spread.txt 2>&1; status=$$?; cat $(BUILD)/latency_spread.txt; exit $$status
+
 # Pin table of the integration notes, from the abstract of make views. The notes include
 # doc/integration_pins.rst, written with PIN_TABLE=doc/integration_pins.rst.
 PIN_TABLE ?= $(VIEWS_DIR)/pin_table.rst

@@ -129,3 +129,7 @@ recorded their figures (*Sign-off runs*, section rec15 and rec17). Run rel12 is 
 checkout of ``3988fae`` with an empty build folder, which rebuilt main12's layout byte for
 byte and passed every project check and every sign-off check (*Sign-off runs*, section
 rel12).
+
+Runs spread0 and spread1 are bench runs, not layout runs: ``scripts/latency_spread.sh`` on the RTL of
+release 1.2 measured the rate, the 2 MB job's length and the chain-step waits against a fixed
+and a varying read latency and the START phase (*Throughput against the read latency*).

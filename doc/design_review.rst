@@ -100,13 +100,13 @@ record gives their results.
        read latency a slice moves one page every 126 cycles or so, whatever
        NTRK is.
      - medium
-     - The read-latency bound of 300 ns (420 cycles) for full rate is an
-       integration requirement, and the latency run splits 1.4 us into 250 ns
-       of read and 1.15 us to the acknowledge.
+     - Full rate needs every read to take the same latency, of at most 300 ns
+       (420 cycles): an integration requirement. The latency run splits 1.4 us
+       into 250 ns of read and 1.15 us to the acknowledge.
      - Bench run ``+test=latency``, which fails when its job takes longer than
        NTRK trackers allow at 1.4 us. Bench run ``+test=ratelat``, which fails
-       above 65 cycles a move at 420 cycles of read latency without host
-       writes.
+       above 65 cycles a move at a fixed read latency of 420 cycles without
+       host writes.
      - Both runs pass in main9. The latency job took 50,448 cycles in main8.
        On the read-credit RTL the run ratelat gave 64.59 cycles a move, and
        the slice of the frozen RTL fails it with 80.29 (*Workload assembly
@@ -417,8 +417,12 @@ four-state figures).
 The workload run took 65,700 cycles on the read-credit RTL against the target
 of 66,000 in the goals check of main8, so 300 cycles of margin remained, and
 the bench of run mut4 on main9's RTL gave the same 65,700 cycles. A slower start of the first reads or a longer
-tail after the last release would use that margin up. The run ratelat gave
-64.59 cycles a move on the read-credit RTL at 420 cycles of read latency
+tail after the last release would use that margin up, and a longer read latency
+does: the first writes wait for the first reads, so the job meets 66,000 cycles
+only with every read taking the same time, of up to 170 cycles, and a latency that
+varies from read to read lowers the rate (*Sorrento-CE interface*, section
+Throughput). The run ratelat gave
+64.59 cycles a move on the read-credit RTL at a fixed read latency of 420 cycles
 against its bound of 65 (*Workload assembly time*, section Bench run ratelat).
 Host writes that make the engine read a line again lower the rate further, to
 71.33 cycles a move at seed 3, which *Sorrento-CE interface*, section

@@ -546,33 +546,50 @@ later re-reads.
 Throughput
 ----------
 
-A job needs at most 1,024 moves. With unstalled ports the target is one page
-every 64 cycles in steady state and a full job within 66,000 cycles, from the
-edge at which START executes to the done flag. The bench's workload run
-measures 65,700 cycles.
+A job needs at most 1,024 moves. With unstalled ports and the same latency for
+every read, the target is one page every 64 cycles in steady state and, with a
+read latency of up to 170 cycles, a full job within 66,000 cycles, from the
+edge at which START executes to the done flag. The job's first writes wait for
+its first reads, so the job's ramp grows with the read latency. With host reads
+only and at each of 32 START phases, the 2 MB job took 65,690 to 65,966 cycles
+at fixed latencies up to 171 cycles, 65,935 to 66,001 at 172 cycles and 67,021
+to 67,175 at 420 cycles (run spread1 in *Throughput against the read latency*).
+With a latency that varies from read to read it took 66,645 to 72,913 cycles.
+The bench's workload run, at 16 cycles and with host writes, measures 65,735
+cycles (run rel12).
 
 Each move passes 32 read beats into the staging pair of every slice and 32
-write beats out of it, so 64 cycles a move is the floor. The eight staging
-blocks of a slice are each held for a read latency and about 64 cycles of
-their own traffic, and at 64 cycles a move they cover 512 cycles, which
-leaves about 448 cycles for the read latency. For full rate, read data must
-return within 420 cycles (300 ns), which leaves room for queueing. Up to that
-latency a job runs at no more than 65 cycles a move in steady state, as long
-as no line is read again. A longer latency, or host writes that make the
-engine read staged lines again, lowers the rate but does not affect
+write beats out of it, so 64 cycles a move is the floor, and at that rate the
+staging pair is busy in every cycle: a cycle in which no read data arrives and
+no write is ready is lost. The eight staging blocks of a slice are each held
+for a read latency and about 64 cycles of their own traffic, and at 64 cycles a
+move they cover 512 cycles, which leaves about 448 cycles for the read latency.
+For full rate, every read must return after the same latency, of at most 420
+cycles (300 ns), which leaves room for queueing. Up to that latency, with the
+same latency for every read, a job runs at no more than 65 cycles a move in
+steady state, as long as no line is read again. A latency that varies from read
+to read leaves the staging pair idle in some cycles and lowers the rate: a
+spread of 4 cycles left it at 64 cycles a move, one of 8 cycles cost up to half
+a cycle a move, and wider spreads within 420 cycles give about 66 cycles a move
+when reads return in any order and up to about 74 when they return in the order
+taken (second table below). A longer latency, or host writes that make the
+engine read staged lines again, lowers the rate too. None of these affects
 correctness.
 
-The table gives the steady rate measured by the bench's ``ratelat`` run. One
-job of 96 outside subpages (192 moves) runs with write acknowledges after 16
-cycles, and the rate is taken from channel 0's writes between the first and
-the third quarter of the job. Without host writes the run sends host reads
-only, so no line is read again (``+test=ratelat +rate_only +read_latency=N``).
-With host writes it adds the workload's RwD traffic (``+host_writes +seed=S``
-for seeds 1, 2 and 3), and the job's re-reads are given in parentheses. The
-listed ``ratelat`` run holds the rate at 420 cycles without host writes to the
-bound of 65 cycles a move.
+The first table gives the steady rate at a fixed read latency, measured by the
+bench's ``ratelat`` run. One job of 96 outside subpages (192 moves) runs with
+write acknowledges after 16 cycles, and the rate is taken from channel 0's
+writes between the first and the third quarter of the job. Without host writes
+the run sends host reads only, so no line is read again (``+test=ratelat
++rate_only +read_latency=N``). With host writes it adds the workload's RwD
+traffic (``+host_writes +seed=S`` for seeds 1, 2 and 3), and the job's re-reads
+are given in parentheses. The listed ``ratelat`` run holds the rate at 420
+cycles without host writes to the bound of 65 cycles a move. Without host
+writes, run spread1 gave at most 64.09 cycles a move at every fixed latency
+from 4 to 417 cycles, 64.24 at 418, 64.53 at 419 and 64.56 to 64.90 at 420
+cycles, where the START phase moves it.
 
-.. list-table:: Cycles a move against read latency (run ``ratelat``, ``make rate-table`` at commit ``07911c8``)
+.. list-table:: Cycles a move against a fixed read latency (run ``ratelat``, ``make rate-table`` at commit ``07911c8``)
    :header-rows: 1
    :widths: 20 25 55
 
@@ -598,6 +615,71 @@ bound of 65 cycles a move.
      - 68.00
      - 67.96 (1), 71.60 (2), 86.05 (5)
 
+.. list-table:: Cycles a move with a read latency that varies from read to read (run spread1, ``ratelat`` without host writes, lowest and highest of seeds 1, 2 and 3)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Read latency, drawn uniformly
+     - Returned in the order taken
+     - Returned in any order
+   * - 100 to 104 cycles
+     - 63.98 to 64.04
+     - 63.98 to 64.04
+   * - 100 to 108 cycles
+     - 64.36 to 64.45
+     - 64.33 to 64.42
+   * - 100 to 116 cycles
+     - 65.01 to 65.93
+     - 64.53 to 65.25
+   * - 300 to 304 cycles
+     - 63.98 to 64.00
+     - 63.98 to 64.00
+   * - 300 to 308 cycles
+     - 64.38 to 64.54
+     - 64.24 to 64.36
+   * - 300 to 316 cycles
+     - 65.06 to 65.17
+     - 64.72 to 64.81
+   * - 40 to 60 cycles
+     - 65.88 to 66.33
+     - 65.20 to 65.48
+   * - 100 to 130 cycles
+     - 66.00 to 66.14
+     - 64.68 to 66.14
+   * - 211 to 274 cycles
+     - 67.50 to 67.72
+     - 65.15 to 65.46
+   * - 100 to 200 cycles
+     - 68.76 to 69.34
+     - 65.28 to 66.05
+   * - 16 to 200 cycles
+     - 70.71 to 71.26
+     - 65.81 to 66.10
+   * - 87 to 297 cycles
+     - 70.60 to 71.42
+     - 65.64 to 65.86
+   * - 157 to 325 cycles
+     - 70.07 to 70.80
+     - 65.61 to 66.20
+   * - 303 to 408 cycles
+     - 69.07 to 69.24
+     - 65.46 to 65.70
+   * - 200 to 420 cycles
+     - 71.26 to 71.80
+     - 65.38 to 65.84
+   * - 236 to 420 cycles
+     - 70.11 to 71.24
+     - 65.79 to 66.10
+   * - 40 to 420 cycles
+     - 72.69 to 72.92
+     - 65.68 to 66.36
+   * - 16 to 420 cycles
+     - 72.77 to 73.71
+     - 66.05 to 66.35
+
+A read returned in the order taken leaves no sooner than the read before it, so
+it can take longer than its drawn latency.
+
 At 420 cycles a staging block is held for nearly all the 512 cycles that full
 rate allows, so a re-read, which holds its block for another read latency,
 delays every later move of the chain. In the run with seed 2 its two re-reads
@@ -613,21 +695,41 @@ tracker. It queries the oldest of its blocks that still wait for destination
 lines every second cycle, the next one every fourth cycle, and each bound block
 in turn in every fourth cycle, so at least every 32 cycles.
 
-With unstalled ports, read data within 200 cycles, and no host write to the
-line or to any move ahead of its move in the chain, a line whose data is
-already staged when its destination becomes free has the first beat of its
-write taken within 32 cycles of the end of the 37-cycle wait if its move is one
-of the two oldest moves of the channel that still have lines to write, and
-within 60 cycles otherwise. Moves are old in the order in which the tracker
-bank allocated them. At full rate a chain step takes 64 cycles, of which the
-wait and the write's second beat take 38, so a staged line waits 26 cycles for
-the slice. The query interval adds up to 4 cycles for the two oldest waiting
-blocks and up to 32 for the others, and the registered choice of block up to
-2. In the workload runs with bench seeds 1 to 12 the longest waits were 30
-cycles under the 32-cycle bound and 26 under the 60-cycle one, and in the swap
-run 26 under the 32-cycle bound, with no wait of a later move outside the reach
-of a host write (two-state simulator, run cs16 in *Chain-step waits in the
+With unstalled ports, every read returned after the same latency of up to 120
+cycles, and no host write to the line or to any move ahead of its move in the
+chain, a line of a move after the job's first chain step whose data is already
+staged when its destination becomes free has the first beat of its write taken
+within 32 cycles of the end of the 37-cycle wait if its move is one of the two
+oldest moves of the channel that still have lines to write, and within 60
+cycles otherwise. The job's first chain step is its second move, whose
+destinations the first move empties. Moves are old in the order in which the
+tracker bank allocated them. At full rate in steady state a chain step takes 64
+cycles, of which the wait and the write's second beat take 38, so a staged line
+waits 26 cycles for the slice. The query interval adds up to 4 cycles for the
+two oldest waiting blocks and up to 32 for the others, and the registered choice
+of block up to 2.
+
+The bounds were measured with host reads only, at 32 START phases for each
+fixed latency, in the 2 MB job at every fourth latency from 4 to 120 cycles and
+in the j XOR 1 job at every eighth from 8 to 120 (run spread1 in *Throughput
+against the read latency*): after the first chain step the longest waits were
+30 cycles for the two oldest moves and 27 for the others.
+With host writes, in the workload runs with bench seeds 1 to 12 at 16 cycles,
+the longest waits outside the reach of a host write were 30 cycles under the
+32-cycle bound and 26 under the 60-cycle one, and in the swap run 26 under the
+32-cycle bound (two-state simulator, run cs16 in *Chain-step waits in the
 workload run*).
+
+The bounds do not hold at the start of a job or with a varying latency. In the
+job's first chain step the slice is still taking the first read data of its
+bound blocks into the staging pair, and the second move's lines waited up to 26
+cycles at fixed latencies up to 24 cycles, 43 at 40 cycles, 163 at 136 cycles
+and 218 from 181 cycles on (run spread1). After the first chain step, at fixed
+latencies from 124 to 320 cycles, lines waited up to 38 cycles within the job's
+first 16 moves on a channel and up to 28 after them; from 330 cycles on, up to
+117 within the first 16 moves and up to 82 after them. With a latency that varies from
+read to read, waits of up to 287 cycles for the two oldest moves and 219 for
+the others came throughout the job.
 
 A host write holds back the claims of a move while its mark is young, and that
 move's lines come late. The slice writes the oldest block's free lines first
@@ -882,8 +984,10 @@ The block relies on the following from its neighbours.
      - Accepts a rewritten host access within G = 32 mclk cycles of the hclk
        edge at which the block answers it.
    * - DDR channel controller
-     - Returns read data within 420 mclk cycles (300 ns) for full rate (see
-       Throughput). A longer latency lowers the rate and does not affect
+     - Returns read data after the same latency for every read: within 420
+       mclk cycles (300 ns) for full rate, and within 170 cycles for a 2 MB
+       job within 66,000 cycles (see Throughput). A longer latency, or one that
+       varies from read to read, lowers the rate and does not affect
        correctness.
    * - DDR channel controller
      - Returns the two beats of a read together, beat 0 first, and echoes

@@ -367,10 +367,12 @@ Throughput
 Each page move costs every slice 32 read beats into staging and 32 write beats
 out of it. The staging pair takes one access a cycle, so the floor is 64 mclk
 cycles a move. A job of 1,024 moves takes at least 65,536 cycles, which leaves
-about 460 cycles for the ramp within the 66,000-cycle target. The bench
-workload is one full job with unstalled ports at a short fixed latency, and it
-prints ``FIGURE assembly_cycles N`` from the START command's edge to the done
-flag.
+about 460 cycles for the ramp within the 66,000-cycle target. The first writes
+wait for the first reads, so the ramp grows with the read latency, and the
+target holds with every read taking the same time, of up to 170 cycles
+(*Sorrento-CE interface*, section Throughput). The bench workload is one full
+job with unstalled ports at a short fixed latency (16 cycles), and it prints
+``FIGURE assembly_cycles N`` from the START command's edge to the done flag.
 
 With one hole, every move fills the frame that the move before it emptied, so
 the whole job is one chain and the wait of rule 4 sits between every two
@@ -380,23 +382,27 @@ wait to the port's acceptance, which is why the rule 4 wait is exact rather
 than swept. With 35 cycles of aging and 47 cycles in the slice a step took 82
 cycles and a job 84,400. The slice now takes a line for writing within a few
 cycles of its free bit, lets a ready write pass a read and paces its reads, so
-a move takes 64 cycles and the workload run measures 65,700 cycles a job.
+a move takes 64 cycles and the workload run measures 65,735 cycles a job (run rel12,
+*Sign-off runs*).
 
 Staging, not the trackers, bounds the read latency that full rate can hide. A
 read is issued only into reserved staging space, which is free again when the
 write data leaves. At one move every 64 cycles, the eight blocks of a slice
 cover 512 cycles, and a block is held for about 64 cycles of its own traffic
-plus the read latency. Full rate therefore needs a read latency of at most
-about 448 cycles (320 ns), and the interface first set the bound at about
-300 ns to leave room for queueing. The rest of the latency goes on the write
+plus the read latency. Full rate therefore needs every read to take the same
+time, of at most about 448 cycles (320 ns), and the interface sets the bound at
+about 300 ns to leave room for queueing. At full rate the staging pair is busy
+in every cycle, so a latency that varies from read to read, which leaves it
+idle in some cycles, lowers the rate. The rest of the latency goes on the write
 acknowledge, where only trackers are held. The frozen slice held full rate only up to
 about 100 cycles of read latency, because its read pacing left the staging pair idle
 while reads caught up with the writes. The slice now paces its reads by credit, four
 cycles a read while writes are pending, and a read whose credit is due goes ahead of a
-ready write. The bench run ratelat holds the steady rate at 420 cycles of read latency,
-without host writes, to at most 65 cycles a move: the slice gives 64.59, where the frozen
+ready write. The bench run ratelat holds the steady rate at a fixed read latency of 420
+cycles, without host writes, to at most 65 cycles a move: the slice gives 64.59, where the frozen
 slice gave 80.29 (*Workload assembly time*, section Read latency and full rate). The
-interface gives the rate against read latency with and without host re-reads.
+interface gives the rate against a fixed read latency, with and without host re-reads,
+and with a latency that varies from read to read.
 
 A tracker is held for 35 to 70 cycles before its first read, then the read
 latency, about 64 cycles of transfer and the acknowledge latency. With the

@@ -40,9 +40,9 @@ for byte), with the bench figures of run rec_bench.
 | Scan chains, none ending on a synchronizer first stage | 16 | 16, none | 16, none, and a shift through all 16 (`make check-floorplan`, `make check-scan`) |
 | Die area of the fixed outline | 87,320 um2 | 87,310 um2 | 87,310 um2 (the outline is unchanged) |
 | Header rewrite | 6 hclk cycles | 5 hclk cycles | 5 hclk cycles, bench, every run |
-| 2 MB assembly, unstalled ports | 66,000 mclk cycles | 65,700 | 65,735 (bench `+test=workload`) |
+| 2 MB assembly, unstalled ports, fixed read latency up to 170 cycles | 66,000 mclk cycles | 65,700 | 65,735 (bench `+test=workload`, 16 cycles) |
 | j XOR 1 permutation (768 moves) | 66,000 mclk cycles | 50,760 | 50,760 (bench `+test=swap`) |
-| Steady rate at 420 cycles of read latency | 65 mclk cycles a move, no host writes | 64.59 | 64.59 (bench `+test=ratelat`) |
+| Steady rate at a fixed read latency of 420 cycles | 65 mclk cycles a move, no host writes | 64.59 | 64.59 (bench `+test=ratelat`) |
 | Trackers | 12 to 40 | 14 | 14 |
 | Cells | 85,000 planned | 101,022 synthesized | 109,034 synthesized |
 | Router violations | 0 | 0 | 0 |
@@ -65,6 +65,12 @@ Open:
   still report a move held back by a host write that is not a predecessor of the waiting
   move (*Chain-step waits in the workload run*). No proof bounds how far down a chain the
   delay of a host write can pass.
+- The interface's chain-step bounds and the read latency up to which a 2 MB job meets
+  66,000 cycles are measured, not proved: host reads only, 32 START phases, every fourth
+  or eighth fixed latency and every one from 160 to 199 cycles (run spread1 in *Throughput
+  against the read latency*). The bench's chain-step check also judges the job's first
+  chain step, which the bounds leave out; at the bench's 16 cycles of read latency those
+  waits were at most 26 cycles at every START phase in that run.
 - The static drop on VDD is 2.474% against the 2.5% limit (run rec17).
 - The bench's stimulus is not the same in the two simulators, nor between the RTL and a
   netlist in the same simulator (the bench samples at the clock edge), so their figures are
@@ -165,7 +171,7 @@ endpoints from 6,728 to 6,744, and `runs/signoff.csv` now holds 1.1's count.
 ### 1.0 (commit `e428ba6`)
 
 The first release, signed off by run rel1. Against the frozen RTL it brings read pacing
-by credit (full rate up to 420 cycles of read latency), the tracker queue's head read by
+by credit (full rate up to a fixed read latency of 420 cycles), the tracker queue's head read by
 compares, a re-read count that counts every report and can be heard again at its stopped
 value, and a capture start that ignores triggers while test mode is entered. The hand-off
 adds the views (GDS, LEF abstract, Liberty models for three modes at SS, TT and FF,
